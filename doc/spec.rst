@@ -1,0 +1,467 @@
+Specification
+=============
+
+Doradito-CPS is one slice of the carry-propagation scheduler of a TFHE integer
+accelerator. It takes integer commands from the host, expands them into block
+operations and tracks their dependencies. Eight linear lanes pack two blocks
+into one bootstrap input, which is streamed to the slice's own cluster of
+bootstrap engines. Results come back into sixteen ciphertext slots, and
+ciphertexts that do not fit are moved to and from HBM. The block is one flat
+ASAP7 hard macro, ``doradito_cps``, closed at 1.0 GHz at the SS corner (0.63 V,
+100 C). It contains about 50,000 placed cells and ten SRAM macros.
+
+The ports and their protocols are specified in :doc:`interface`, the host
+registers in :doc:`registers`, the commands and their expansion in
+:doc:`commands`, and the protocol models in :doc:`models`.
+
+Data formats
+------------
+
+A radix block holds a 4-bit plaintext, a 2-bit message under a 2-bit carry. It
+is an LWE ciphertext of 1,024 words of 32 bits. Words 0 to 1022 are the mask and
+word 1023 is the body. A plaintext v (0 to 15) is encoded as v times 2^27, so
+bit 31 is the padding bit and stays 0.
+
+A ciphertext moves as 128 beats of 256 bits. Beat k carries words 8k to 8k+7,
+and word 8k+i sits in bits 32i+31 to 32i (lane i). Lane i therefore always sees
+the same word positions, and the body is lane 7 of beat 127.
+
+Each lane computes ``a*x + b*y`` modulo 2^32 on a word pair and adds
+``c * 2^27`` to the body word only. The weights a and b and the constant c are
+5-bit two's complement values (-16 to 15). They are sign-extended and
+multiplied, and the sum wraps to 32 bits. Packing two blocks is ``4*x + y``,
+which puts two 2-bit messages into one 4-bit bootstrap input.
+
+A function is a 64-bit table entry of sixteen 4-bit outputs, with the output for
+input v in bits 4v+3 to 4v. The function table holds 256 entries and is indexed
+by an 8-bit function number. The entry travels with every beat of the packed
+block to the bootstrap cluster, which returns ``table[func][v]`` as a new
+ciphertext of the destination handle.
+
+A block operation (``op_t`` in ``cps_pkg``) names a destination handle, sources
+x and y, weights a and b, the constant and the function number. A one-source
+operation sets y equal to x and b to 0, so one read serves both lane inputs. An
+operation never reads and writes the same handle. The payload word of an
+operation (``payload_t``, 64 bits) holds, from bit 0 upwards, the constant,
+weight b, weight a, the function number and the destination handle. Bits 63 to
+30 are zero.
+
+Units
+-----
+
+.. csv-table::
+   :header: Unit, Module, Job
+   :widths: 18 22 60
+
+   Command unit, ``cps_cmd``, "Accepts a command, expands it into block operations, maps its temporaries onto the pool handles, starts the final flush and sends the response."
+   Dependency engine, ``cps_dep``, "Backlog of ``BACKLOG_DEPTH`` entries (96, legal 64 to 112), each with two sources, their ready bits and slots. It holds the age matrix, compares the completion tag against every source and selects the oldest ready entry. The payload SRAM holds the rest of each entry."
+   Handle map, ``cps_map``, "Residency of the 128 handles, reader counts, slot allocation, fill and evict requests, the tag bus and the bank arbiter."
+      Slot banks and crossbar, "``cps_bank`` (x8), ``cps_xbar``", "Bank wrappers with address, write, capture and skid registers, and the 256-bit crossbar between banks, lanes and stream ports."
+   Linear lanes, ``cps_lane`` (x8), "The lane function in two stages (multiply, then add and constant)."
+   Issue port, ``cps_issue``, "Credit count, issue hold, function table read and the output register."
+   Return port, ``cps_return``, "Return FIFO of ``RETURN_DEPTH`` (8) beats whose free entries are the return credits. It drains into a bank, or into the evict stream when no slot can take the result."
+   HBM port, ``cps_hbm``, Fill and evict streams.
+   Host registers, ``cps_axi``, AXI4-Lite slave on ``axi_clk`` and the timed crossing to the core registers.
+   Wrappers, "``cps_sram_*``, ``cps_clock_gate``, ``cps_reset_sync``", "Every SRAM, clock gate and synchronizer stands behind one of these."
+
+The top, ``doradito_cps``, holds the two reset synchronizers, ``cps_axi``,
+``cps_cmd``, the scheduler ``cps_sched`` (dependency engine and handle map) and
+``cps_datapath`` (every other unit).
+
+Memories
+--------
+
+.. csv-table::
+   :header: Use, Macro, Wrapper, Count, Words x bits
+   :widths: 22 24 18 12 24
+
+   Slot banks, ``fakeram7_256x256``, ``cps_sram_256x256``, 8, 256 x 256
+   Function table, ``fakeram_256x64``, ``cps_sram_256x64``, 1, 256 x 64
+   Backlog payloads, ``fakeram7_128x64``, ``cps_sram_128x64``, 1, 128 x 64
+
+Slot s lives in bank s/2 (bank = slot[3:1]) at addresses (s mod 2)*128 + k for
+beat k. The two slots of a bank therefore share one single-port macro. The
+payload SRAM is addressed by the backlog entry index. The function table is
+written from the host registers and keeps its contents through a core reset.
+
+Each wrapper has the ports ``clk``, ``chip_enable``, ``write_enable``,
+``address``, ``write_data`` and ``read_data``, which drive the macro pins
+``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``. The
+following rules hold for every SRAM:
+
+* Read data appears on ``rd_out`` in the cycle after a cycle with ``ce_in``
+  high, ``we_in`` low and the address applied.
+* A write replaces the word.
+* ``rd_out`` is used only in the cycle after a read. In any other cycle the
+  output of a real macro is not defined.
+* The project's own simulation models of the three macros are in
+  ``rtl/macros/`` and carry the macro names. Synthesis treats the macros as
+  black boxes.
+
+The kit's behavioral model of ``fakeram7_256x256`` ORs a write into the old word
+and the kit holds no model of ``fakeram7_128x64``, which is why the project
+keeps its own models. The kit's timing libraries for these macros give one
+typical corner only (218 ps clock to output, 50 ps setup and hold), so every
+figure below that rests on them is an estimate.
+
+Bank ownership
+--------------
+
+Five streams use the banks: fill write, return write, evict read, issue x read
+and issue y read. A stream owns the bank of its slot from its claim to its last
+beat, hold cycles included, and no other stream touches that bank meanwhile. A
+stall of one stream therefore never disturbs another. One arbiter in
+``cps_map`` grants every claim, so two streams never claim one bank or one slot
+in the same cycle.
+
+The issue claims its source banks in the cycle in which its grant is
+registered. A fill or return claims its bank before its first write. The select
+counts a bank as free when it has no owner, or when its owner is the issue read
+that ends soon (``issue_accept``), so the next block's first read follows the
+last read of the block before it. When x and y are two slots of one bank, the
+reads alternate and the block takes 256 cycles. When x and y are one handle, one
+read serves both.
+
+A fill or return takes its slot when its first beat arrives. It takes a free
+slot in a bank that no stream owns, and prefers a bank with both slots free.
+Otherwise it avoids the banks that hold the other sources of the entries waiting
+on its handle, to keep the two reads of one block in different banks. A return
+that finds no such slot drains straight into the evict stream. A fill that finds
+none is accepted and discarded, and its handle is requested again later.
+Neither stream ever waits for a slot, so a held issue cannot block the
+bootstrap cluster or the HBM request channel.
+
+Handle residency and readiness
+------------------------------
+
+The handle map keeps one state and one reader count for each of the 128
+handles. The reader count is the number of source fields in the backlog that
+name the handle, so an operation that reads one handle twice counts twice.
+
+.. csv-table::
+   :header: State, Meaning
+   :widths: 18 82
+
+   ``HBM``, The only copy is in HBM.
+   ``FILL``, A fill has been requested.
+   ``CLEAN``, The handle is in a slot and the HBM copy is current.
+   ``DIRTY``, The handle is in a slot and holds a result not yet written back.
+   ``EVICT``, The slot is being read out to HBM.
+   ``EVICT_WAIT``, Every beat is sent and the macro waits for ``hbm_evict_done``.
+   ``PEND``, A result for the handle is expected from the bootstrap cluster.
+
+The state changes as follows.
+
+* An operation is inserted only when its destination is ``HBM``, ``CLEAN`` or
+  ``DIRTY`` with no readers and the backlog has room. Otherwise insertion stalls.
+  The destination's old slot copy is freed and the destination becomes
+  ``PEND``. Each source in ``CLEAN`` or ``DIRTY`` enters the entry as ready with
+  its slot, any other source as not ready, and each source's reader count rises.
+* A handle in ``HBM`` with readers gets a fill request and becomes ``FILL``. The
+  fill scheduler sends one request at a time.
+* A completed fill makes the handle ``CLEAN`` and sends a set tag. A discarded
+  fill returns it to ``HBM``.
+* A completed return makes the handle ``DIRTY`` and sends a set tag. A return
+  drained into the evict stream makes it ``EVICT_WAIT`` and then ``HBM``.
+* The issue grant lowers the reader counts of both sources. The issue read
+  keeps the bank, so the slot cannot change under it.
+* A victim is chosen when a fill or return needs a slot and free slots run
+  short. A ``CLEAN`` handle without readers is dropped without a write-back, and
+  a ``DIRTY`` handle without readers is evicted. A handle with readers is taken
+  only to break a deadlock with every slot full, and a clear tag is sent for it.
+  Clean handles are never written back, so only results are evicted.
+* An evicted handle passes ``EVICT`` and ``EVICT_WAIT`` and reaches ``HBM`` on
+  its ``hbm_evict_done``. No fill of a handle is requested before then.
+
+An entry source is ready when its handle has been computed and sits in a slot.
+The tag bus carries one registered tag a cycle (handle, slot, set or clear),
+which is compared against both sources of every entry in one cycle. A set tag
+makes a matching source ready with the tag's slot, and a clear tag makes it not
+ready. Tags that meet in one cycle wait in a small queue. An entry can be
+selected when both sources are ready and both source banks are free in the sense
+of the bank ownership rules. The select takes the oldest such entry.
+
+A command ends with a flush. Once the backlog is empty and no result is pending,
+every ``DIRTY`` handle of the destination range is evicted and its
+``hbm_evict_done`` awaited, and every other slot copy is dropped. Every handle
+is then in ``HBM``, and only then is the response sent. :doc:`models` gives what
+the residency and pipeline models check, what their authors decided and what
+they leave out.
+
+Critical timing
+---------------
+
+The first beat of a dependent packed block must follow the last beat of a
+returned result within 13 cycles when nothing else contends. The pipeline takes
+10, which leaves three cycles of margin. Any stage added between the banks and
+the east ports comes out of that margin.
+
+.. csv-table::
+   :header: Cycle, Stage
+   :widths: 10 90
+
+   0, "Last return beat on the ``bsr_*`` ports, captured at the edge (the return FIFO is bypassed when empty)"
+   1, "Beat written to its bank, completion tag registered"
+   2, "Tag compared in all 2 x ``BACKLOG_DEPTH`` source comparators, ready bits registered"
+   3, "Oldest-ready select with bank availability, one-hot grant registered"
+   4, "Grant encoded, payload SRAM read, bank addresses registered"
+   5, "Bank read of beat 0 for x and y, payload word out"
+   6, "Bank output captured, function number registered into the table SRAM"
+   7, "Crossbar select into the lane operand registers, table entry out"
+   8, Lane multiply
+   9, Lane add and constant
+   10, Issue output register drives ``bsi_*``
+
+The completion tag is one register that reaches all 192 source comparators in
+one cycle. The backlog is placed compactly with the tag register at its centre.
+
+The issue hold is a register that is true exactly when no credit is left for the
+next beat. It is loaded from the next-cycle credit count, which is the count,
+less a beat loaded into the output register, plus a registered ``bsi_credit``
+pulse. A beat therefore enters the output register only with a credit, and
+``bsi_valid`` is low while the hold is true. The hold gates (through
+``cps_clock_gate``) every issue pipeline register and lane register, and holds
+``ce_in`` and the address of the source banks. A one-beat skid register behind
+each read bank is not gated. It catches the word on ``rd_out`` in the first held
+cycle and feeds the capture stage at release.
+
+The per-block values (destination, function number, weights, constant and table
+entry) are caught from the SRAM outputs by registers that are not gated. They
+move into the active pipeline with the block's first beat, stage by stage under
+the same hold. A hold at a block boundary therefore never applies the next
+block's values to the previous block's beats. Neither the tag nor the hold may be
+pipelined, and everything between the banks and the east ports moves in
+lockstep, so no beat is lost or repeated. The hold may be duplicated near the
+bank columns, and its copies are kept from being merged in synthesis. The evict
+stream holds the same way on ``hbm_evict_ready``.
+
+Clocks
+------
+
+.. csv-table::
+   :header: Clock, Port, Period (func), Insertion delay cap
+   :widths: 15 15 20 25
+
+   ``clk``, ``clk``, 1.0 ns, 350 ps
+   ``axi_clk``, ``axi_clk``, 2.0 ns, 420 ps
+
+``axi_clk`` is made outside the macro by dividing ``clk`` by two, and its rising
+edges coincide with every other rising edge of ``clk``. The SDC declares it as a
+clock generated from ``clk`` at its own port. Transfers between the two domains
+are synchronous and timed, with no synchronizer. A request is held stable for a
+whole ``axi_clk`` cycle and answered by an acknowledge. Uncertainty is 30 ps for
+setup and 8 ps for hold, and on-chip variation is 5% early and late.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+asserted asynchronously at its port, passes a two-flop ``cps_reset_sync`` and
+acts synchronously as ``rst`` or ``axi_rst``, because no ASAP7 scan flop has an
+asynchronous reset. Every clock gate is enabled while its domain is in reset, so
+gated registers see the reset. The bootstrap cluster and the HBM fabric port
+reset from ``rst_n`` too, since they share the core clock and a reset of one
+side alone would cut the stream framing.
+
+.. csv-table::
+   :header: Reset, Clears, Seen by the other domain
+   :widths: 14 43 43
+
+   ``rst_n``, "Every command, backlog, map, stream and credit state (all handles go to ``HBM``), the pool registers and the status counters. The function table keeps its contents. A running command is lost without a response.", "``STATUS`` shows the core in reset. AXI accesses to core registers are not accepted until the core leaves reset. An access that the reset catches is answered with OKAY and may have no effect, and a read then returns 0."
+   ``axi_rst_n``, The AXI interface only. Outstanding AXI transfers are dropped., "Nothing. A core register write already handed to the core completes, and the core keeps running."
+
+A port whose logic is in reset accepts nothing. ``cmd_ready``,
+``hbm_fill_ready`` and ``bsr_credit`` are low in core reset, and every valid
+output is low. The AXI ready signals are low in AXI reset and, for core
+registers, in core reset.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles, which covers the
+synchronizer and then the longest pipeline and handshake that the reset must
+clear. Assertion through the two synchronizer stages takes up to three edges,
+since the port may fall just after an edge. The issue pipeline is the longest at
+eleven cycles (cycles 0 to 10 of the timing table), and a reset that lasts that
+long also empties every register that is cleared through its valid bit rather
+than by a reset value. The crossing handshake holds a request for one
+``axi_clk`` cycle, which adds two ``clk`` cycles.
+
+``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles. Three cover the
+synchronizer, two let a crossing handshake in flight complete (request and
+acknowledge), and three clear the AXI input, decode and response registers.
+
+Modes
+-----
+
+.. csv-table::
+   :header: Mode, Case, Clocks
+   :widths: 12 20 68
+
+   ``func``, ``scan_en`` = 0, "``clk`` 1.0 ns, ``axi_clk`` 2.0 ns"
+   ``shift``, ``scan_en`` = 1, ``clk`` and ``axi_clk`` both 5.0 ns (200 MHz) from the tester
+
+In shift mode the chip bypasses its clock divider, so ``axi_clk`` also runs at
+200 MHz. ``scan_en`` drives the test enable of every clock gate, so gated
+registers shift.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south
+edge. Each chain holds flops of one clock domain only, so the small AXI domain
+takes one chain and the core domain the other fifteen, balanced in length. The
+chains are stitched after placement in placement order, and the RTL ties
+``scan_out`` to zero. No chain ends on the first stage of a synchronizer. Clock
+gates are the kit's ICG (``ICGx1_ASAP7_75t_L``) with SE driven by ``scan_en``.
+The SRAMs are not scanned.
+
+Vt mix
+------
+
+LVT is the main flavour and provides every flop. SLVT is used for the clock
+buffers (about 2% of cells) and on data paths that need it, and at most 25% of
+the cells may be SLVT.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as tall as wide, at 53% starting
+utilization with the macros counted. The core is about 210 um wide and 294 um
+tall (estimate). The outline is fixed from the measured area at RTL freeze.
+
+::
+
+                    north: cmd_*, s_axi_*
+   +-----------------------------------------------------------+
+   |  table and payload SRAMs along the north edge             |
+   |  command unit    dependency engine          lanes and     |
+   |  AXI slave       tag register at centre     issue port    |  east: bsi_*
+   +------+-------+------+-------+-------+------+-------+------+
+   | HBM  | bank  |      | bank  | bank  |      | bank  |return|
+   | port | MY    | chan | R0    | MY    | chan | R0    | FIFO |
+   | regs +-------+  A   +-------+-------+  B   +-------+      |  east: bsr_*
+   |      | bank  |      | bank  | bank  |      | bank  |      |
+   |      | MY    |      | R0    | MY    |      | R0    |      |
+   +------+-------+------+-------+-------+------+-------+------+
+    west: hbm_*          south: clk, resets, scan
+
+The eight banks stand in two rows of four columns in the southern 60% of the
+core. Their pins are M4 stubs on the macro's west edge, and M4 runs
+horizontally, so a bank is placed R0 (pins west) or MY (pins east) only.
+Columns face each other in pairs across two crossbar channels of about 24 um,
+which hold the bank address, write, capture and skid registers and the first
+crossbar level. The two inner columns stand back to back. The west strip holds
+the HBM port registers and the east strip the return FIFO and the ``bsr_*``
+registers.
+
+The northern 40% holds the dependency engine at the centre, the command unit and
+AXI slave near their north pins, the payload and table SRAMs along the north
+edge, and the lanes and issue port in the north-east beside the ``bsi_*`` pins.
+The ``bsi_*`` pins take the north half of the east edge and the ``bsr_*`` pins
+the south half. Signals route on M1 to M7, and routing over the banks uses M5
+to M7.
+
+The clock enters at the south centre and is carried on an upper-layer trunk
+with double-width rules to taps over both halves. The tree uses SLVT clock
+buffers and places the clock gates at the leaves. The SRAM clock pins are
+clocked ahead of the registers that drive them (see the derivation below).
+
+Power grid
+----------
+
+Power runs on M8 and M9 straps, fed from the block's supply pins on M9, with via
+stacks down to the M1 and M2 rails and to the macros' M4 supply pins. Static IR
+drop must stay within 3% per rail, which is 18.9 mV at 0.63 V. The macro is one
+level, so the whole 3% applies between its M9 pins and every cell rail and
+macro pin. For the analysis each slot bank draws 6 mW and each smaller macro
+3 mW. The macros then draw 54 mW, about 86 mA at 0.63 V, of which 76 mA falls
+in the bank rows of the southern 60%. Cell power comes from the activity of the
+sustained workload run and is an estimate until the routed design is analysed.
+
+Sizes and margins
+-----------------
+
+Core area
+~~~~~~~~~
+
+The placed count is planned at 50,000 cells, including about 8,000 that
+placement adds (scan hold buffers, repeaters on the crossbar wires, the clock
+tree and its gates). About a third of the cells are scan flops (0.3645 um2 for
+``SDFHx1_ASAP7_75t_L``), and the rest average about 0.095 um2, which gives
+0.185 um2 a cell and 9,250 um2 in all. The macros take 23,407 um2:
+
+.. csv-table::
+   :header: Macro, Size (um), Count, Area (um2)
+   :widths: 30 25 15 30
+
+   ``fakeram7_256x256``, 33.25 x 84.0, 8, "22,344"
+   ``fakeram_256x64``, 16.72 x 42.0, 1, 702
+   ``fakeram7_128x64``, 16.72 x 21.6, 1, 361
+
+At 53% utilization the core is (9,250 + 23,407) / 0.53 = 61,617 um2. With a
+height of 1.4 times the width, that gives 209.8 x 293.7 um, rounded to
+210 x 294 um. The backlog depth is the sizing parameter, since its age matrix
+and its 2 x depth comparators grow fastest. The depth is set within 64 to 112 so
+that the placed count comes nearest to 50,000, and the first placement confirms
+it. All figures in this section are estimates.
+
+Bank columns and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four columns of 33.25 um and two channels of 24 um take 181 um of the 210 um
+width, and the remaining 29 um holds the west and east strips and the halos. Two
+rows of 84 um take 168 um of the 176 um southern 60%. A bank's 523 signal pins
+spread over the whole 84 um of its pin edge at a 0.144 um pitch, with the read
+data in the lower 37 um, the write data above it and the address and controls
+at the top, so every bank must face a channel with that edge. A channel of
+24 x 168 um (4,032 um2) serves four banks. Their address, write, capture and skid registers are 3,104 scan
+flops, about 1,130 um2 or 28% of the channel. That leaves room at the 53% target
+for the first crossbar level and the repeaters.
+
+Clock latency
+~~~~~~~~~~~~~
+
+With LVT buffers the core tree is estimated at 320 to 360 ps at SS to the
+northern flops, against the 350 ps cap. SLVT clock buffers and clock gates at
+the leaves bring it under the cap. The AXI tree is shorter and is padded by
+about 130 ps to match the core tree at the crossing registers, where hold has
+only the 8 ps uncertainty as margin. Its latency then equals that of the core
+tree and stays under its own 420 ps cap.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The macros need 50 ps of hold on their inputs (estimate). Their clock pins are
+clocked at least 50 ps ahead of the registers that drive them at FF, which is
+about 80 ps at SS, because the buffers that make the offset run at about 0.6
+times their SS delay at FF. An offset of 50 ps at SS would shrink to about 30 ps at
+FF and miss hold on all 2,275 SRAM data, address and enable inputs. With the
+offset, hold is met without delay cells. It costs setup only on the paths into
+the macros, each of which runs from one register straight to a pin. Such a path
+has 1,000 - 30 - 50 - 80 = 840 ps at SS. The read path gains the same offset
+against the 218 ps clock to output.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are input and output delays against the mean clock arrival at the
+port registers. Every input is registered at the edge and every output comes
+straight from a register placed beside its pin, so the time left inside covers
+one flop and a short wire.
+
+.. csv-table::
+   :header: Interface, Clock, Outside, Left inside
+   :widths: 30 15 20 35
+
+   Bootstrap issue and return, ``clk``, 400 ps, 570 ps
+   HBM fabric, ``clk``, 500 ps, 470 ps
+   Command, ``clk``, 450 ps, 520 ps
+   AXI4-Lite, ``axi_clk``, "1,000 ps", 970 ps
+
+The time left inside is the period less the outside delay and the 30 ps setup
+uncertainty, before the 5% on-chip variation.
+
+Status
+------
+
+The RTL is not frozen yet. The outline, the backlog depth and every figure
+marked as an estimate will be replaced by measured values from the first
+synthesis, the first placement and the first clock tree.
