@@ -1,0 +1,193 @@
+// Return port
+module cps_return
+  import cps_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Bootstrap return port
+  input  logic         bsr_valid,
+  input  logic         bsr_last,
+  input  logic [255:0] bsr_data,
+  input  logic [6:0]   bsr_handle,
+  output logic         bsr_credit,
+
+  // Slot grant from the scheduler
+  output logic         return_slot_request,
+  output handle_t      return_handle,
+  input  logic         return_slot_grant,
+  input  slot_t        return_slot,
+  input  logic         return_to_evict,
+  output logic         return_write_done,
+
+  // Bank write
+  output logic         return_write,
+  output logic [2:0]   return_bank,
+  output logic [7:0]   return_address,
+  output logic [255:0] return_data,
+
+  // Drain into the evict stream
+  output logic         drain_valid,
+  output logic         drain_last,
+  input  logic         drain_take
+);
+
+  localparam int RETURN_DEPTH = 8;
+  localparam int COUNT_WIDTH = 4;
+
+  // Capture the port
+  logic         capture_valid;
+  logic         capture_last;
+  logic [6:0]   capture_handle;
+  logic [255:0] capture_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= bsr_valid;
+    end
+    capture_last <= bsr_last;
+    capture_handle <= bsr_handle;
+    capture_data <= bsr_data;
+  end
+
+  // Return FIFO, head in entry 0
+  logic [COUNT_WIDTH-1:0] count;
+  logic [255:0]           entry_data [RETURN_DEPTH];
+  logic [6:0]             entry_handle [RETURN_DEPTH];
+  logic                   entry_last [RETURN_DEPTH];
+  logic                   head_from_fifo;
+  logic                   head_valid;
+  logic                   head_last;
+
+  assign head_from_fifo = count != '0;
+  assign head_valid = head_from_fifo || capture_valid;
+  assign head_last = head_from_fifo ? entry_last[0] : capture_last;
+  assign return_handle = head_from_fifo ? entry_handle[0] : capture_handle;
+  assign return_data = head_from_fifo ? entry_data[0] : capture_data;
+
+  // Return stream state
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_WRITE,
+    STATE_DRAIN
+  } state_t;
+
+  state_t     state;
+  slot_t      slot;
+  logic [6:0] beat;
+  logic       pop;
+  logic       pop_fifo;
+  logic       push;
+  logic [COUNT_WIDTH-1:0] push_position;
+
+  assign return_slot_request = state == STATE_IDLE && head_valid;
+  assign return_write = state == STATE_WRITE && head_valid;
+  assign return_bank = slot[3:1];
+  assign return_address = {slot[0], beat};
+  assign return_write_done = return_write && head_last;
+  assign drain_valid = state == STATE_DRAIN && head_valid;
+  assign drain_last = head_last;
+
+  assign pop = return_write || (drain_valid && drain_take);
+  assign pop_fifo = pop && head_from_fifo;
+  assign push = capture_valid && !(pop && !head_from_fifo);
+  assign push_position = count - COUNT_WIDTH'(pop_fifo);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      beat <= '0;
+      count <= '0;
+    end else begin
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop_fifo);
+      if (pop) begin
+        beat <= head_last ? 7'd0 : beat + 7'd1;
+      end
+      case (state)
+        STATE_IDLE: begin
+          if (return_slot_grant) begin
+            state <= return_to_evict ? STATE_DRAIN : STATE_WRITE;
+          end
+        end
+        default: begin
+          if (pop && head_last) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+    if (state == STATE_IDLE && return_slot_grant) begin
+      slot <= return_slot;
+    end
+  end
+
+  // Shift the entries toward the head and append the captured beat
+  for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_entry
+    logic entry_append;
+    logic entry_clock;
+
+    assign entry_append = push && push_position == COUNT_WIDTH'(i);
+
+    cps_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_append || pop_fifo),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    logic [255:0] data;
+    logic [6:0]   handle;
+    logic         last;
+
+    if (i == RETURN_DEPTH - 1) begin : g_tail
+      always_ff @(posedge entry_clock) begin
+        data <= capture_data;
+        handle <= capture_handle;
+        last <= capture_last;
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_clock) begin
+        data <= entry_append ? capture_data : entry_data[i+1];
+        handle <= entry_append ? capture_handle : entry_handle[i+1];
+        last <= entry_append ? capture_last : entry_last[i+1];
+      end
+    end
+
+    assign entry_data[i] = data;
+    assign entry_handle[i] = handle;
+    assign entry_last[i] = last;
+  end
+
+  // Return one credit per freed entry, after the initial credits
+  // The initial credits start 16 cycles after reset, once the cluster is out of reset as well.
+  logic [4:0]             startup_count;
+  logic                   started;
+  logic                   credit_enable;
+  logic [COUNT_WIDTH-1:0] credit_debt;
+  logic                   credit_next;
+
+  assign credit_enable = started || startup_count == 5'd16;
+  assign credit_next = credit_enable && (credit_debt != '0 || pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      startup_count <= '0;
+      started <= 1'b0;
+      credit_debt <= COUNT_WIDTH'(RETURN_DEPTH);
+      bsr_credit <= 1'b0;
+    end else begin
+      if (!started) begin
+        startup_count <= startup_count + 5'd1;
+      end
+      if (credit_enable) begin
+        started <= 1'b1;
+      end
+      credit_debt <= credit_debt + COUNT_WIDTH'(pop) - COUNT_WIDTH'(credit_next);
+      bsr_credit <= credit_next;
+    end
+  end
+
+endmodule
