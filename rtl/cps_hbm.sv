@@ -145,11 +145,13 @@ module cps_hbm
     end
   end
 
-  // Register the evict port ready as the evict hold
-  // A beat is presented only if ready was high two cycles before, and every presented beat is taken.
-  always_ff @(posedge clk) begin
-    evict_hold <= rst || !hbm_evict_ready;
-  end
+  // Hold the evict reads while the skid register is full
+  // The hold is a register, so one more beat can arrive in the cycle the port stops, and the skid register takes it.
+  logic         skid_valid;
+  logic         skid_last;
+  logic [255:0] skid_data;
+
+  assign evict_hold = skid_valid;
 
   // Evict stream state
   logic       evict_active;
@@ -233,13 +235,28 @@ module cps_hbm
     end
   end
 
-  // Evict output register, from a bank or from the return FIFO
-  logic output_load;
-  logic output_last;
-  logic output_clock;
+  // Select the incoming beat, from a bank or from the return FIFO
+  logic         incoming_valid;
+  logic         incoming_last;
+  logic [255:0] incoming_data;
 
   assign drain_take = evict_advance && evict_active && evict_return && drain_valid;
-  assign output_load = (evict_advance && capture_valid) || drain_take;
+  assign incoming_valid = (evict_advance && capture_valid) || drain_take;
+  assign incoming_last = evict_return ? drain_last : capture_last;
+  assign incoming_data = evict_return ? drain_data : evict_word;
+
+  // Move the output register and the skid register on the port ready
+  // hbm_evict_ready reaches only these enables and flags within its cycle, which its 500 ps input budget allows.
+  logic output_last;
+  logic output_free;
+  logic output_load;
+  logic skid_load;
+  logic output_clock;
+  logic skid_clock;
+
+  assign output_free = !hbm_evict_valid || hbm_evict_ready;
+  assign output_load = output_free && (skid_valid || incoming_valid);
+  assign skid_load = incoming_valid && !output_free;
 
   cps_clock_gate u_output_gate (
     .clk         (clk),
@@ -249,19 +266,39 @@ module cps_hbm
   );
 
   always_ff @(posedge output_clock) begin
-    hbm_evict_data <= evict_return ? drain_data : evict_word;
+    hbm_evict_data <= skid_valid ? skid_data : incoming_data;
+    output_last <= skid_valid ? skid_last : incoming_last;
   end
 
+  cps_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= incoming_data;
+    skid_last <= incoming_last;
+  end
+
+  // Track the output and skid beats, and report the last beat taken
   always_ff @(posedge clk) begin
     if (rst) begin
       hbm_evict_valid <= 1'b0;
-      output_last <= 1'b0;
+      skid_valid <= 1'b0;
+      evict_stream_done <= 1'b0;
     end else begin
-      hbm_evict_valid <= output_load;
-      output_last <= output_load && (evict_return ? drain_last : capture_last);
+      if (output_free) begin
+        hbm_evict_valid <= skid_valid || incoming_valid;
+      end
+      if (output_free) begin
+        skid_valid <= 1'b0;
+      end else if (incoming_valid) begin
+        skid_valid <= 1'b1;
+      end
+      evict_stream_done <= hbm_evict_valid && hbm_evict_ready && output_last;
     end
   end
-
-  assign evict_stream_done = hbm_evict_valid && output_last;
 
 endmodule
