@@ -603,8 +603,10 @@ module cps_cmd
       STATE_SCAN: begin
         if (command_error) begin
           state_next = STATE_RESPOND;
+        end else if (scan_last && scan_hit) begin
+          state_next = STATE_RESPOND;
         end else if (scan_last) begin
-          state_next = scan_hit ? STATE_RESPOND : STATE_RUN;
+          state_next = STATE_RUN;
         end
       end
       STATE_RUN: begin

@@ -262,6 +262,10 @@ module cps_datapath
 
   // Lanes, the body word is in lane 7 of the last beat
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [4:0] lane_constant;
+
+    assign lane_constant = (i == LANES - 1) ? constant_term : 5'd0;
+
     cps_lane u_lane (
       .clk              (clk),
       .scan_en          (scan_en),
@@ -273,7 +277,7 @@ module cps_datapath
       .y_word           (y_word[32*i +: 32]),
       .weight_a         (weight_a),
       .weight_b         (weight_b),
-      .constant_term    ((i == LANES - 1) ? constant_term : 5'd0),
+      .constant_term    (lane_constant),
       .result           (bsi_data[32*i +: 32])
     );
   end

@@ -108,8 +108,10 @@ module cps_return
       end
       case (state)
         STATE_IDLE: begin
-          if (return_slot_grant) begin
-            state <= return_to_evict ? STATE_DRAIN : STATE_WRITE;
+          if (return_slot_grant && return_to_evict) begin
+            state <= STATE_DRAIN;
+          end else if (return_slot_grant) begin
+            state <= STATE_WRITE;
           end
         end
         default: begin
