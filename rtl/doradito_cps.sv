@@ -2,7 +2,7 @@
 module doradito_cps
   import cps_pkg::*;
 #(
-  parameter int BACKLOG_DEPTH = 96
+  parameter int BACKLOG_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -1,0 +1,373 @@
+// Backlog dependency engine
+module cps_dep #(
+  parameter int BACKLOG_DEPTH = 96
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   insert_valid,
+  output logic                   insert_room,
+  input  cps_pkg::handle_t       insert_src_x,
+  input  cps_pkg::handle_t       insert_src_y,
+  input  logic                   insert_ready_x,
+  input  logic                   insert_ready_y,
+  input  cps_pkg::slot_t         insert_slot_x,
+  input  cps_pkg::slot_t         insert_slot_y,
+  input  cps_pkg::payload_t      insert_payload,
+
+  input  logic                   tag_valid,
+  input  logic                   tag_query,
+  input  logic                   tag_set,
+  input  cps_pkg::handle_t       tag_handle,
+  input  cps_pkg::slot_t         tag_slot,
+  output logic                   partner_valid,
+  output logic [7:0]             partner_banks,
+
+  input  logic [7:0]             bank_blocked,
+  input  logic                   issue_accept,
+  input  logic                   select_hold,
+  input  logic                   oldest_request,
+  output logic                   oldest_valid,
+  output cps_pkg::handle_t       oldest_x,
+  output cps_pkg::handle_t       oldest_y,
+
+  output logic                   issue_valid,
+  output cps_pkg::slot_t         issue_x_slot,
+  output cps_pkg::slot_t         issue_y_slot,
+  output cps_pkg::handle_t       issue_x_handle,
+  output cps_pkg::handle_t       issue_y_handle,
+  output logic                   issue_payload_valid,
+  output cps_pkg::payload_t      issue_payload,
+
+  output logic                   any_ready,
+  output logic [6:0]             backlog_count
+);
+
+  import cps_pkg::handle_t;
+  import cps_pkg::slot_t;
+  import cps_pkg::payload_t;
+
+  localparam int DEPTH = BACKLOG_DEPTH;
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+
+  // Position of the age bit of entries i < j in the upper triangle
+  function automatic int pair_index(input int i, input int j);
+    return i * DEPTH - (i * (i + 1)) / 2 + (j - i - 1);
+  endfunction
+
+  // Entry fields
+  logic [DEPTH-1:0] valid_q;
+  logic [DEPTH-1:0] ready_x_q;
+  logic [DEPTH-1:0] ready_y_q;
+  handle_t [DEPTH-1:0] src_x_q;
+  handle_t [DEPTH-1:0] src_y_q;
+  slot_t   [DEPTH-1:0] slot_x_q;
+  slot_t   [DEPTH-1:0] slot_y_q;
+  logic [PAIRS-1:0] age_q;
+
+  logic [DEPTH-1:0] insert_select;
+  logic [6:0]       free_index_q;
+  logic             free_found_q;
+  logic             insert_fire;
+
+  logic             tag_valid_q;
+  logic             tag_query_q;
+  logic             tag_set_q;
+  handle_t          tag_handle_q;
+  slot_t            tag_slot_q;
+  logic [DEPTH-1:0] match_x;
+  logic [DEPTH-1:0] match_y;
+
+  logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] blocked;
+  logic [DEPTH-1:0] chosen;
+  logic             grant_enable;
+  logic             grant_load;
+  logic [DEPTH-1:0] grant_q;
+  logic             grant_oldest_q;
+  logic             grant_any;
+  logic [6:0]       grant_index;
+  handle_t          grant_x_handle;
+  handle_t          grant_y_handle;
+  slot_t            grant_x_slot;
+  slot_t            grant_y_slot;
+
+  logic             write_pending_q;
+  logic [6:0]       write_index_q;
+  payload_t         write_data_q;
+  logic             sram_enable;
+  logic             sram_write;
+  logic [6:0]       sram_address;
+  logic [63:0]      sram_read_data;
+
+  // Pick the lowest free entry, excluding the one filled this cycle
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0]      free_next;
+  logic [INDEX_BITS-1:0] free_lowest;
+  logic [6:0]            free_index_next;
+  logic                  free_found_next;
+
+  assign free_next = ~valid_q & ~(insert_select & {DEPTH{insert_fire}});
+
+  cps_first_set #(
+    .WIDTH (DEPTH)
+  ) free_finder (
+    .request (free_next),
+    .found   (free_found_next),
+    .index   (free_lowest)
+  );
+
+  assign free_index_next = 7'(free_lowest);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_found_q <= 1'b0;
+      free_index_q <= '0;
+    end else begin
+      free_found_q <= free_found_next;
+      free_index_q <= free_index_next;
+    end
+  end
+
+  // Hold new entries while a delayed payload write would be overwritten
+  assign insert_room = free_found_q & ~(write_pending_q & grant_any);
+  assign insert_fire = insert_valid & insert_room;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      insert_select[i] = (free_index_q == 7'(i));
+    end
+  end
+
+  // Register the completion tag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid_q <= 1'b0;
+    end else begin
+      tag_valid_q <= tag_valid;
+    end
+    tag_query_q <= tag_query;
+    tag_set_q <= tag_set;
+    tag_handle_q <= tag_handle;
+    tag_slot_q <= tag_slot;
+  end
+
+  // Compare the tag against every source
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      match_x[i] = tag_valid_q & valid_q[i] & (src_x_q[i] == tag_handle_q);
+      match_y[i] = tag_valid_q & valid_q[i] & (src_y_q[i] == tag_handle_q);
+    end
+  end
+
+  // Update sources from inserts and tags
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert_fire && insert_select[i]) begin
+        src_x_q[i] <= insert_src_x;
+        src_y_q[i] <= insert_src_y;
+        ready_x_q[i] <= insert_ready_x;
+        ready_y_q[i] <= insert_ready_y;
+        slot_x_q[i] <= insert_slot_x;
+        slot_y_q[i] <= insert_slot_y;
+      end else begin
+        if (match_x[i] && !tag_query_q) begin
+          ready_x_q[i] <= tag_set_q;
+          if (tag_set_q) begin
+            slot_x_q[i] <= tag_slot_q;
+          end
+        end
+        if (match_y[i] && !tag_query_q) begin
+          ready_y_q[i] <= tag_set_q;
+          if (tag_set_q) begin
+            slot_y_q[i] <= tag_slot_q;
+          end
+        end
+      end
+    end
+  end
+
+  // Collect the banks of resident partners for a query
+  logic [7:0] partner_next;
+  logic [DEPTH-1:0][7:0] partner_of_entry;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      partner_of_entry[i] = ((8'(1) << slot_y_q[i][3:1]) & {8{match_x[i] & ready_y_q[i]}})
+                          | ((8'(1) << slot_x_q[i][3:1]) & {8{match_y[i] & ready_x_q[i]}});
+    end
+    partner_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      partner_next = partner_next | partner_of_entry[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partner_valid <= 1'b0;
+    end else begin
+      partner_valid <= tag_valid_q & tag_query_q;
+    end
+    partner_banks <= partner_next;
+  end
+
+  // Track age, a new entry is younger than every other
+  for (genvar i = 0; i < DEPTH; i++) begin : age_row
+    for (genvar j = i + 1; j < DEPTH; j++) begin : age_column
+      always_ff @(posedge clk) begin
+        if (insert_fire && insert_select[j]) begin
+          age_q[pair_index(i, j)] <= 1'b1;
+        end else if (insert_fire && insert_select[i]) begin
+          age_q[pair_index(i, j)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Form candidates, every valid entry in oldest mode
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      candidate[i] = valid_q[i] & (oldest_request
+                   | (ready_x_q[i] & ready_y_q[i]
+                      & ~bank_blocked[slot_x_q[i][3:1]]
+                      & ~bank_blocked[slot_y_q[i][3:1]]));
+    end
+  end
+
+  // Select the oldest candidate
+  for (genvar i = 0; i < DEPTH; i++) begin : select_row
+    logic [DEPTH-1:0] older;
+    for (genvar j = 0; j < DEPTH; j++) begin : select_column
+      if (j < i) begin : below
+        assign older[j] = age_q[pair_index(j, i)];
+      end else if (j > i) begin : above
+        assign older[j] = ~age_q[pair_index(i, j)];
+      end else begin : diagonal
+        assign older[j] = 1'b0;
+      end
+    end
+    assign blocked[i] = |(candidate & older);
+    assign chosen[i] = candidate[i] & ~blocked[i];
+  end
+
+  // Register the one-hot grant
+  assign grant_any = |grant_q & ~grant_oldest_q;
+  assign grant_enable = issue_accept & ~select_hold & ~oldest_request & ~grant_any;
+  assign grant_load = grant_enable | oldest_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_q <= '0;
+      grant_oldest_q <= 1'b0;
+    end else begin
+      grant_q <= chosen & {DEPTH{grant_load}};
+      grant_oldest_q <= oldest_request;
+    end
+  end
+
+  // Set and clear entry valid bits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (insert_fire && insert_select[i]) begin
+          valid_q[i] <= 1'b1;
+        end else if (grant_enable && chosen[i]) begin
+          valid_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Encode the grant
+  always_comb begin
+    grant_index = '0;
+    grant_x_handle = '0;
+    grant_y_handle = '0;
+    grant_x_slot = '0;
+    grant_y_slot = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      grant_index = grant_index | (7'(i) & {7{grant_q[i]}});
+      grant_x_handle = grant_x_handle | (src_x_q[i] & {7{grant_q[i]}});
+      grant_y_handle = grant_y_handle | (src_y_q[i] & {7{grant_q[i]}});
+      grant_x_slot = grant_x_slot | (slot_x_q[i] & {4{grant_q[i]}});
+      grant_y_slot = grant_y_slot | (slot_y_q[i] & {4{grant_q[i]}});
+    end
+  end
+
+  assign issue_valid = grant_any;
+  assign issue_x_slot = grant_x_slot;
+  assign issue_y_slot = grant_y_slot;
+  assign issue_x_handle = grant_x_handle;
+  assign issue_y_handle = grant_y_handle;
+
+  // Report the oldest entry for the deadlock breaker
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_valid <= 1'b0;
+    end else begin
+      oldest_valid <= grant_oldest_q & (|grant_q);
+    end
+    oldest_x <= grant_x_handle;
+    oldest_y <= grant_y_handle;
+  end
+
+  // Buffer the payload write behind the issue read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending_q <= 1'b0;
+    end else if (insert_fire) begin
+      write_pending_q <= 1'b1;
+    end else if (!grant_any) begin
+      write_pending_q <= 1'b0;
+    end
+    if (insert_fire) begin
+      write_index_q <= free_index_q;
+      write_data_q <= insert_payload;
+    end
+  end
+
+  assign sram_enable = grant_any | write_pending_q;
+  assign sram_write = ~grant_any & write_pending_q;
+  assign sram_address = grant_any ? grant_index : write_index_q;
+
+  cps_sram_128x64 payload_memory (
+    .clk          (clk),
+    .chip_enable  (sram_enable),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (64'(write_data_q)),
+    .read_data    (sram_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_payload_valid <= 1'b0;
+    end else begin
+      issue_payload_valid <= grant_any;
+    end
+  end
+
+  assign issue_payload = payload_t'(sram_read_data);
+
+  // Flag any entry with both sources resident
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_ready <= 1'b0;
+    end else begin
+      any_ready <= |(valid_q & ready_x_q & ready_y_q);
+    end
+  end
+
+  // Count entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog_count <= '0;
+    end else begin
+      backlog_count <= backlog_count + 7'(insert_fire) - 7'(grant_any);
+    end
+  end
+
+endmodule
