@@ -40,6 +40,8 @@ module cps_dep #(
   output cps_pkg::payload_t      issue_payload,
 
   output logic                   any_ready,
+  output logic                   ready_now,
+  output logic [7:0]             ready_banks,
   output logic [6:0]             backlog_count
 );
 
@@ -48,22 +50,15 @@ module cps_dep #(
   import cps_pkg::payload_t;
 
   localparam int DEPTH = BACKLOG_DEPTH;
-  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
-
-  // Position of the age bit of entries i < j in the upper triangle
-  function automatic int pair_index(input int i, input int j);
-    return i * DEPTH - (i * (i + 1)) / 2 + (j - i - 1);
-  endfunction
-
   // Entry fields
   logic [DEPTH-1:0] valid_q;
   logic [DEPTH-1:0] ready_x_q;
   logic [DEPTH-1:0] ready_y_q;
-  handle_t [DEPTH-1:0] src_x_q;
-  handle_t [DEPTH-1:0] src_y_q;
-  slot_t   [DEPTH-1:0] slot_x_q;
-  slot_t   [DEPTH-1:0] slot_y_q;
-  logic [PAIRS-1:0] age_q;
+  handle_t          src_x_q [DEPTH];
+  handle_t          src_y_q [DEPTH];
+  slot_t            slot_x_q [DEPTH];
+  slot_t            slot_y_q [DEPTH];
+  logic [DEPTH-1:0] age_q [DEPTH];
 
   logic [DEPTH-1:0] insert_select;
   logic [6:0]       free_index_q;
@@ -77,6 +72,9 @@ module cps_dep #(
   slot_t            tag_slot_q;
   logic [DEPTH-1:0] match_x;
   logic [DEPTH-1:0] match_y;
+  logic [DEPTH-1:0] insert_mask;
+  logic [DEPTH-1:0] update_x;
+  logic [DEPTH-1:0] update_y;
 
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] blocked;
@@ -85,6 +83,10 @@ module cps_dep #(
   logic             grant_load;
   logic [DEPTH-1:0] grant_q;
   logic             grant_oldest_q;
+  logic             probe;
+  logic             probe_due;
+  logic             grant_probe_q;
+  logic             grant_normal_q;
   logic             grant_any;
   logic [6:0]       grant_index;
   handle_t          grant_x_handle;
@@ -108,7 +110,7 @@ module cps_dep #(
   logic [6:0]            free_index_next;
   logic                  free_found_next;
 
-  assign free_next = ~valid_q & ~(insert_select & {DEPTH{insert_fire}});
+  assign free_next = ~valid_q & ~insert_mask;
 
   cps_first_set #(
     .WIDTH (DEPTH)
@@ -134,11 +136,11 @@ module cps_dep #(
   assign insert_room = free_found_q & ~(write_pending_q & grant_any);
   assign insert_fire = insert_valid & insert_room;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      insert_select[i] = (free_index_q == 7'(i));
-    end
+  for (genvar i = 0; i < DEPTH; i++) begin : insert_decode
+    assign insert_select[i] = (free_index_q == 7'(i));
   end
+
+  assign insert_mask = insert_select & {DEPTH{insert_fire}};
 
   // Register the completion tag
   always_ff @(posedge clk) begin
@@ -154,35 +156,37 @@ module cps_dep #(
   end
 
   // Compare the tag against every source
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      match_x[i] = tag_valid_q & valid_q[i] & (src_x_q[i] == tag_handle_q);
-      match_y[i] = tag_valid_q & valid_q[i] & (src_y_q[i] == tag_handle_q);
-    end
+  for (genvar i = 0; i < DEPTH; i++) begin : compare
+    assign match_x[i] = (src_x_q[i] == tag_handle_q);
+    assign match_y[i] = (src_y_q[i] == tag_handle_q);
   end
 
-  // Update sources from inserts and tags
+  // Write sources on insert, else follow a set or clear tag
+  assign update_x = match_x & valid_q & {DEPTH{tag_valid_q & ~tag_query_q}} & ~insert_mask;
+  assign update_y = match_y & valid_q & {DEPTH{tag_valid_q & ~tag_query_q}} & ~insert_mask;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (insert_fire && insert_select[i]) begin
+    ready_x_q <= (ready_x_q & ~update_x & ~insert_mask)
+               | (update_x & {DEPTH{tag_set_q}})
+               | (insert_mask & {DEPTH{insert_ready_x}});
+    ready_y_q <= (ready_y_q & ~update_y & ~insert_mask)
+               | (update_y & {DEPTH{tag_set_q}})
+               | (insert_mask & {DEPTH{insert_ready_y}});
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : source
+    always_ff @(posedge clk) begin
+      if (insert_mask[i]) begin
         src_x_q[i] <= insert_src_x;
         src_y_q[i] <= insert_src_y;
-        ready_x_q[i] <= insert_ready_x;
-        ready_y_q[i] <= insert_ready_y;
         slot_x_q[i] <= insert_slot_x;
         slot_y_q[i] <= insert_slot_y;
       end else begin
-        if (match_x[i] && !tag_query_q) begin
-          ready_x_q[i] <= tag_set_q;
-          if (tag_set_q) begin
-            slot_x_q[i] <= tag_slot_q;
-          end
+        if (update_x[i] && tag_set_q) begin
+          slot_x_q[i] <= tag_slot_q;
         end
-        if (match_y[i] && !tag_query_q) begin
-          ready_y_q[i] <= tag_set_q;
-          if (tag_set_q) begin
-            slot_y_q[i] <= tag_slot_q;
-          end
+        if (update_y[i] && tag_set_q) begin
+          slot_y_q[i] <= tag_slot_q;
         end
       end
     end
@@ -190,13 +194,14 @@ module cps_dep #(
 
   // Collect the banks of resident partners for a query
   logic [7:0] partner_next;
-  logic [DEPTH-1:0][7:0] partner_of_entry;
+  logic [7:0] partner_of_entry [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : partner_entry
+    assign partner_of_entry[i] = ((8'(1) << slot_y_q[i][3:1]) & {8{valid_q[i] & match_x[i] & ready_y_q[i]}})
+                               | ((8'(1) << slot_x_q[i][3:1]) & {8{valid_q[i] & match_y[i] & ready_x_q[i]}});
+  end
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      partner_of_entry[i] = ((8'(1) << slot_y_q[i][3:1]) & {8{match_x[i] & ready_y_q[i]}})
-                          | ((8'(1) << slot_x_q[i][3:1]) & {8{match_y[i] & ready_x_q[i]}});
-    end
     partner_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
       partner_next = partner_next | partner_of_entry[i];
@@ -212,57 +217,73 @@ module cps_dep #(
     partner_banks <= partner_next;
   end
 
-  // Track age, a new entry is younger than every other
+  // Track age, row i holds a one for every later entry j > i that is younger than i
   for (genvar i = 0; i < DEPTH; i++) begin : age_row
-    for (genvar j = i + 1; j < DEPTH; j++) begin : age_column
-      always_ff @(posedge clk) begin
-        if (insert_fire && insert_select[j]) begin
-          age_q[pair_index(i, j)] <= 1'b1;
-        end else if (insert_fire && insert_select[i]) begin
-          age_q[pair_index(i, j)] <= 1'b0;
-        end
+    localparam logic [DEPTH-1:0] LATER = ~((DEPTH'(2) << i) - DEPTH'(1));
+
+    always_ff @(posedge clk) begin
+      if (insert_mask[i]) begin
+        age_q[i] <= '0;
+      end else begin
+        age_q[i] <= (age_q[i] | insert_mask) & LATER;
       end
     end
   end
 
   // Form candidates, every valid entry in oldest mode
+  for (genvar i = 0; i < DEPTH; i++) begin : candidate_entry
+    assign candidate[i] = valid_q[i] & (oldest_request
+                        | (ready_x_q[i] & ready_y_q[i]
+                           & (probe | (~bank_blocked[slot_x_q[i][3:1]] & ~bank_blocked[slot_y_q[i][3:1]]))));
+  end
+
+  // Select the oldest candidate; an older earlier entry blocks through its row, an older later one through the own row
+  logic [DEPTH-1:0] blocked_by_earlier;
+
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      candidate[i] = valid_q[i] & (oldest_request
-                   | (ready_x_q[i] & ready_y_q[i]
-                      & ~bank_blocked[slot_x_q[i][3:1]]
-                      & ~bank_blocked[slot_y_q[i][3:1]]));
+    blocked_by_earlier = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      blocked_by_earlier = blocked_by_earlier | (age_q[j] & {DEPTH{candidate[j]}});
     end
   end
 
-  // Select the oldest candidate
   for (genvar i = 0; i < DEPTH; i++) begin : select_row
-    logic [DEPTH-1:0] older;
-    for (genvar j = 0; j < DEPTH; j++) begin : select_column
-      if (j < i) begin : below
-        assign older[j] = age_q[pair_index(j, i)];
-      end else if (j > i) begin : above
-        assign older[j] = ~age_q[pair_index(i, j)];
-      end else begin : diagonal
-        assign older[j] = 1'b0;
-      end
-    end
-    assign blocked[i] = |(candidate & older);
-    assign chosen[i] = candidate[i] & ~blocked[i];
+    localparam logic [DEPTH-1:0] LATER = ~((DEPTH'(2) << i) - DEPTH'(1));
+
+    assign blocked[i] = blocked_by_earlier[i] | (|(candidate & ~age_q[i] & LATER));
   end
 
-  // Register the one-hot grant
-  assign grant_any = |grant_q & ~grant_oldest_q;
-  assign grant_enable = issue_accept & ~select_hold & ~oldest_request & ~grant_any;
-  assign grant_load = grant_enable | oldest_request;
+  assign chosen = candidate & ~blocked;
+
+  // Register the one-hot grant, or in a cycle that cannot issue probe for the oldest ready entry
+  assign grant_any = |grant_q & ~grant_oldest_q & ~grant_probe_q;
+  assign grant_enable = issue_accept & ~select_hold & ~oldest_request & ~grant_any & ~probe_due;
+  assign probe = ~oldest_request & (~issue_accept | select_hold | grant_any | probe_due);
+  assign grant_load = grant_enable | oldest_request | probe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_q <= '0;
       grant_oldest_q <= 1'b0;
+      grant_probe_q <= 1'b0;
+      grant_normal_q <= 1'b0;
     end else begin
       grant_q <= chosen & {DEPTH{grant_load}};
       grant_oldest_q <= oldest_request;
+      grant_probe_q <= probe;
+      grant_normal_q <= grant_enable;
+    end
+  end
+
+  // Probe after a select that left a ready entry waiting on a claimed bank
+  assign probe_due = grant_normal_q & ~(|grant_q) & any_ready;
+
+  // Keep fills, returns and evicts out of the banks of the oldest ready entry until it issues
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_banks <= '0;
+    end else if (grant_probe_q) begin
+      ready_banks <= ((8'(1) << grant_x_slot[3:1]) | (8'(1) << grant_y_slot[3:1])) & {8{|grant_q}};
     end
   end
 
@@ -271,13 +292,7 @@ module cps_dep #(
     if (rst) begin
       valid_q <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (insert_fire && insert_select[i]) begin
-          valid_q[i] <= 1'b1;
-        end else if (grant_enable && chosen[i]) begin
-          valid_q[i] <= 1'b0;
-        end
-      end
+      valid_q <= insert_mask | (valid_q & ~(chosen & {DEPTH{grant_enable}}));
     end
   end
 
@@ -353,11 +368,13 @@ module cps_dep #(
   assign issue_payload = payload_t'(sram_read_data);
 
   // Flag any entry with both sources resident
+  assign ready_now = |(valid_q & ready_x_q & ready_y_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       any_ready <= 1'b0;
     end else begin
-      any_ready <= |(valid_q & ready_x_q & ready_y_q);
+      any_ready <= ready_now;
     end
   end
 

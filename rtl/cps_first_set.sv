@@ -8,45 +8,47 @@ module cps_first_set #(
   output logic [BITS-1:0]  index
 );
 
-  localparam int SIZE = 1 << BITS;
+  // Split at the largest power of two below the width, the lower half wins
+  localparam int HALF = 1 << (BITS - 1);
+  localparam int UPPER = WIDTH - HALF;
 
-  logic [BITS:0][SIZE-1:0]            level_found;
-  logic [BITS:0][SIZE-1:0][BITS-1:0]  level_index;
+  if (WIDTH == 2) begin : pair
+    assign found = request[0] | request[1];
+    assign index = ~request[0];
+  end else begin : split
+    logic                 lower_found;
+    logic [BITS-2:0]      lower_index;
+    logic                 upper_found;
+    logic [BITS-2:0]      upper_index;
 
-  // Pad the request to a power of two
-  for (genvar n = 0; n < SIZE; n++) begin : leaf
-    if (n < WIDTH) begin : used
-      assign level_found[0][n] = request[n];
-    end else begin : padding
-      assign level_found[0][n] = 1'b0;
+    cps_first_set #(
+      .WIDTH (HALF)
+    ) lower (
+      .request (request[HALF-1:0]),
+      .found   (lower_found),
+      .index   (lower_index)
+    );
+
+    // Search the upper part the same way, a single bit needs no index
+    if (UPPER == 1) begin : upper_bit
+      assign upper_found = request[HALF];
+      assign upper_index = '0;
+    end else begin : upper_part
+      logic [$clog2(UPPER)-1:0] upper_short;
+
+      cps_first_set #(
+        .WIDTH (UPPER)
+      ) upper (
+        .request (request[WIDTH-1:HALF]),
+        .found   (upper_found),
+        .index   (upper_short)
+      );
+
+      assign upper_index = (BITS - 1)'(upper_short);
     end
-    assign level_index[0][n] = '0;
-  end
 
-  // Merge pairs, preferring the lower half
-  for (genvar k = 1; k <= BITS; k++) begin : level
-    for (genvar n = 0; n < SIZE; n++) begin : node
-      if (n < (SIZE >> k)) begin : merge
-        logic left_found;
-        assign left_found = level_found[k-1][2*n];
-        assign level_found[k][n] = left_found | level_found[k-1][2*n+1];
-        for (genvar b = 0; b < BITS; b++) begin : index_bit
-          if (b == k - 1) begin : top
-            assign level_index[k][n][b] = ~left_found;
-          end else if (b < k - 1) begin : lower
-            assign level_index[k][n][b] = left_found ? level_index[k-1][2*n][b] : level_index[k-1][2*n+1][b];
-          end else begin : upper
-            assign level_index[k][n][b] = 1'b0;
-          end
-        end
-      end else begin : unused
-        assign level_found[k][n] = 1'b0;
-        assign level_index[k][n] = '0;
-      end
-    end
+    assign found = lower_found | upper_found;
+    assign index = lower_found ? {1'b0, lower_index} : {1'b1, upper_index};
   end
-
-  assign found = level_found[BITS][0];
-  assign index = level_index[BITS][0];
 
 endmodule

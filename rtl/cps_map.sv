@@ -45,6 +45,8 @@ module cps_map (
   input  cps_pkg::handle_t       issue_y_handle,
   input  logic                   issue_read_done,
   input  logic                   any_ready,
+  input  logic                   ready_now,
+  input  logic [7:0]             ready_banks,
   input  logic [6:0]             backlog_count,
 
   input  logic                   fill_slot_request,
@@ -129,14 +131,14 @@ module cps_map (
   localparam logic [1:0] FLUSH_SCAN = 2'd2;
   localparam logic [1:0] FLUSH_DRAIN = 2'd3;
 
-  // Decode a handle to one line per handle
+  // Decode a handle to one line per handle, eight lines per group
   function automatic logic [HANDLE_COUNT-1:0] decode_handle(input logic [6:0] handle);
     logic [15:0] high;
     logic [7:0]  low;
     high = 16'(1) << handle[6:3];
     low = 8'(1) << handle[2:0];
-    for (int h = 0; h < HANDLE_COUNT; h++) begin
-      decode_handle[h] = high[h / 8] & low[h % 8];
+    for (int g = 0; g < 16; g++) begin
+      decode_handle[8*g +: 8] = low & {8{high[g]}};
     end
   endfunction
 
@@ -182,7 +184,7 @@ module cps_map (
   logic [1:0]                   flush_state_q;
 
   // Registered port inputs
-  logic                         hbm_req_ready_q;
+  logic                         request_taken_q;
   logic                         hbm_evict_done_q;
 
   // Readers decrement at grant
@@ -193,11 +195,11 @@ module cps_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       decrement_valid_q <= 1'b0;
-      hbm_req_ready_q <= 1'b0;
+      request_taken_q <= 1'b0;
       hbm_evict_done_q <= 1'b0;
     end else begin
       decrement_valid_q <= issue_valid;
-      hbm_req_ready_q <= hbm_req_ready;
+      request_taken_q <= hbm_req_valid & hbm_req_ready;
       hbm_evict_done_q <= hbm_evict_done;
     end
     decrement_x_q <= issue_x_handle;
@@ -277,6 +279,7 @@ module cps_map (
   logic [2:0] source_y_state;
   logic       tag_backlog_empty;
   logic       flush_busy;
+  logic       flush_active;
 
   assign op_ready = ~hold_valid_q & ~flush_busy;
 
@@ -325,6 +328,12 @@ module cps_map (
 
   logic       return_attempt;
   logic       fill_attempt;
+  logic       return_answer;
+  logic       fill_answer;
+  logic       return_late;
+  logic       fill_late;
+  logic       query_owner_return_q;
+  handle_t    fill_queue_head;
   logic       choice_partner_known;
   logic [7:0] choice_partner;
   logic [7:0] return_partner_q;
@@ -338,18 +347,20 @@ module cps_map (
   logic       choice_query;
   slot_t      choice_slot;
 
-  assign return_attempt = ((return_state_q == STREAM_IDLE) & return_slot_request)
-                        | (return_state_q == STREAM_DECIDE);
-  assign fill_attempt = ~return_attempt
-                      & (((fill_state_q == STREAM_IDLE) & fill_slot_request)
-                         | (fill_state_q == STREAM_DECIDE));
-  assign choice_partner_known = return_attempt ? (return_state_q == STREAM_DECIDE)
-                                               : (fill_state_q == STREAM_DECIDE);
-  assign choice_partner = return_attempt ? return_partner_q : fill_partner_q;
+  // Decide in the cycle the partner banks come back, or later from their copy
+  assign return_answer = (return_state_q == STREAM_WAIT) & partner_valid & query_owner_return_q;
+  assign fill_answer = (fill_state_q == STREAM_WAIT) & partner_valid & ~query_owner_return_q;
+  assign return_late = (return_state_q == STREAM_DECIDE) | return_answer;
+  assign fill_late = (fill_state_q == STREAM_DECIDE) | fill_answer;
+  assign return_attempt = ((return_state_q == STREAM_IDLE) & return_slot_request) | return_late;
+  assign fill_attempt = ~return_attempt & (((fill_state_q == STREAM_IDLE) & fill_slot_request) | fill_late);
+  assign choice_partner_known = return_late | (~return_attempt & fill_late);
+  assign choice_partner = return_late ? (return_answer ? partner_banks : return_partner_q)
+                                      : (fill_answer ? partner_banks : fill_partner_q);
 
   always_comb begin
     for (int s = 0; s < SLOT_COUNT; s++) begin
-      available[s] = ~slot_used_q[s] & ~owner_now[s / 2];
+      available[s] = ~slot_used_q[s] & ~owner_now[s / 2] & ~ready_banks[s / 2];
       both_free[s] = available[s] & ~slot_used_q[s ^ 1];
       away_from_partner[s] = available[s] & ~choice_partner[s / 2];
     end
@@ -377,6 +388,36 @@ module cps_map (
   assign choice_found = choice_any & ((|both_free) | choice_partner_known);
   assign choice_query = choice_any & ~(|both_free) & ~choice_partner_known;
 
+  // Repeat the choice for a return that waited on its query, so the grant passed on does not depend on requests
+  logic [7:0]            late_partner;
+  logic [SLOT_COUNT-1:0] late_away;
+  logic [SLOT_COUNT-1:0] late_mask;
+  logic                  late_any;
+  slot_t                 late_slot;
+
+  assign late_partner = return_answer ? partner_banks : return_partner_q;
+
+  always_comb begin
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      late_away[s] = available[s] & ~late_partner[s / 2];
+    end
+    if (|both_free) begin
+      late_mask = both_free;
+    end else if (|late_away) begin
+      late_mask = late_away;
+    end else begin
+      late_mask = available;
+    end
+  end
+
+  cps_first_set #(
+    .WIDTH (SLOT_COUNT)
+  ) late_finder (
+    .request (late_mask),
+    .found   (late_any),
+    .index   (late_slot)
+  );
+
   // Tag queue, one pending tag per producer
 
   logic       return_tag_new;
@@ -403,7 +444,6 @@ module cps_map (
   logic       query_for_return;
   handle_t    query_handle;
   logic       query_load;
-  logic       query_owner_return_q;
   logic       query_inflight_q;
 
   assign tag_backlog_empty = ~(|tag_pending_q);
@@ -432,9 +472,16 @@ module cps_map (
                          : tag_source_data[2];
   assign tag_chosen_set = ~tag_chosen[2];
 
-  assign query_for_return = (return_state_q == STREAM_QUERY);
-  assign query_want = query_for_return | (fill_state_q == STREAM_QUERY);
-  assign query_handle = query_for_return ? return_handle_q : fill_handle_q;
+  // Send the query in the cycle of the request when the tag bus is free
+  logic return_query_now;
+  logic fill_query_now;
+
+  assign return_query_now = (return_state_q == STREAM_IDLE) & return_attempt & choice_query;
+  assign fill_query_now = (fill_state_q == STREAM_IDLE) & fill_attempt & choice_query;
+  assign query_for_return = (return_state_q == STREAM_QUERY) | return_query_now;
+  assign query_want = query_for_return | (fill_state_q == STREAM_QUERY) | fill_query_now;
+  assign query_handle = query_for_return ? ((return_state_q == STREAM_IDLE) ? return_handle : return_handle_q)
+                                         : ((fill_state_q == STREAM_IDLE) ? fill_queue_head : fill_handle_q);
   assign query_load = query_want & ~(|tag_available) & ~query_inflight_q;
 
   assign tag_valid = (|tag_available) | query_load;
@@ -463,7 +510,6 @@ module cps_map (
   // Fill and evict queues
 
   logic    fill_queue_push;
-  handle_t fill_queue_head;
   logic    fill_queue_pop;
   logic    fill_queue_empty;
   logic    fill_queue_full;
@@ -533,7 +579,9 @@ module cps_map (
       fill_discard <= fill_discard_fire;
       case (fill_state_q)
         STREAM_IDLE: begin
-          if (fill_attempt && choice_query) begin
+          if (fill_query_now && query_load && !query_for_return) begin
+            fill_state_q <= STREAM_WAIT;
+          end else if (fill_query_now) begin
             fill_state_q <= STREAM_QUERY;
           end else if (fill_decide) begin
             fill_state_q <= STREAM_WRITE;
@@ -545,7 +593,9 @@ module cps_map (
           end
         end
         STREAM_WAIT: begin
-          if (partner_valid && !query_owner_return_q) begin
+          if (fill_decide) begin
+            fill_state_q <= STREAM_WRITE;
+          end else if (fill_answer) begin
             fill_state_q <= STREAM_DECIDE;
           end
         end
@@ -589,11 +639,19 @@ module cps_map (
 
   logic return_decide;
   logic return_grant_fire;
+  logic return_grant_late;
+  logic return_grant_q;
+  slot_t return_grant_slot_q;
   logic return_done_event;
   logic return_drain_accept;
 
   assign return_decide = return_attempt & ~(choice_query & (return_state_q == STREAM_IDLE));
   assign return_grant_fire = return_decide & choice_found;
+
+  // Pass a grant that waited for the partner query straight to the return stream, it is a cycle late already
+  assign return_grant_late = return_late & late_any;
+  assign return_slot_grant = return_grant_q | return_grant_late;
+  assign return_slot = return_grant_late ? late_slot : return_grant_slot_q;
   assign return_done_event = (return_state_q == STREAM_WRITE) & return_write_done;
   assign return_tag_new = return_done_event;
 
@@ -601,14 +659,16 @@ module cps_map (
     if (rst) begin
       return_state_q <= STREAM_IDLE;
       return_owner_q <= '0;
-      return_slot_grant <= 1'b0;
+      return_grant_q <= 1'b0;
       return_to_evict <= 1'b0;
     end else begin
-      return_slot_grant <= return_grant_fire | return_drain_accept;
+      return_grant_q <= (return_grant_fire & ~return_late) | return_drain_accept;
       return_to_evict <= return_drain_accept;
       case (return_state_q)
         STREAM_IDLE: begin
-          if (return_attempt && choice_query) begin
+          if (return_query_now && query_load) begin
+            return_state_q <= STREAM_WAIT;
+          end else if (return_query_now) begin
             return_state_q <= STREAM_QUERY;
           end else if (return_grant_fire) begin
             return_state_q <= STREAM_WRITE;
@@ -621,15 +681,10 @@ module cps_map (
             return_state_q <= STREAM_WAIT;
           end
         end
-        STREAM_WAIT: begin
-          if (partner_valid && query_owner_return_q) begin
-            return_state_q <= STREAM_DECIDE;
-          end
-        end
-        STREAM_DECIDE: begin
+        STREAM_WAIT, STREAM_DECIDE: begin
           if (return_grant_fire) begin
             return_state_q <= STREAM_WRITE;
-          end else begin
+          end else if (return_decide) begin
             return_state_q <= STREAM_DRAIN_WAIT;
           end
         end
@@ -659,7 +714,7 @@ module cps_map (
     end
     if (return_grant_fire) begin
       return_slot_q <= choice_slot;
-      return_slot <= choice_slot;
+      return_grant_slot_q <= choice_slot;
     end
     if (partner_valid && query_owner_return_q) begin
       return_partner_q <= partner_banks;
@@ -774,14 +829,33 @@ module cps_map (
   assign fill_demand = fill_pick_found_q;
 
   // Keep two slots free while fills or results are expected
-  assign victim_need = ~flush_busy
+  assign victim_need = ~flush_active
                      & (break_strike
                         | ((free_effective < 5'd2) & (fill_demand | (pend_count_q != 8'd0))));
 
   // Check the picks again, they are two cycles old
   assign clean_ok = clean_found_q & clean_eligible[clean_pick_q];
   assign dirty_ok = dirty_found_q & dirty_eligible[dirty_pick_q] & (evict_state_q == EVICT_IDLE);
-  assign victim_guard = victim_need & tag_backlog_empty & (victim_wait_q == 2'd0);
+  // Take a read handle only with no entry ready, no set tag in the tag register and no completion pending
+  logic set_tag_sent_q;
+  logic busy_victim_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_tag_sent_q <= 1'b0;
+    end else begin
+      set_tag_sent_q <= tag_valid & tag_set & ~tag_query;
+    end
+  end
+
+  assign busy_victim_ok = ~ready_now
+                        & ~set_tag_sent_q
+                        & (return_state_q != STREAM_WRITE)
+                        & ~((fill_state_q == STREAM_WRITE) & ~fill_discard_q);
+  assign victim_guard = victim_need
+                      & tag_backlog_empty
+                      & (victim_wait_q == 2'd0)
+                      & (~break_strike | busy_victim_ok);
   assign victim_drop = victim_guard & clean_ok;
   assign victim_start_evict = victim_guard & ~clean_ok & dirty_ok;
 
@@ -810,6 +884,9 @@ module cps_map (
   logic       flush_evict;
 
   assign flush_busy = (flush_state_q != FLUSH_IDLE);
+
+  // Keep fills and victims running while the last operations drain
+  assign flush_active = (flush_state_q == FLUSH_SCAN) | (flush_state_q == FLUSH_DRAIN);
   assign flush_ready = (flush_state_q == FLUSH_IDLE);
   assign flush_handle = slot_handle_q[flush_pointer_q];
   assign flush_handle_state = state_q[flush_handle];
@@ -894,7 +971,7 @@ module cps_map (
   // Merge victim and flush actions
   assign victim_fire = victim_drop | victim_start_evict | flush_drop | flush_evict;
   assign victim_evict = victim_start_evict | flush_evict;
-  assign victim_handle = flush_busy ? flush_handle
+  assign victim_handle = flush_active ? flush_handle
                        : victim_drop ? clean_pick_q
                        : dirty_pick_q;
   assign victim_slot = slot_q[victim_handle];
@@ -911,7 +988,8 @@ module cps_map (
 
   assign evict_try = (evict_state_q == EVICT_PENDING)
                    & ~evict_busy_q
-                   & ~owner_registered[evict_slot_q[3:1]];
+                   & ~owner_registered[evict_slot_q[3:1]]
+                   & ~ready_banks[evict_slot_q[3:1]];
   assign evict_claim = evict_try & ~return_attempt & ~fill_attempt & ~issue_now_banks[evict_slot_q[3:1]];
   assign evict_slot_done = (evict_state_q == EVICT_STREAM) & evict_stream_done;
 
@@ -949,11 +1027,11 @@ module cps_map (
   assign request_fill_ok = fill_launch_ok
                          & ~fill_queue_full
                          & ({2'b0, fill_queue_count} < free_count)
-                         & ~flush_busy;
+                         & ~flush_active;
   assign request_launch = (request_state_q == REQUEST_IDLE)
                         & (request_slot_ok | request_drain_ok | request_fill_ok);
   assign fill_launch = (request_state_q == REQUEST_IDLE) & ~request_slot_ok & ~request_drain_ok & request_fill_ok;
-  assign request_accept = (request_state_q == REQUEST_CHECK) & hbm_req_ready_q;
+  assign request_accept = (request_state_q == REQUEST_CHECK) & request_taken_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -961,6 +1039,7 @@ module cps_map (
       hbm_req_valid <= 1'b0;
       hbm_req_evict <= 1'b0;
       request_kind_q <= KIND_FILL;
+      request_handle_q <= '0;
     end else begin
       case (request_state_q)
         REQUEST_IDLE: begin
@@ -979,25 +1058,22 @@ module cps_map (
             end
           end
         end
-        // Drop valid for a cycle to learn from the registered ready whether it was taken
+        // Hold the request until the fabric takes it, then apply it a cycle later
         REQUEST_SEND: begin
-          request_state_q <= REQUEST_CHECK;
-          hbm_req_valid <= 1'b0;
-        end
-        default: begin
-          if (hbm_req_ready_q) begin
-            request_state_q <= REQUEST_IDLE;
-          end else begin
-            request_state_q <= REQUEST_SEND;
-            hbm_req_valid <= 1'b1;
+          if (hbm_req_ready) begin
+            request_state_q <= REQUEST_CHECK;
+            hbm_req_valid <= 1'b0;
           end
         end
+        default: begin
+          request_state_q <= REQUEST_IDLE;
+        end
       endcase
-    end
-    if (request_launch) begin
-      request_handle_q <= request_slot_ok ? evict_handle_q
-                        : request_drain_ok ? return_handle_q
-                        : fill_launch_handle;
+      if (request_launch) begin
+        request_handle_q <= request_slot_ok ? evict_handle_q
+                          : request_drain_ok ? return_handle_q
+                          : fill_launch_handle;
+      end
     end
   end
 
@@ -1074,7 +1150,7 @@ module cps_map (
                & (return_state_q == STREAM_IDLE)
                & (evict_state_q == EVICT_IDLE)
                & ~evict_busy_q
-               & ~flush_busy;
+               & ~flush_active;
 
   assign oldest_request = (break_state_q == BREAK_ASK);
 

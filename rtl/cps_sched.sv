@@ -77,6 +77,8 @@ module cps_sched #(
   cps_pkg::handle_t      issue_x_handle;
   cps_pkg::handle_t      issue_y_handle;
   logic                  any_ready;
+  logic                  ready_now;
+  logic [7:0]            ready_banks;
 
   cps_dep #(
     .BACKLOG_DEPTH (BACKLOG_DEPTH)
@@ -114,6 +116,8 @@ module cps_sched #(
     .issue_payload_valid (issue_payload_valid),
     .issue_payload       (issue_payload),
     .any_ready           (any_ready),
+    .ready_now           (ready_now),
+    .ready_banks         (ready_banks),
     .backlog_count       (backlog_count)
   );
 
@@ -157,6 +161,8 @@ module cps_sched #(
     .issue_y_handle      (issue_y_handle),
     .issue_read_done     (issue_read_done),
     .any_ready           (any_ready),
+    .ready_now           (ready_now),
+    .ready_banks         (ready_banks),
     .backlog_count       (backlog_count),
     .fill_slot_request   (fill_slot_request),
     .fill_slot_grant     (fill_slot_grant),
