@@ -27,7 +27,6 @@ module cps_bank #(
 
   // Evict reads
   input  logic         evict_read,
-  input  logic         evict_hold,
   input  logic [2:0]   evict_bank,
   input  logic [7:0]   evict_address,
 
@@ -43,62 +42,92 @@ module cps_bank #(
     issue_hold <= issue_hold_next;
   end
 
-  // Register the next block read under the hold
+  // Decode the requests that address this bank
+  logic       fill_hit;
+  logic       return_hit;
+  logic       evict_hit;
+  logic       write_hit;
+  logic       other_hit;
+  logic       issue_x_hit;
+  logic       issue_y_hit;
   logic       issue_read_next;
   logic [7:0] issue_address_next;
-  logic       address_clock;
-  logic       issue_read;
-  logic [7:0] issue_address;
-
-  assign issue_read_next = (issue_read_x && issue_x_bank == BANK) || (issue_read_y && issue_y_bank == BANK);
-  assign issue_address_next = (issue_read_x && issue_x_bank == BANK) ? issue_x_address : issue_y_address;
-
-  cps_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (!issue_hold || rst),
-    .test_enable (scan_en),
-    .gated_clock (address_clock)
-  );
-
-  always_ff @(posedge address_clock) begin
-    if (rst) begin
-      issue_read <= 1'b0;
-    end else begin
-      issue_read <= issue_read_next;
-    end
-    issue_address <= issue_address_next;
-  end
-
-  // Select the stream that owns the bank
-  logic fill_hit;
-  logic return_hit;
-  logic evict_hit;
-  logic issue_hit;
-  logic chip_enable;
-  logic write_enable;
-  logic [7:0] address;
-  logic [255:0] write_data;
-  logic [255:0] read_data;
+  logic [7:0] other_address;
 
   assign fill_hit = fill_write && fill_bank == BANK;
   assign return_hit = return_write && return_bank == BANK;
   assign evict_hit = evict_read && evict_bank == BANK;
-  assign issue_hit = issue_read && !issue_hold;
-  assign chip_enable = fill_hit || return_hit || evict_hit || issue_hit;
-  assign write_enable = fill_hit || return_hit;
-  assign write_data = return_hit ? return_data : fill_data;
+  assign write_hit = fill_hit || return_hit;
+  assign other_hit = write_hit || evict_hit;
+  assign issue_x_hit = issue_read_x && issue_x_bank == BANK;
+  assign issue_y_hit = issue_read_y && issue_y_bank == BANK;
+  assign issue_read_next = issue_x_hit || issue_y_hit;
+  assign issue_address_next = issue_x_hit ? issue_x_address : issue_y_address;
 
   always_comb begin
     if (fill_hit) begin
-      address = fill_address;
+      other_address = fill_address;
     end else if (return_hit) begin
-      address = return_address;
-    end else if (evict_hit) begin
-      address = evict_address;
+      other_address = return_address;
     end else begin
-      address = issue_address;
+      other_address = evict_address;
     end
   end
+
+  // Keep a block read that waits out a hold
+  logic issue_read;
+  logic issue_read_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_read <= 1'b0;
+    end else if (!issue_hold) begin
+      issue_read <= issue_read_next;
+    end
+  end
+
+  assign issue_read_pending = issue_hold ? issue_read : issue_read_next;
+
+  // Register every macro input beside the macro
+  // The macro clock runs ahead of these registers, so nothing may sit between them and the pins. A write therefore
+  // reaches the macro a cycle after its request, and the address is kept through a hold, when the block read owns
+  // the bank.
+  logic         chip_enable;
+  logic         write_enable;
+  logic         access_by_evict;
+  logic [7:0]   address;
+  logic [255:0] write_data;
+  logic         write_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chip_enable <= 1'b0;
+      write_enable <= 1'b0;
+      access_by_evict <= 1'b0;
+    end else begin
+      chip_enable <= other_hit || (issue_read_pending && !issue_hold_next);
+      write_enable <= write_hit;
+      access_by_evict <= evict_hit;
+    end
+    if (other_hit) begin
+      address <= other_address;
+    end else if (!issue_hold) begin
+      address <= issue_address_next;
+    end
+  end
+
+  cps_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_hit),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_data <= fill_hit ? fill_data : return_data;
+  end
+
+  logic [255:0] read_data;
 
   cps_sram_256x256 u_memory (
     .clk          (clk),
@@ -110,6 +139,7 @@ module cps_bank #(
   );
 
   // Track whose read data is on the output
+  // Evict reads never hold here, since the evict port has room for every read it starts.
   logic read_valid;
   logic read_by_evict;
   logic read_hold;
@@ -119,16 +149,14 @@ module cps_bank #(
       read_valid <= 1'b0;
       read_by_evict <= 1'b0;
     end else begin
-      read_valid <= evict_hit || issue_hit;
-      if (evict_hit) begin
-        read_by_evict <= 1'b1;
-      end else if (issue_hit) begin
-        read_by_evict <= 1'b0;
+      read_valid <= chip_enable && !write_enable;
+      if (chip_enable && !write_enable) begin
+        read_by_evict <= access_by_evict;
       end
     end
   end
 
-  assign read_hold = read_by_evict ? evict_hold : issue_hold;
+  assign read_hold = issue_hold && !read_by_evict;
 
   // Catch the word on the output in the first held cycle
   logic         skid_clock;
@@ -179,6 +207,6 @@ module cps_bank #(
     end
   end
 
-  assign busy = read_valid || skid_full || capture_valid;
+  assign busy = issue_read || (chip_enable && !write_enable) || read_valid || skid_full || capture_valid;
 
 endmodule

@@ -137,7 +137,7 @@ module cps_datapath
   logic [255:0] return_data;
   logic         drain_valid;
   logic         drain_last;
-  logic         drain_take;
+  logic         drain_ready;
 
   cps_return u_return (
     .clk                 (clk),
@@ -160,7 +160,7 @@ module cps_datapath
     .return_data         (return_data),
     .drain_valid         (drain_valid),
     .drain_last          (drain_last),
-    .drain_take          (drain_take)
+    .drain_ready         (drain_ready)
   );
 
   // HBM fill and evict streams
@@ -169,7 +169,6 @@ module cps_datapath
   logic [7:0]   fill_address;
   logic [255:0] fill_data;
   logic         evict_read;
-  logic         evict_hold;
   logic [2:0]   evict_bank;
   logic [7:0]   evict_address;
   logic [7:0]   evict_select;
@@ -200,7 +199,6 @@ module cps_datapath
     .fill_address      (fill_address),
     .fill_data         (fill_data),
     .evict_read        (evict_read),
-    .evict_hold        (evict_hold),
     .evict_bank        (evict_bank),
     .evict_address     (evict_address),
     .evict_select      (evict_select),
@@ -209,7 +207,7 @@ module cps_datapath
     .drain_valid       (drain_valid),
     .drain_last        (drain_last),
     .drain_data        (return_data),
-    .drain_take        (drain_take)
+    .drain_ready       (drain_ready)
   );
 
   // Slot banks
@@ -238,7 +236,6 @@ module cps_datapath
       .return_address  (return_address),
       .return_data     (return_data),
       .evict_read      (evict_read),
-      .evict_hold      (evict_hold),
       .evict_bank      (evict_bank),
       .evict_address   (evict_address),
       .captured_word   (bank_words[256*b +: 256]),

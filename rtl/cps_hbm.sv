@@ -35,7 +35,6 @@ module cps_hbm
   output logic [7:0]   fill_address,
   output logic [255:0] fill_data,
   output logic         evict_read,
-  output logic         evict_hold,
   output logic [2:0]   evict_bank,
   output logic [7:0]   evict_address,
   output logic [7:0]   evict_select,
@@ -46,7 +45,7 @@ module cps_hbm
   input  logic         drain_valid,
   input  logic         drain_last,
   input  logic [255:0] drain_data,
-  output logic         drain_take
+  output logic         drain_ready
 );
 
   // Capture fill beats at the port
@@ -145,34 +144,26 @@ module cps_hbm
     end
   end
 
-  // Hold the evict reads while the skid register is full
-  // The hold is a register, so one more beat can arrive in the cycle the port stops, and the skid register takes it.
-  logic         skid_valid;
-  logic         skid_last;
-  logic [255:0] skid_data;
-
-  assign evict_hold = skid_valid;
-
   // Evict stream state
   logic       evict_active;
   logic       evict_return;
   logic       evict_waiting;
   logic       reads_left;
   logic [6:0] read_beat;
-  logic       evict_advance;
   slot_t      evict_slot_held;
+  logic       space_left;
+  logic       drain_take;
+  logic       pop;
 
-  assign evict_advance = !evict_hold;
   assign evict_bank = evict_slot_held[3:1];
-  assign evict_select = 8'd1 << evict_slot_held[3:1];
+  assign evict_address = {evict_slot_held[0], read_beat};
 
-  // Address stage of the evict reads
-  logic address_valid;
-  logic address_last;
-  logic read_start;
-
-  assign read_start = evict_advance && evict_active && !evict_return && !evict_waiting && reads_left;
-  assign evict_read = address_valid && evict_advance;
+  // Start a read or take a drained beat only with room for it at the port
+  // Reads in flight never stop, so the stage register and the port queue must hold every beat started and not yet
+  // taken by the fabric.
+  assign evict_read = space_left && evict_active && !evict_return && !evict_waiting && reads_left;
+  assign drain_ready = space_left && evict_active && evict_return;
+  assign drain_take = drain_ready && drain_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,7 +171,6 @@ module cps_hbm
       evict_waiting <= 1'b0;
       reads_left <= 1'b0;
       read_beat <= '0;
-      address_valid <= 1'b0;
     end else begin
       if (evict_start) begin
         evict_active <= 1'b1;
@@ -194,28 +184,45 @@ module cps_hbm
         if (evict_waiting && !bank_busy[evict_slot_held[3:1]]) begin
           evict_waiting <= 1'b0;
         end
-        if (read_start) begin
+        if (evict_read) begin
           read_beat <= read_beat + 7'd1;
           if (read_beat == 7'd127) begin
             reads_left <= 1'b0;
           end
         end
       end
-      if (evict_advance) begin
-        address_valid <= read_start;
-      end
     end
     if (evict_start) begin
       evict_slot_held <= evict_slot;
+      evict_select <= 8'd1 << evict_slot[3:1];
       evict_return <= evict_from_return;
-    end
-    if (evict_advance) begin
-      evict_address <= {evict_slot_held[0], read_beat};
-      address_last <= read_beat == 7'd127;
     end
   end
 
-  // Tag each read through the SRAM output and capture stages
+  // Count the room left for beats started
+  // The stage register and five queue entries cover the six cycles from a read start to the reuse of its place at
+  // full rate.
+  localparam int QUEUE_DEPTH = 5;
+  localparam logic [2:0] PLACES = 3'(QUEUE_DEPTH + 1);
+
+  logic [2:0] space;
+  logic [2:0] space_next;
+
+  assign space_next = space - 3'(evict_read || drain_take) + 3'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      space <= PLACES;
+      space_left <= 1'b1;
+    end else begin
+      space <= space_next;
+      space_left <= space_next != 3'd0;
+    end
+  end
+
+  // Follow each read through the bank register, the macro and the capture register
+  logic memory_valid;
+  logic memory_last;
   logic sram_valid;
   logic sram_last;
   logic capture_valid;
@@ -223,81 +230,115 @@ module cps_hbm
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      memory_valid <= 1'b0;
       sram_valid <= 1'b0;
       capture_valid <= 1'b0;
-    end else if (evict_advance) begin
-      sram_valid <= address_valid;
+    end else begin
+      memory_valid <= evict_read;
+      sram_valid <= memory_valid;
       capture_valid <= sram_valid;
     end
-    if (evict_advance) begin
-      sram_last <= address_last;
-      capture_last <= sram_last;
-    end
+    memory_last <= read_beat == 7'd127;
+    sram_last <= memory_last;
+    capture_last <= sram_last;
   end
 
-  // Select the incoming beat, from a bank or from the return FIFO
+  // Register the incoming beat behind the crossbar, from a bank or from the return FIFO
   logic         incoming_valid;
   logic         incoming_last;
   logic [255:0] incoming_data;
+  logic         stage_valid;
+  logic         stage_last;
+  logic [255:0] stage_data;
+  logic         stage_move;
+  logic         stage_clock;
 
-  assign drain_take = evict_advance && evict_active && evict_return && drain_valid;
-  assign incoming_valid = (evict_advance && capture_valid) || drain_take;
+  assign incoming_valid = capture_valid || drain_take;
   assign incoming_last = evict_return ? drain_last : capture_last;
   assign incoming_data = evict_return ? drain_data : evict_word;
 
-  // Move the output register and the skid register on the port ready
-  // hbm_evict_ready reaches only these enables and flags within its cycle, which its 500 ps input budget allows.
-  logic output_last;
-  logic output_free;
-  logic output_load;
-  logic skid_load;
-  logic output_clock;
-  logic skid_clock;
-
-  assign output_free = !hbm_evict_valid || hbm_evict_ready;
-  assign output_load = output_free && (skid_valid || incoming_valid);
-  assign skid_load = incoming_valid && !output_free;
-
-  cps_clock_gate u_output_gate (
+  cps_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (incoming_valid),
     .test_enable (scan_en),
-    .gated_clock (output_clock)
+    .gated_clock (stage_clock)
   );
 
-  always_ff @(posedge output_clock) begin
-    hbm_evict_data <= skid_valid ? skid_data : incoming_data;
-    output_last <= skid_valid ? skid_last : incoming_last;
+  always_ff @(posedge stage_clock) begin
+    stage_data <= incoming_data;
+    stage_last <= incoming_last;
   end
 
-  cps_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clock (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_data <= incoming_data;
-    skid_last <= incoming_last;
-  end
-
-  // Track the output and skid beats, and report the last beat taken
   always_ff @(posedge clk) begin
     if (rst) begin
-      hbm_evict_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= incoming_valid || (stage_valid && !stage_move);
+    end
+  end
+
+  // Queue the beats for the port, entry 0 is the output register
+  // hbm_evict_ready reaches only the entry enables and the occupancy within its cycle, which its 500 ps input budget
+  // allows. Every data select comes from the occupancy register.
+  logic [QUEUE_DEPTH-1:0] occupied;
+  logic [QUEUE_DEPTH-1:0] occupied_below;
+  logic [255:0]           entry_data [QUEUE_DEPTH];
+  logic                   entry_last [QUEUE_DEPTH];
+
+  assign occupied_below = {occupied[QUEUE_DEPTH-2:0], 1'b1};
+  assign pop = occupied[0] && hbm_evict_ready;
+  assign stage_move = stage_valid && (!occupied[QUEUE_DEPTH-1] || pop);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic         load;
+    logic         clock;
+    logic [255:0] data;
+    logic         last;
+
+    assign load = (pop && occupied[i]) || (stage_valid && !occupied[i] && occupied_below[i]);
+
+    cps_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clock (clock)
+    );
+
+    if (i == QUEUE_DEPTH - 1) begin : g_tail
+      always_ff @(posedge clock) begin
+        data <= stage_data;
+        last <= stage_last;
+      end
+    end else begin : g_inner
+      logic take_stage;
+
+      assign take_stage = !occupied[i+1];
+
+      always_ff @(posedge clock) begin
+        data <= take_stage ? stage_data : entry_data[i+1];
+        last <= take_stage ? stage_last : entry_last[i+1];
+      end
+    end
+
+    assign entry_data[i] = data;
+    assign entry_last[i] = last;
+  end
+
+  assign hbm_evict_valid = occupied[0];
+  assign hbm_evict_data = entry_data[0];
+
+  // Track the occupancy, and report the last beat taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupied <= '0;
       evict_stream_done <= 1'b0;
     end else begin
-      if (output_free) begin
-        hbm_evict_valid <= skid_valid || incoming_valid;
+      if (stage_move && !pop) begin
+        occupied <= {occupied[QUEUE_DEPTH-2:0], 1'b1};
+      end else if (pop && !stage_move) begin
+        occupied <= {1'b0, occupied[QUEUE_DEPTH-1:1]};
       end
-      if (output_free) begin
-        skid_valid <= 1'b0;
-      end else if (incoming_valid) begin
-        skid_valid <= 1'b1;
-      end
-      evict_stream_done <= hbm_evict_valid && hbm_evict_ready && output_last;
+      evict_stream_done <= pop && entry_last[0];
     end
   end
 

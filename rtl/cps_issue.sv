@@ -113,13 +113,13 @@ module cps_issue
   slot_t      address_y_slot;
   logic [1:0] address_mode;
   logic [6:0] address_beat;
+  logic [6:0] address_beat_plus;
   logic       address_part;
   logic       address_first;
   logic       address_last;
   logic       address_penultimate;
   logic       address_more;
 
-  assign address_last = address_valid && address_beat == 7'd127 && (address_mode != MODE_ALTERNATE || address_part);
   assign address_penultimate = address_valid && ((address_mode == MODE_ALTERNATE) ? (address_beat == 7'd127 && !address_part) : (address_beat == 7'd126));
   assign address_more = address_valid && !address_last;
 
@@ -136,6 +136,9 @@ module cps_issue
   logic [6:0] next_beat;
   logic       next_part;
   logic       next_first;
+  logic       next_read_x;
+  logic       next_read_y;
+  logic       next_last;
 
   assign start_x_slot = pending_valid ? pending_x_slot : issue_x_slot;
   assign start_y_slot = pending_valid ? pending_y_slot : issue_y_slot;
@@ -151,9 +154,11 @@ module cps_issue
         next_beat = address_beat;
         next_part = 1'b1;
       end else begin
-        next_beat = address_beat + 7'd1;
+        next_beat = address_beat_plus;
         next_part = 1'b0;
       end
+      next_read_x = address_mode != MODE_ALTERNATE || !next_part;
+      next_read_y = address_mode == MODE_DUAL || (address_mode == MODE_ALTERNATE && next_part);
     end else begin
       next_valid = pending_valid || issue_valid;
       next_x_slot = start_x_slot;
@@ -161,6 +166,8 @@ module cps_issue
       next_first = 1'b1;
       next_beat = 7'd0;
       next_part = 1'b0;
+      next_read_x = 1'b1;
+      next_read_y = 1'b1;
       if (start_x_slot == start_y_slot) begin
         next_mode = MODE_SINGLE;
       end else if (start_x_slot[3:1] == start_y_slot[3:1]) begin
@@ -171,26 +178,34 @@ module cps_issue
     end
   end
 
+  assign next_last = next_valid && next_beat == 7'd127 && (next_mode != MODE_ALTERNATE || next_part);
+
   // Broadcast the next read to the banks
-  assign issue_read_x = next_valid && (next_mode != MODE_ALTERNATE || !next_part);
-  assign issue_read_y = next_valid && (next_mode == MODE_DUAL || (next_mode == MODE_ALTERNATE && next_part));
+  // The first read of a block asks for x and y without its mode, which arrives late with the grant. A bank that
+  // holds both sources reads x first, as every mode requires.
+  assign issue_read_x = next_valid && next_read_x;
+  assign issue_read_y = next_valid && next_read_y;
   assign issue_x_bank = next_x_slot[3:1];
   assign issue_y_bank = next_y_slot[3:1];
   assign issue_x_address = {next_x_slot[0], next_beat};
   assign issue_y_address = {next_y_slot[0], next_beat};
 
   // Advance the address stage
+  // The last-read flag and the following beat are registered here, so that the next read is chosen by a register.
   always_ff @(posedge clk) begin
     if (rst) begin
       address_valid <= 1'b0;
+      address_last <= 1'b0;
     end else if (advance) begin
       address_valid <= next_valid;
+      address_last <= next_last;
     end
     if (advance) begin
       address_x_slot <= next_x_slot;
       address_y_slot <= next_y_slot;
       address_mode <= next_mode;
       address_beat <= next_beat;
+      address_beat_plus <= next_beat + 7'd1;
       address_part <= next_part;
       address_first <= next_first;
     end
@@ -225,7 +240,7 @@ module cps_issue
   always_comb begin
     if (advance) begin
       address_valid_after = next_valid;
-      address_last_after = next_valid && next_beat == 7'd127 && (next_mode != MODE_ALTERNATE || next_part);
+      address_last_after = next_last;
       address_penultimate_after = next_valid && ((next_mode == MODE_ALTERNATE) ? (next_beat == 7'd127 && !next_part) : (next_beat == 7'd126));
     end else begin
       address_valid_after = address_valid;
@@ -292,25 +307,16 @@ module cps_issue
     end
   end
 
-  // Catch the block payload and read its table entry
+  // Catch the block payload
   // These registers are not held, so a payload or table read in flight always lands.
-  logic [7:0]  block_func;
   logic [4:0]  block_weight_a;
   logic [4:0]  block_weight_b;
   logic [4:0]  block_constant;
   logic [6:0]  block_dest;
   logic [63:0] block_lut;
-  logic        table_read;
-  logic        table_read_valid;
-  logic        table_write_pending;
-  logic [7:0]  table_write_address;
-  logic [63:0] table_write_word;
-  logic [63:0] table_read_data;
-  logic        lut_clock;
 
   always_ff @(posedge clk) begin
     if (issue_payload_valid) begin
-      block_func <= issue_payload.func;
       block_weight_a <= issue_payload.weight_a;
       block_weight_b <= issue_payload.weight_b;
       block_constant <= issue_payload.constant;
@@ -318,19 +324,20 @@ module cps_issue
     end
   end
 
+  // Accept a table write and keep it until the table is free
+  logic        table_write_pending;
+  logic [7:0]  table_write_address;
+  logic [63:0] table_write_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_read <= 1'b0;
-      table_read_valid <= 1'b0;
       table_write_pending <= 1'b0;
       table_write_ready <= 1'b0;
     end else begin
-      table_read <= issue_payload_valid;
-      table_read_valid <= table_read;
       if (table_write_valid && table_write_ready) begin
         table_write_pending <= 1'b1;
         table_write_ready <= 1'b0;
-      end else if (table_write_pending && !table_read) begin
+      end else if (table_write_pending && !issue_payload_valid) begin
         table_write_pending <= 1'b0;
         table_write_ready <= 1'b1;
       end else begin
@@ -343,12 +350,36 @@ module cps_issue
     end
   end
 
-  // Give the block read priority over a table write, which then lands a cycle later
+  // Register the table inputs beside the macro, the block read ahead of a waiting write
+  logic        table_enable;
+  logic        table_write;
+  logic [7:0]  table_address;
+  logic        table_read_valid;
+  logic [63:0] table_read_data;
+  logic        lut_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_enable <= 1'b0;
+      table_write <= 1'b0;
+      table_read_valid <= 1'b0;
+    end else begin
+      table_enable <= issue_payload_valid || table_write_pending;
+      table_write <= !issue_payload_valid && table_write_pending;
+      table_read_valid <= table_enable && !table_write;
+    end
+    if (issue_payload_valid) begin
+      table_address <= issue_payload.func;
+    end else if (table_write_pending) begin
+      table_address <= table_write_address;
+    end
+  end
+
   cps_sram_256x64 u_table (
     .clk          (clk),
-    .chip_enable  (table_read || table_write_pending),
-    .write_enable (!table_read && table_write_pending),
-    .address      (table_read ? block_func : table_write_address),
+    .chip_enable  (table_enable),
+    .write_enable (table_write),
+    .address      (table_address),
     .write_data   (table_write_word),
     .read_data    (table_read_data)
   );
@@ -432,28 +463,35 @@ module cps_issue
   always_ff @(posedge clk) begin
     if (rst) begin
       bsi_valid <= 1'b0;
+      bsi_first <= 1'b0;
+      bsi_last <= 1'b0;
       blocks_issued <= '0;
     end else begin
       bsi_valid <= beat_load;
+      if (advance) begin
+        bsi_first <= product_first;
+        bsi_last <= product_last;
+      end
       if (beat_load && product_first) begin
         blocks_issued <= blocks_issued + 16'd1;
       end
     end
-    if (advance) begin
-      bsi_first <= product_first;
-      bsi_last <= product_last;
-    end
   end
 
+  // Clear the handle in reset, so that the port is known before the first block
   cps_clock_gate u_output_block_gate (
     .clk         (clk),
-    .enable      (beat_load && product_first),
+    .enable      ((beat_load && product_first) || rst),
     .test_enable (scan_en),
     .gated_clock (output_block_clock)
   );
 
   always_ff @(posedge output_block_clock) begin
-    bsi_handle <= product_dest;
+    if (rst) begin
+      bsi_handle <= '0;
+    end else begin
+      bsi_handle <= product_dest;
+    end
     bsi_lut <= product_lut;
   end
 

@@ -30,7 +30,7 @@ module cps_return
   // Drain into the evict stream
   output logic         drain_valid,
   output logic         drain_last,
-  input  logic         drain_take
+  input  logic         drain_ready
 );
 
   localparam int RETURN_DEPTH = 8;
@@ -91,7 +91,7 @@ module cps_return
   assign drain_valid = state == STATE_DRAIN && head_valid;
   assign drain_last = head_last;
 
-  assign pop = return_write || (drain_valid && drain_take);
+  assign pop = return_write || (drain_valid && drain_ready);
   assign pop_fifo = pop && head_from_fifo;
   assign push = capture_valid && !(pop && !head_from_fifo);
   assign push_position = count - COUNT_WIDTH'(pop_fifo);
