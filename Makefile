@@ -4,9 +4,13 @@ TOP := doradito_cps
 CONFIG := signoff/$(TOP).toml
 BUILD := build
 
-.PHONY: all test lint reference four-state bench ci-signoff early signoff
+.PHONY: all test lint reference ci-signoff
 
 all: test
+
+# Run the test suite that CI runs
+test:
+	bash scripts/run_tests.sh
 
 # Check the sources
 lint:
@@ -22,4 +26,4 @@ ci-signoff:
 
 -include flow/flow.mk
 -include model/model.mk
--include tests/tests.mk
+-include scripts/checks.mk

@@ -48,11 +48,13 @@ set block [[$floorplan_db getChip] getBlock]
 set core [$block getCoreArea]
 set start_utilization [expr {[used_area $block] / [area_of $core]}]
 verdict "starting utilization" [near $start_utilization 0.53 0.01] [format "%.3f of the core, cells and macros" $start_utilization]
-set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-set aspect [expr {$core_height / $core_width}]
-verdict "outline aspect" [near $aspect 1.4 0.01] [format "%.3f x %.3f um, height %.3f times width" \
-  $core_width $core_height $aspect]
+# Judge the outline by the die, which the abstract gives chip integration
+set die [$block getDieArea]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
+set aspect [expr {$die_height / $die_width}]
+verdict "outline aspect" [near $aspect 1.4 0.01] [format "die %.3f x %.3f um, height %.3f times width" \
+  $die_width $die_height $aspect]
 
 # Check keep-outs around macros and in the channels
 set intruding 0

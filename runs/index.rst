@@ -1,0 +1,16 @@
+Runs
+====
+
+Every run that decided something has a record beside this page. Slack is at
+the SS corner (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty, scan flops
+and clock gates, and ideal clocks until the clock tree exists. Areas are
+standard-cell area without macros. Hold, overflow and DRC columns stay empty
+until the stage that measures them has run.
+
+.. csv-table::
+   :header: Run, Record, Stage reached, WNS (ps), TNS (ns), Hold (ps), Overflow, DRC, Cells, Cell area (um2)
+   :widths: 5, 22, 12, 8, 8, 8, 8, 6, 9, 10
+
+   p1, :doc:`p1_p2_first_placement`, placement, -178, n/a, , , , "120,941 (synthesis)", n/a
+   p2, :doc:`p1_p2_first_placement`, placement, -105.1, -43.2, , "0.194 (placer)", , "109,400", "15,647"
+   p3, :doc:`p3_registered_sram_inputs`, placement, -127.4, -194.5, , "0.194 (placer)", , "117,101", n/a
