@@ -73,6 +73,8 @@ module cps_dep #(
   logic [DEPTH-1:0] match_x;
   logic [DEPTH-1:0] match_y;
   logic [DEPTH-1:0] insert_mask;
+  logic [DEPTH-1:0] insert_mask_q;
+  logic             insert_fire_q;
   logic [DEPTH-1:0] update_x;
   logic [DEPTH-1:0] update_y;
 
@@ -102,7 +104,7 @@ module cps_dep #(
   logic [6:0]       sram_address;
   logic [63:0]      sram_read_data;
 
-  // Pick the lowest free entry, excluding the one filled this cycle
+  // Pick the lowest free entry
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0]      free_next;
@@ -110,7 +112,7 @@ module cps_dep #(
   logic [6:0]            free_index_next;
   logic                  free_found_next;
 
-  assign free_next = ~valid_q & ~insert_mask;
+  assign free_next = ~valid_q;
 
   cps_first_set #(
     .WIDTH (DEPTH)
@@ -132,8 +134,9 @@ module cps_dep #(
     end
   end
 
-  // Hold new entries while a delayed payload write would be overwritten
-  assign insert_room = free_found_q & ~(write_pending_q & grant_any);
+  // Hold new entries while a delayed payload write would be overwritten, and in the cycle after an insert,
+  // whose free entry is still the registered choice
+  assign insert_room = free_found_q & ~insert_fire_q & ~(write_pending_q & grant_any);
   assign insert_fire = insert_valid & insert_room;
 
   for (genvar i = 0; i < DEPTH; i++) begin : insert_decode
@@ -141,6 +144,17 @@ module cps_dep #(
   end
 
   assign insert_mask = insert_select & {DEPTH{insert_fire}};
+
+  // Delay the insert for the age rows
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_mask_q <= '0;
+      insert_fire_q <= 1'b0;
+    end else begin
+      insert_mask_q <= insert_mask;
+      insert_fire_q <= insert_fire;
+    end
+  end
 
   // Register the completion tag
   always_ff @(posedge clk) begin
@@ -217,22 +231,26 @@ module cps_dep #(
     partner_banks <= partner_next;
   end
 
-  // Track age, row i holds a one for every later entry j > i that is younger than i
+  // Track age one cycle after the insert, row i holds a one for every later entry j > i that is younger than i
   for (genvar i = 0; i < DEPTH; i++) begin : age_row
     localparam logic [DEPTH-1:0] LATER = ~((DEPTH'(2) << i) - DEPTH'(1));
 
     always_ff @(posedge clk) begin
-      if (insert_mask[i]) begin
+      if (insert_mask_q[i]) begin
         age_q[i] <= '0;
       end else begin
-        age_q[i] <= (age_q[i] | insert_mask) & LATER;
+        age_q[i] <= (age_q[i] | insert_mask_q) & LATER;
       end
     end
   end
 
-  // Form candidates, every valid entry in oldest mode
+  // Form candidates, every valid entry in oldest mode; an entry whose age row is still being written waits
+  logic [DEPTH-1:0] settled;
+
+  assign settled = valid_q & ~insert_mask_q;
+
   for (genvar i = 0; i < DEPTH; i++) begin : candidate_entry
-    assign candidate[i] = valid_q[i] & (oldest_request
+    assign candidate[i] = settled[i] & (oldest_request
                         | (ready_x_q[i] & ready_y_q[i]
                            & (probe | (~bank_blocked[slot_x_q[i][3:1]] & ~bank_blocked[slot_y_q[i][3:1]]))));
   end

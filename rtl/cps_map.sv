@@ -168,11 +168,13 @@ module cps_map (
   logic [1:0][7:0]              issue_owner_q;
   logic [7:0]                   issue_now_banks;
   logic [7:0]                   owner_registered;
-  logic [7:0]                   owner_now;
 
   // Operation holding register
   logic                         hold_valid_q;
   op_t                          hold_q;
+  logic [HANDLE_COUNT-1:0]      hold_dest_line_q;
+  logic [HANDLE_COUNT-1:0]      hold_x_line_q;
+  logic [HANDLE_COUNT-1:0]      hold_y_line_q;
   logic                         insert_fire;
 
   // Stream steps
@@ -187,28 +189,28 @@ module cps_map (
   logic                         request_taken_q;
   logic                         hbm_evict_done_q;
 
-  // Readers decrement at grant
-  logic                         decrement_valid_q;
-  handle_t                      decrement_x_q;
-  handle_t                      decrement_y_q;
+  // Reader count changes, one cycle ahead of the count
+  logic                         read_valid_q;
+  logic                         release_valid_q;
+  logic [HANDLE_COUNT-1:0]      read_x_q;
+  logic [HANDLE_COUNT-1:0]      read_y_q;
+  logic [HANDLE_COUNT-1:0]      release_x_q;
+  logic [HANDLE_COUNT-1:0]      release_y_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      decrement_valid_q <= 1'b0;
       request_taken_q <= 1'b0;
       hbm_evict_done_q <= 1'b0;
     end else begin
-      decrement_valid_q <= issue_valid;
       request_taken_q <= hbm_req_valid & hbm_req_ready;
       hbm_evict_done_q <= hbm_evict_done;
     end
-    decrement_x_q <= issue_x_handle;
-    decrement_y_q <= issue_y_handle;
   end
 
+  // Count a handle with a read still to be added as read already
   always_comb begin
     for (int h = 0; h < HANDLE_COUNT; h++) begin
-      readers_zero[h] = (readers_q[h] == 8'd0);
+      readers_zero[h] = (readers_q[h] == 8'd0) & ~read_x_q[h] & ~read_y_q[h];
     end
   end
 
@@ -227,14 +229,13 @@ module cps_map (
                           | (issue_owner_q[0] & {8{issue_owner_valid_q[0]}})
                           | (issue_owner_q[1] & {8{issue_owner_valid_q[1]}});
 
-  // Count the banks of the grant being encoded as owned already
+  // Decode the banks of the grant being encoded
   always_comb begin
     issue_now_banks = '0;
     issue_now_banks[issue_x_bank] = issue_valid;
     issue_now_banks[issue_y_bank] = issue_now_banks[issue_y_bank] | issue_valid;
   end
 
-  assign owner_now = owner_registered | issue_now_banks;
   assign bank_blocked = fill_owner_q | return_owner_q | evict_owner_q;
 
   // Queue the banks of issued blocks until their last read
@@ -273,10 +274,7 @@ module cps_map (
 
   // Insert
 
-  logic [2:0] dest_state;
   logic       dest_free;
-  logic [2:0] source_x_state;
-  logic [2:0] source_y_state;
   logic       tag_backlog_empty;
   logic       flush_busy;
   logic       flush_active;
@@ -293,16 +291,37 @@ module cps_map (
     end
     if (op_valid && op_ready) begin
       hold_q <= op;
+      hold_dest_line_q <= decode_handle(op.dest);
+      hold_x_line_q <= decode_handle(op.src_x);
+      hold_y_line_q <= decode_handle(op.src_y);
     end
   end
 
-  assign dest_state = state_q[hold_q.dest];
-  assign source_x_state = state_q[hold_q.src_x];
-  assign source_y_state = state_q[hold_q.src_y];
+  // Look the held handles up through their decoded lines
+  logic [HANDLE_COUNT-1:0] resident;
+  logic [HANDLE_COUNT-1:0] enterable;
+  slot_t                   dest_slot;
+
+  always_comb begin
+    for (int h = 0; h < HANDLE_COUNT; h++) begin
+      resident[h] = (state_q[h] == STATE_CLEAN) | (state_q[h] == STATE_DIRTY);
+      enterable[h] = readers_zero[h] & (resident[h] | (state_q[h] == STATE_HBM));
+    end
+  end
+
+  always_comb begin
+    dest_slot = '0;
+    insert_slot_x = '0;
+    insert_slot_y = '0;
+    for (int h = 0; h < HANDLE_COUNT; h++) begin
+      dest_slot = dest_slot | (slot_q[h] & {4{hold_dest_line_q[h]}});
+      insert_slot_x = insert_slot_x | (slot_q[h] & {4{hold_x_line_q[h]}});
+      insert_slot_y = insert_slot_y | (slot_q[h] & {4{hold_y_line_q[h]}});
+    end
+  end
 
   // Stall on a destination with readers or with data in motion
-  assign dest_free = readers_zero[hold_q.dest]
-                   & ((dest_state == STATE_HBM) | (dest_state == STATE_CLEAN) | (dest_state == STATE_DIRTY));
+  assign dest_free = |(hold_dest_line_q & enterable);
 
   // Enter only with no tag queued, so no queued tag predates the lookup
   assign insert_fire = hold_valid_q & dest_free & insert_room & tag_backlog_empty;
@@ -310,10 +329,8 @@ module cps_map (
 
   assign insert_src_x = hold_q.src_x;
   assign insert_src_y = hold_q.src_y;
-  assign insert_ready_x = (source_x_state == STATE_CLEAN) | (source_x_state == STATE_DIRTY);
-  assign insert_ready_y = (source_y_state == STATE_CLEAN) | (source_y_state == STATE_DIRTY);
-  assign insert_slot_x = slot_q[hold_q.src_x];
-  assign insert_slot_y = slot_q[hold_q.src_y];
+  assign insert_ready_x = |(hold_x_line_q & resident);
+  assign insert_ready_y = |(hold_y_line_q & resident);
 
   always_comb begin
     insert_payload = '0;
@@ -341,7 +358,11 @@ module cps_map (
   logic [SLOT_COUNT-1:0] available;
   logic [SLOT_COUNT-1:0] both_free;
   logic [SLOT_COUNT-1:0] away_from_partner;
-  logic [SLOT_COUNT-1:0] choice_mask;
+  logic       both_any;
+  logic       away_any;
+  slot_t      both_slot;
+  slot_t      away_slot;
+  slot_t      free_slot;
   logic       choice_found;
   logic       choice_any;
   logic       choice_query;
@@ -352,46 +373,57 @@ module cps_map (
   assign fill_answer = (fill_state_q == STREAM_WAIT) & partner_valid & ~query_owner_return_q;
   assign return_late = (return_state_q == STREAM_DECIDE) | return_answer;
   assign fill_late = (fill_state_q == STREAM_DECIDE) | fill_answer;
-  assign return_attempt = ((return_state_q == STREAM_IDLE) & return_slot_request) | return_late;
-  assign fill_attempt = ~return_attempt & (((fill_state_q == STREAM_IDLE) & fill_slot_request) | fill_late);
+  // Claim nothing while a grant is encoded, its banks are known as owners one cycle later
+  assign return_attempt = (((return_state_q == STREAM_IDLE) & return_slot_request) | return_late) & ~issue_valid;
+  assign fill_attempt = ~return_attempt & (((fill_state_q == STREAM_IDLE) & fill_slot_request) | fill_late) & ~issue_valid;
   assign choice_partner_known = return_late | (~return_attempt & fill_late);
   assign choice_partner = return_late ? (return_answer ? partner_banks : return_partner_q)
                                       : (fill_answer ? partner_banks : fill_partner_q);
 
   always_comb begin
     for (int s = 0; s < SLOT_COUNT; s++) begin
-      available[s] = ~slot_used_q[s] & ~owner_now[s / 2] & ~ready_banks[s / 2];
+      available[s] = ~slot_used_q[s] & ~owner_registered[s / 2] & ~ready_banks[s / 2];
       both_free[s] = available[s] & ~slot_used_q[s ^ 1];
       away_from_partner[s] = available[s] & ~choice_partner[s / 2];
     end
   end
 
   // Take a bank with both slots free, else one without a partner, else any
-  always_comb begin
-    if (|both_free) begin
-      choice_mask = both_free;
-    end else if (choice_partner_known && |away_from_partner) begin
-      choice_mask = away_from_partner;
-    end else begin
-      choice_mask = available;
-    end
-  end
+  cps_first_set #(
+    .WIDTH (SLOT_COUNT)
+  ) both_finder (
+    .request (both_free),
+    .found   (both_any),
+    .index   (both_slot)
+  );
 
   cps_first_set #(
     .WIDTH (SLOT_COUNT)
-  ) choice_finder (
-    .request (choice_mask),
-    .found   (choice_any),
-    .index   (choice_slot)
+  ) away_finder (
+    .request (away_from_partner),
+    .found   (away_any),
+    .index   (away_slot)
   );
 
-  assign choice_found = choice_any & ((|both_free) | choice_partner_known);
-  assign choice_query = choice_any & ~(|both_free) & ~choice_partner_known;
+  cps_first_set #(
+    .WIDTH (SLOT_COUNT)
+  ) free_finder (
+    .request (available),
+    .found   (choice_any),
+    .index   (free_slot)
+  );
+
+  assign choice_slot = both_any ? both_slot
+                     : (choice_partner_known & away_any) ? away_slot
+                     : free_slot;
+  assign choice_found = choice_any & (both_any | choice_partner_known);
+  assign choice_query = choice_any & ~both_any & ~choice_partner_known;
 
   // Repeat the choice for a return that waited on its query, so the grant passed on does not depend on requests
   logic [7:0]            late_partner;
   logic [SLOT_COUNT-1:0] late_away;
-  logic [SLOT_COUNT-1:0] late_mask;
+  logic                  late_away_any;
+  slot_t                 late_away_slot;
   logic                  late_any;
   slot_t                 late_slot;
 
@@ -401,22 +433,20 @@ module cps_map (
     for (int s = 0; s < SLOT_COUNT; s++) begin
       late_away[s] = available[s] & ~late_partner[s / 2];
     end
-    if (|both_free) begin
-      late_mask = both_free;
-    end else if (|late_away) begin
-      late_mask = late_away;
-    end else begin
-      late_mask = available;
-    end
   end
 
   cps_first_set #(
     .WIDTH (SLOT_COUNT)
   ) late_finder (
-    .request (late_mask),
-    .found   (late_any),
-    .index   (late_slot)
+    .request (late_away),
+    .found   (late_away_any),
+    .index   (late_away_slot)
   );
+
+  assign late_any = choice_any;
+  assign late_slot = both_any ? both_slot
+                   : late_away_any ? late_away_slot
+                   : free_slot;
 
   // Tag queue, one pending tag per producer
 
@@ -649,7 +679,7 @@ module cps_map (
   assign return_grant_fire = return_decide & choice_found;
 
   // Pass a grant that waited for the partner query straight to the return stream, it is a cycle late already
-  assign return_grant_late = return_late & late_any;
+  assign return_grant_late = return_late & late_any & ~issue_valid;
   assign return_slot_grant = return_grant_q | return_grant_late;
   assign return_slot = return_grant_late ? late_slot : return_grant_slot_q;
   assign return_done_event = (return_state_q == STREAM_WRITE) & return_write_done;
@@ -686,6 +716,8 @@ module cps_map (
             return_state_q <= STREAM_WRITE;
           end else if (return_decide) begin
             return_state_q <= STREAM_DRAIN_WAIT;
+          end else if (return_answer) begin
+            return_state_q <= STREAM_DECIDE;
           end
         end
         STREAM_WRITE: begin
@@ -765,7 +797,7 @@ module cps_map (
   assign busy_allowed = ~protected_handles & {HANDLE_COUNT{break_strike}};
 
   // Leave out the destination waiting to enter, it may not be dropped under it
-  assign held_destination = decode_handle(hold_q.dest) & {HANDLE_COUNT{hold_valid_q}};
+  assign held_destination = hold_dest_line_q & {HANDLE_COUNT{hold_valid_q}};
 
   logic [HANDLE_COUNT-1:0] clean_eligible;
   logic [HANDLE_COUNT-1:0] dirty_eligible;
@@ -874,6 +906,8 @@ module cps_map (
   logic [6:0] flush_base_q;
   logic [5:0] flush_count_q;
   logic [3:0] flush_pointer_q;
+  logic       flush_loaded_q;
+  logic       flush_used_q;
   handle_t    flush_handle;
   logic [2:0] flush_handle_state;
   logic [7:0] flush_offset;
@@ -888,7 +922,22 @@ module cps_map (
   // Keep fills and victims running while the last operations drain
   assign flush_active = (flush_state_q == FLUSH_SCAN) | (flush_state_q == FLUSH_DRAIN);
   assign flush_ready = (flush_state_q == FLUSH_IDLE);
-  assign flush_handle = slot_handle_q[flush_pointer_q];
+
+  // Read the slot in one cycle and act on it in the next
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_loaded_q <= 1'b0;
+    end else begin
+      if (flush_step) begin
+        flush_loaded_q <= 1'b0;
+      end else if (flush_state_q == FLUSH_SCAN) begin
+        flush_loaded_q <= 1'b1;
+      end
+    end
+    flush_handle <= slot_handle_q[flush_pointer_q];
+    flush_used_q <= slot_used_q[flush_pointer_q];
+  end
+
   assign flush_handle_state = state_q[flush_handle];
   assign flush_offset = {1'b0, flush_handle} - {1'b0, flush_base_q};
   assign flush_in_range = ~flush_offset[7] & (flush_offset[6:0] < {1'b0, flush_count_q});
@@ -896,7 +945,8 @@ module cps_map (
   assign flush_quiet = ~hold_valid_q
                      & (backlog_count == 7'd0)
                      & ~issue_valid
-                     & ~decrement_valid_q
+                     & ~read_valid_q
+                     & ~release_valid_q
                      & (pend_count_q == 8'd0)
                      & fill_queue_empty
                      & (fill_state_q == STREAM_IDLE)
@@ -910,8 +960,8 @@ module cps_map (
     flush_step = 1'b0;
     flush_drop = 1'b0;
     flush_evict = 1'b0;
-    if (flush_state_q == FLUSH_SCAN) begin
-      if (!slot_used_q[flush_pointer_q]) begin
+    if ((flush_state_q == FLUSH_SCAN) && flush_loaded_q) begin
+      if (!flush_used_q) begin
         flush_step = 1'b1;
       end else if (tag_backlog_empty) begin
         if ((flush_handle_state == STATE_DIRTY) && flush_in_range) begin
@@ -974,7 +1024,9 @@ module cps_map (
   assign victim_handle = flush_active ? flush_handle
                        : victim_drop ? clean_pick_q
                        : dirty_pick_q;
-  assign victim_slot = slot_q[victim_handle];
+  assign victim_slot = flush_active ? flush_pointer_q
+                     : victim_drop ? slot_q[clean_pick_q]
+                     : slot_q[dirty_pick_q];
   assign victim_tag_new = victim_fire;
 
   // Slot eviction
@@ -990,7 +1042,7 @@ module cps_map (
                    & ~evict_busy_q
                    & ~owner_registered[evict_slot_q[3:1]]
                    & ~ready_banks[evict_slot_q[3:1]];
-  assign evict_claim = evict_try & ~return_attempt & ~fill_attempt & ~issue_now_banks[evict_slot_q[3:1]];
+  assign evict_claim = evict_try & ~return_attempt & ~fill_attempt & ~issue_valid;
   assign evict_slot_done = (evict_state_q == EVICT_STREAM) & evict_stream_done;
 
   // Hold the select in any cycle that may claim a bank
@@ -1237,14 +1289,10 @@ module cps_map (
   logic [HANDLE_COUNT-1:0] to_hbm;
   logic [HANDLE_COUNT-1:0] return_select;
   logic [HANDLE_COUNT-1:0] victim_select;
-  logic [HANDLE_COUNT-1:0] read_x_select;
-  logic [HANDLE_COUNT-1:0] read_y_select;
-  logic [HANDLE_COUNT-1:0] release_x_select;
-  logic [HANDLE_COUNT-1:0] release_y_select;
 
   assign return_select = decode_handle(return_handle_q);
   assign victim_select = decode_handle(victim_handle) & {HANDLE_COUNT{victim_fire}};
-  assign to_pend = decode_handle(hold_q.dest) & {HANDLE_COUNT{insert_fire}};
+  assign to_pend = hold_dest_line_q & {HANDLE_COUNT{insert_fire}};
   assign to_clean = decode_handle(fill_handle_q) & {HANDLE_COUNT{fill_done_event}};
   assign to_dirty = return_select & {HANDLE_COUNT{return_done_event}};
   assign to_fill = decode_handle(fill_launch_handle) & {HANDLE_COUNT{fill_launch}};
@@ -1257,10 +1305,24 @@ module cps_map (
   assign to_evict_wait = (return_select & {HANDLE_COUNT{return_drain_accept}})
                        | (decode_handle(evict_handle_q) & {HANDLE_COUNT{evict_slot_done}} & ~to_hbm);
 
-  assign read_x_select = decode_handle(hold_q.src_x) & {HANDLE_COUNT{insert_fire}};
-  assign read_y_select = decode_handle(hold_q.src_y) & {HANDLE_COUNT{insert_fire}};
-  assign release_x_select = decode_handle(decrement_x_q) & {HANDLE_COUNT{decrement_valid_q}};
-  assign release_y_select = decode_handle(decrement_y_q) & {HANDLE_COUNT{decrement_valid_q}};
+  // Register the reads of an insert and the releases of a grant, then apply them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+      release_valid_q <= 1'b0;
+      read_x_q <= '0;
+      read_y_q <= '0;
+      release_x_q <= '0;
+      release_y_q <= '0;
+    end else begin
+      read_valid_q <= insert_fire;
+      release_valid_q <= issue_valid;
+      read_x_q <= hold_x_line_q & {HANDLE_COUNT{insert_fire}};
+      read_y_q <= hold_y_line_q & {HANDLE_COUNT{insert_fire}};
+      release_x_q <= decode_handle(issue_x_handle) & {HANDLE_COUNT{issue_valid}};
+      release_y_q <= decode_handle(issue_y_handle) & {HANDLE_COUNT{issue_valid}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1288,8 +1350,8 @@ module cps_map (
         end
 
         // Count readers
-        if (read_x_select[h] || read_y_select[h] || release_x_select[h] || release_y_select[h]) begin
-          readers_q[h] <= readers_q[h] + reader_delta(read_x_select[h], read_y_select[h], release_x_select[h], release_y_select[h]);
+        if (read_x_q[h] || read_y_q[h] || release_x_q[h] || release_y_q[h]) begin
+          readers_q[h] <= readers_q[h] + reader_delta(read_x_q[h], read_y_q[h], release_x_q[h], release_y_q[h]);
         end
       end
     end
@@ -1306,7 +1368,7 @@ module cps_map (
 
   logic dest_resident;
 
-  assign dest_resident = (dest_state == STATE_CLEAN) | (dest_state == STATE_DIRTY);
+  assign dest_resident = |(hold_dest_line_q & resident);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1315,7 +1377,7 @@ module cps_map (
       for (int s = 0; s < SLOT_COUNT; s++) begin
         if ((fill_grant_fire || return_grant_fire) && (choice_slot == 4'(s))) begin
           slot_used_q[s] <= 1'b1;
-        end else if (insert_fire && dest_resident && (slot_q[hold_q.dest] == 4'(s))) begin
+        end else if (insert_fire && dest_resident && (dest_slot == 4'(s))) begin
           slot_used_q[s] <= 1'b0;
         end else if (victim_fire && !victim_evict && (victim_slot == 4'(s))) begin
           slot_used_q[s] <= 1'b0;
