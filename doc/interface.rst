@@ -7,13 +7,16 @@ receives packed blocks and returns their results. The host sends commands and
 reads their responses on the north edge, where it also reaches the registers
 over AXI4-Lite. Clock, resets and scan enter on the south edge.
 
-Every input is registered at the edge before use, and every output comes
-straight from a register. All ports except the AXI4-Lite ports are in the
-``clk`` domain. A budget is the delay outside the macro, given as an input or
-output delay against the mean clock arrival at the port registers (see
-:doc:`spec` for what is left inside). In every valid/ready pair a transfer takes
-place in a cycle in which both are high. A valid signal, once high, stays high
-with its data unchanged until the transfer.
+Every output comes straight from a register. Every input is registered at the
+edge before use, except the ready inputs (``hbm_req_ready``,
+``hbm_evict_ready``, ``cmd_rsp_ready``, ``s_axi_bready`` and
+``s_axi_rready``), which reach only the registers that drive their valid and
+data. All ports except the AXI4-Lite ports are in the ``clk`` domain. A budget
+is the delay outside the macro, given as an input or output delay against the
+mean clock arrival at the port registers (see :doc:`spec` for what is left
+inside). In every valid/ready pair a transfer takes place in a cycle in which
+both are high. A valid signal, once high, stays high with its data unchanged
+until the transfer.
 
 Ports
 -----
@@ -120,17 +123,20 @@ Protocols
 HBM requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The macro sends one request per valid/ready transfer on ``hbm_req_*``. With
-``hbm_req_evict`` low it asks for a fill of ``hbm_req_handle``. The fabric
+The macro sends one request per valid/ready transfer on ``hbm_req_*``. It holds
+``hbm_req_valid``, ``hbm_req_evict`` and ``hbm_req_handle`` until the fabric
+raises ``hbm_req_ready``, and sends at most one request every three cycles.
+With ``hbm_req_evict`` low it asks for a fill of ``hbm_req_handle``. The fabric
 returns the 128 beats of each fill on ``hbm_fill_*`` in request order, beat 0
 first, without a last flag, so the macro counts the beats. Several fills may be
 outstanding, and the fabric may leave gaps between beats.
 
 The macro picks the slot for a fill when beat 0 arrives. ``hbm_fill_ready`` can
 be low for a few cycles at beat 0 while the slot is chosen, but it never waits
-for a slot to become free. If no slot can take the fill, the macro accepts and
-discards all 128 beats and requests the handle again later. The fabric can
-therefore always drain a fill, and the request channel never blocks on it.
+for a slot to become free. If no slot in a bank that no other stream owns is
+free, the macro accepts and discards all 128 beats and requests the handle again
+later. The fabric can therefore always drain a fill, and the request channel
+never blocks on it.
 
 Evicts
 ~~~~~~
@@ -138,8 +144,10 @@ Evicts
 With ``hbm_req_evict`` high the macro announces an evict of
 ``hbm_req_handle``. After the request is accepted it sends the handle's 128
 beats on ``hbm_evict_*`` with valid/ready, beat 0 first, in the order of the
-evict requests. The fabric may hold ``hbm_evict_ready`` low at any beat, and the
-evict stream then holds without losing or repeating a beat.
+evict requests. At full rate one beat is sent every cycle in which
+``hbm_evict_ready`` is high. The fabric may hold ``hbm_evict_ready`` low at any
+beat. ``hbm_evict_valid`` and ``hbm_evict_data`` then hold, and the next beat
+follows in the cycle after the transfer, without a lost or repeated beat.
 
 The fabric pulses ``hbm_evict_done`` once for each evict, in evict order, as soon
 as a later fill of that handle will read the new data. Until that pulse the
@@ -191,7 +199,8 @@ block operation.
 
 The operands of a command must be in HBM when it is sent, and the host must
 not rewrite any handle that the running command reads or writes, nor any pool
-handle, until the response arrives.
+handle, until the response arrives. A write to the pool registers waits until
+the running command ends (see :doc:`registers`).
 
 Start after reset
 -----------------
@@ -227,7 +236,7 @@ order.
    :widths: 38 62
 
    A return and a fill complete in one cycle., "They concern different handles. Both tags are sent, one per cycle, in a free order, so the second may wake its entries one cycle later."
-   A fill or return and an issue claim one bank in one cycle., "The arbiter gives the bank to one of them, and which one is free. The bank never has two owners. A losing issue stays ready and is selected later. A losing fill or return takes a slot in another bank, or the fill is discarded and the return drained into the evict stream."
+   A fill or return and a grant want one bank., "They never claim it in one cycle. The select waits in any cycle in which a fill, return or evict may claim a bank, and nothing else is claimed in the cycle in which a grant is encoded. A fill or return that finds its bank taken uses a slot in another bank, or the fill is discarded and the return drained into the evict stream."
    A table write from AXI and the core's table read in one cycle., The read wins and the write lands one cycle later. A block whose table read is in that cycle uses the old entry.
    A new backlog entry and an issue read on the payload SRAM in one cycle., The read wins and the entry is written one cycle later.
    Two commands write one handle., "Commands run one at a time, so the writes land in command order. Within a command an operation waits until earlier writers and readers of its destination are done."
@@ -236,4 +245,4 @@ order.
    The host rewrites a handle in HBM between two commands., "No slot copy survives a command's response, so the next command reads the new value."
    A ``bsi_credit`` pulse arrives in the cycle a beat is sent., "Both count, and the credit count is unchanged."
    An AXI write and read of one register meet., The order is free. The read returns the old or the new value.
-   The host writes the pool while a command runs., "The running command may use the old or the new handles for temporaries it has not yet mapped, so change the pool only between commands."
+   The host writes the pool while a command runs., "The write is taken only when the command ends, so the running command uses the pool as it was when the command started."

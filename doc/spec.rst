@@ -7,8 +7,10 @@ operations and tracks their dependencies. Eight linear lanes pack two blocks
 into one bootstrap input, which is streamed to the slice's own cluster of
 bootstrap engines. Results come back into sixteen ciphertext slots, and
 ciphertexts that do not fit are moved to and from HBM. The block is one flat
-ASAP7 hard macro, ``doradito_cps``, closed at 1.0 GHz at the SS corner (0.63 V,
-100 C). It contains about 50,000 placed cells and ten SRAM macros.
+ASAP7 hard macro, ``doradito_cps``, for 1.0 GHz at the SS corner (0.63 V,
+100 C). It contains ten SRAM macros and, in its first placements, about
+117,000 cells, more than twice the 50,000 that the plan estimated (see `Core
+area`_).
 
 The ports and their protocols are specified in :doc:`interface`, the host
 registers in :doc:`registers`, the commands and their expansion in
@@ -54,13 +56,13 @@ Units
    :widths: 18 22 60
 
    Command unit, ``cps_cmd``, "Accepts a command, expands it into block operations, maps its temporaries onto the pool handles, starts the final flush and sends the response."
-   Dependency engine, ``cps_dep``, "Backlog of ``BACKLOG_DEPTH`` entries (96, legal 64 to 112), each with two sources, their ready bits and slots. It holds the age matrix, compares the completion tag against every source and selects the oldest ready entry. The payload SRAM holds the rest of each entry."
+   Dependency engine, ``cps_dep``, "Backlog of ``BACKLOG_DEPTH`` entries (64, legal 64 to 112), each with two sources, their ready bits and slots. It holds the age matrix, compares the completion tag against every source and selects the oldest ready entry. The payload SRAM holds the rest of each entry."
    Handle map, ``cps_map``, "Residency of the 128 handles, reader counts, slot allocation, fill and evict requests, the tag bus and the bank arbiter."
-      Slot banks and crossbar, "``cps_bank`` (x8), ``cps_xbar``", "Bank wrappers with address, write, capture and skid registers, and the 256-bit crossbar between banks, lanes and stream ports."
+   Slot banks and crossbar, "``cps_bank`` (x8), ``cps_xbar``", "Bank wrappers with the macro input registers, the capture and skid registers, and the 256-bit crossbar between banks, lanes and stream ports."
    Linear lanes, ``cps_lane`` (x8), "The lane function in two stages (multiply, then add and constant)."
    Issue port, ``cps_issue``, "Credit count, issue hold, function table read and the output register."
    Return port, ``cps_return``, "Return FIFO of ``RETURN_DEPTH`` (8) beats whose free entries are the return credits. It drains into a bank, or into the evict stream when no slot can take the result."
-   HBM port, ``cps_hbm``, Fill and evict streams.
+   HBM port, ``cps_hbm``, "Fill stream, and the evict stream with its five-entry output queue."
    Host registers, ``cps_axi``, AXI4-Lite slave on ``axi_clk`` and the timed crossing to the core registers.
    Wrappers, "``cps_sram_*``, ``cps_clock_gate``, ``cps_reset_sync``", "Every SRAM, clock gate and synchronizer stands behind one of these."
 
@@ -81,8 +83,9 @@ Memories
 
 Slot s lives in bank s/2 (bank = slot[3:1]) at addresses (s mod 2)*128 + k for
 beat k. The two slots of a bank therefore share one single-port macro. The
-payload SRAM is addressed by the backlog entry index. The function table is
-written from the host registers and keeps its contents through a core reset.
+payload SRAM is addressed by the backlog entry index, so at a depth of 64 only
+its first 64 words are used. The function table is written from the host
+registers and keeps its contents through a core reset.
 
 Each wrapper has the ports ``clk``, ``chip_enable``, ``write_enable``,
 ``address``, ``write_data`` and ``read_data``, which drive the macro pins
@@ -94,6 +97,10 @@ following rules hold for every SRAM:
 * A write replaces the word.
 * ``rd_out`` is used only in the cycle after a read. In any other cycle the
   output of a real macro is not defined.
+* Every input of a bank or of the function table comes from a register
+  beside its macro, with nothing but an inverter between, because the macro
+  clock runs ahead of these registers (see `SRAM clock offset`_). The payload
+  SRAM's inputs still come from the grant encoder through logic.
 * The project's own simulation models of the three macros are in
   ``rtl/macros/`` and carry the macro names. Synthesis treats the macros as
   black boxes.
@@ -102,7 +109,7 @@ The kit's behavioral model of ``fakeram7_256x256`` ORs a write into the old word
 and the kit holds no model of ``fakeram7_128x64``, which is why the project
 keeps its own models. The kit's timing libraries for these macros give one
 typical corner only (218 ps clock to output, 50 ps setup and hold), so every
-figure below that rests on them is an estimate.
+figure that rests on them is an estimate.
 
 Bank ownership
 --------------
@@ -114,22 +121,30 @@ stall of one stream therefore never disturbs another. One arbiter in
 ``cps_map`` grants every claim, so two streams never claim one bank or one slot
 in the same cycle.
 
-The issue claims its source banks in the cycle in which its grant is
-registered. A fill or return claims its bank before its first write. The select
-counts a bank as free when it has no owner, or when its owner is the issue read
-that ends soon (``issue_accept``), so the next block's first read follows the
-last read of the block before it. When x and y are two slots of one bank, the
-reads alternate and the block takes 256 cycles. When x and y are one handle, one
-read serves both.
+The select is held in any cycle in which a fill, return or evict may claim a
+bank. The issue owns its source banks from the cycle in which its grant is
+encoded, and no other stream claims a bank in that cycle. A fill or return
+claims its bank before its first write, and an evict before its HBM request is
+sent. Bank writes reach the macro one cycle after their request, which the
+two-cycle gap between a bank's release and its next access absorbs. The evict
+stream keeps its bank until the cycle after the fabric takes its last beat.
+
+The select ignores banks owned by the issue read and grants only while
+``issue_accept`` is high, that is, while the block in flight has at most one read
+left. The next block's first read therefore follows the last read of the block
+before it. When x and y are two slots of one bank, the reads alternate and the
+block takes 256 cycles. When x and y are one handle, one read serves both.
 
 A fill or return takes its slot when its first beat arrives. It takes a free
-slot in a bank that no stream owns, and prefers a bank with both slots free.
-Otherwise it avoids the banks that hold the other sources of the entries waiting
-on its handle, to keep the two reads of one block in different banks. A return
-that finds no such slot drains straight into the evict stream. A fill that finds
+slot in a bank that no stream owns and that holds no source of the oldest ready
+entry, and prefers a bank with both slots free. Otherwise it asks the backlog
+on the tag bus which banks hold the other sources of the entries waiting on its
+handle, and avoids them, to keep the two reads of one block in different banks.
+The choice takes two cycles, or three when the query is needed. A return that
+finds no usable slot drains straight into the evict stream. A fill that finds
 none is accepted and discarded, and its handle is requested again later.
-Neither stream ever waits for a slot, so a held issue cannot block the
-bootstrap cluster or the HBM request channel.
+Neither stream waits for a slot to become free, so a held issue cannot block
+the bootstrap cluster or the HBM request channel.
 
 Handle residency and readiness
 ------------------------------
@@ -153,18 +168,22 @@ name the handle, so an operation that reads one handle twice counts twice.
 The state changes as follows.
 
 * An operation is inserted only when its destination is ``HBM``, ``CLEAN`` or
-  ``DIRTY`` with no readers and the backlog has room. Otherwise insertion stalls.
-  The destination's old slot copy is freed and the destination becomes
+  ``DIRTY`` with no readers, no tag is queued and the backlog has room.
+  Otherwise insertion stalls. At most one operation is inserted every two
+  cycles. The destination's old slot copy is freed and the destination becomes
   ``PEND``. Each source in ``CLEAN`` or ``DIRTY`` enters the entry as ready with
-  its slot, any other source as not ready, and each source's reader count rises.
+  its slot, and any other source as not ready. The reader counts of the sources
+  rise one cycle later through a registered vector, and until then a pending
+  read already counts as a reader.
 * A handle in ``HBM`` with readers gets a fill request and becomes ``FILL``. The
   fill scheduler sends one request at a time.
 * A completed fill makes the handle ``CLEAN`` and sends a set tag. A discarded
   fill returns it to ``HBM``.
 * A completed return makes the handle ``DIRTY`` and sends a set tag. A return
   drained into the evict stream makes it ``EVICT_WAIT`` and then ``HBM``.
-* The issue grant lowers the reader counts of both sources. The issue read
-  keeps the bank, so the slot cannot change under it.
+* The issue grant lowers the reader counts of both sources, one cycle after
+  the grant is encoded, through a registered vector. The issue read keeps the
+  bank, so the slot cannot change under it.
 * A victim is chosen when a fill or return needs a slot and free slots run
   short. A ``CLEAN`` handle without readers is dropped without a write-back, and
   a ``DIRTY`` handle without readers is evicted. A handle with readers is taken
@@ -177,9 +196,17 @@ An entry source is ready when its handle has been computed and sits in a slot.
 The tag bus carries one registered tag a cycle (handle, slot, set or clear),
 which is compared against both sources of every entry in one cycle. A set tag
 makes a matching source ready with the tag's slot, and a clear tag makes it not
-ready. Tags that meet in one cycle wait in a small queue. An entry can be
-selected when both sources are ready and both source banks are free in the sense
-of the bank ownership rules. The select takes the oldest such entry.
+ready. Each producer (return, fill and victim) keeps one tag waiting when tags
+meet, and returns go first. A cycle without a tag may carry the partner query
+of a fill or return.
+
+An entry can be selected when both sources are ready and no fill, return or
+evict owns either source bank. The select takes the oldest such entry. The age
+matrix row of a new entry is written in the cycle after its insert, and the
+entry is not a candidate in that cycle, so it is granted two cycles after its
+insert at the earliest. In a cycle that cannot issue, the select looks for the
+oldest ready entry regardless of bank owners. Fills, returns and evicts then
+keep out of that entry's banks until it issues, so it cannot starve.
 
 A command ends with a flush. Once the backlog is empty and no result is pending,
 every ``DIRTY`` handle of the destination range is evicted and its
@@ -192,38 +219,47 @@ Critical timing
 ---------------
 
 The first beat of a dependent packed block must follow the last beat of a
-returned result within 13 cycles when nothing else contends. The pipeline takes
-10, which leaves three cycles of margin. Any stage added between the banks and
-the east ports comes out of that margin.
+returned result within 13 cycles when nothing else contends. From the cycle in
+which the last beat is on the ``bsr_*`` ports, the pipeline takes 10 cycles
+when the return FIFO is empty.
 
 .. csv-table::
    :header: Cycle, Stage
    :widths: 10 90
 
-   0, "Last return beat on the ``bsr_*`` ports, captured at the edge (the return FIFO is bypassed when empty)"
-   1, "Beat written to its bank, completion tag registered"
-   2, "Tag compared in all 2 x ``BACKLOG_DEPTH`` source comparators, ready bits registered"
+   0, "Last return beat on the ``bsr_*`` ports, captured at the edge"
+   1, "Return FIFO bypassed, write request and ``return_write_done``, bank input registers and completion tag registered"
+   2, "Beat written into the bank SRAM. Tag compared in all 2 x ``BACKLOG_DEPTH`` source comparators, ready bits registered"
    3, "Oldest-ready select with bank availability, one-hot grant registered"
-   4, "Grant encoded, payload SRAM read, bank addresses registered"
-   5, "Bank read of beat 0 for x and y, payload word out"
-   6, "Bank output captured, function number registered into the table SRAM"
-   7, "Crossbar select into the lane operand registers, table entry out"
+   4, "Grant encoded, payload SRAM read, first reads of x and y into the bank input registers"
+   5, "Bank SRAM reads beat 0 of x and y, payload word out, function number into the table SRAM input register"
+   6, "Bank output captured, table SRAM read"
+   7, "Crossbar select into the lane operand registers, table entry captured"
    8, Lane multiply
    9, Lane add and constant
    10, Issue output register drives ``bsi_*``
 
-The completion tag is one register that reaches all 192 source comparators in
-one cycle. The backlog is placed compactly with the tag register at its centre.
+The ``latency`` bench run measures 13 cycles at the ports. The beats that
+arrive while the return stream chooses the slot for its first beat (two cycles,
+or three with the partner query) wait in the return FIFO, which then stays that
+full to the end of the result, so the last beat reaches cycle 1 up to three
+cycles late. The limit is met with no margin, and any stage added between the
+return port and the east ports breaks it.
+
+The completion tag is one register that reaches all 2 x ``BACKLOG_DEPTH``
+source comparators (128 at a depth of 64) in one cycle. The backlog is placed
+compactly with the tag register at its centre.
 
 The issue hold is a register that is true exactly when no credit is left for the
 next beat. It is loaded from the next-cycle credit count, which is the count,
 less a beat loaded into the output register, plus a registered ``bsi_credit``
 pulse. A beat therefore enters the output register only with a credit, and
 ``bsi_valid`` is low while the hold is true. The hold gates (through
-``cps_clock_gate``) every issue pipeline register and lane register, and holds
-``ce_in`` and the address of the source banks. A one-beat skid register behind
-each read bank is not gated. It catches the word on ``rd_out`` in the first held
-cycle and feeds the capture stage at release.
+``cps_clock_gate``) every issue pipeline register and lane register. Each bank
+keeps its own copy of the hold, drops ``ce_in`` for a held block read and keeps
+its address register, so the read resumes at release. A one-beat skid register
+behind each read bank is not gated. It catches the word on ``rd_out`` in the
+first held cycle and feeds the capture stage at release.
 
 The per-block values (destination, function number, weights, constant and table
 entry) are caught from the SRAM outputs by registers that are not gated. They
@@ -232,8 +268,30 @@ the same hold. A hold at a block boundary therefore never applies the next
 block's values to the previous block's beats. Neither the tag nor the hold may be
 pipelined, and everything between the banks and the east ports moves in
 lockstep, so no beat is lost or repeated. The hold may be duplicated near the
-bank columns, and its copies are kept from being merged in synthesis. The evict
-stream holds the same way on ``hbm_evict_ready``.
+bank columns, and its copies are kept from being merged in synthesis.
+
+The evict stream does not hold its bank reads. A read starts only when the
+stage register behind the crossbar and the five-entry output queue have room
+for it, so a low ``hbm_evict_ready`` stops new reads and never a read in
+flight. The queue's first entry is the output register, and
+``hbm_evict_ready`` reaches only the queue enables and occupancy within its
+cycle.
+
+Performance
+-----------
+
+.. csv-table::
+   :header: Figure, Goal, Measured, Bench run
+   :widths: 40 20 20 20
+
+   Last return beat to first dependent issue beat, at most 13 cycles, 13 cycles, ``latency``
+   Issue interval in a sustained multiply, 128 cycles a block, 151 to 154 cycles a block, ``workload``
+
+The issue rate misses its goal and is open. A sustained multiply loses cycles
+to three causes. The multiply expansion reuses temporaries and destinations, so
+an operation whose destination still has readers waits at insertion
+(write after read). Some blocks have both sources in one bank and issue at half
+rate. Fill and return writes hold banks that a ready block needs.
 
 Clocks
 ------
@@ -258,10 +316,11 @@ Resets
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
 asserted asynchronously at its port, passes a two-flop ``cps_reset_sync`` and
 acts synchronously as ``rst`` or ``axi_rst``, because no ASAP7 scan flop has an
-asynchronous reset. Every clock gate is enabled while its domain is in reset, so
-gated registers see the reset. The bootstrap cluster and the HBM fabric port
-reset from ``rst_n`` too, since they share the core clock and a reset of one
-side alone would cut the stream framing.
+asynchronous reset. Registers behind a clock gate hold data only and have no
+reset, apart from ``bsi_handle``, whose gate is enabled in reset. The
+bootstrap cluster and the HBM fabric port reset from ``rst_n`` too, since they
+share the core clock and a reset of one side alone would cut the stream
+framing.
 
 .. csv-table::
    :header: Reset, Clears, Seen by the other domain
@@ -323,9 +382,10 @@ the cells may be SLVT.
 Floorplan
 ---------
 
-The outline is a rectangle 1.4 times as tall as wide, at 53% starting
-utilization with the macros counted. The core is about 210 um wide and 294 um
-tall (estimate). The outline is fixed from the measured area at RTL freeze.
+The die is a rectangle 1.4 times as tall as wide, with the core 4.32 um inside
+its edges, at 53% starting utilization with the macros counted. The core is
+sized from the measured area (see `Core area`_), and the outline is fixed at RTL
+freeze.
 
 ::
 
@@ -347,8 +407,8 @@ The eight banks stand in two rows of four columns in the southern 60% of the
 core. Their pins are M4 stubs on the macro's west edge, and M4 runs
 horizontally, so a bank is placed R0 (pins west) or MY (pins east) only.
 Columns face each other in pairs across two crossbar channels of about 24 um,
-which hold the bank address, write, capture and skid registers and the first
-crossbar level. The two inner columns stand back to back. The west strip holds
+which hold the bank input, capture and skid registers and the first crossbar
+level. The two inner columns stand back to back. The west strip holds
 the HBM port registers and the east strip the return FIFO and the ``bsr_*``
 registers.
 
@@ -382,11 +442,21 @@ Sizes and margins
 Core area
 ~~~~~~~~~
 
-The placed count is planned at 50,000 cells, including about 8,000 that
+The plan put the placed count at 50,000 cells, including about 8,000 that
 placement adds (scan hold buffers, repeaters on the crossbar wires, the clock
-tree and its gates). About a third of the cells are scan flops (0.3645 um2 for
-``SDFHx1_ASAP7_75t_L``), and the rest average about 0.095 um2, which gives
-0.185 um2 a cell and 9,250 um2 in all. The macros take 23,407 um2:
+tree and its gates). At 0.185 um2 a cell (a third of them scan flops of
+0.3645 um2, ``SDFHx1_ASAP7_75t_L``) that gave 9,250 um2 of cells and a core of
+210 x 294 um. The backlog depth was to be set within 64 to 112 so that the
+placed count came nearest to 50,000.
+
+Synthesis does not bear this out. The scheduler alone maps to 42,485 ASAP7
+cells at a depth of 64, 57,557 at 96 and 67,439 at 112, so the depth is set to
+64, the lowest legal value and the one nearest the plan. The whole design then
+synthesizes to 109,720 cells and places at 117,101 (run p3), more than twice
+the plan's estimate. The core is therefore sized from the measured area, not
+from the plan.
+
+The macros take 23,407 um2:
 
 .. csv-table::
    :header: Macro, Size (um), Count, Area (um2)
@@ -396,25 +466,26 @@ tree and its gates). About a third of the cells are scan flops (0.3645 um2 for
    ``fakeram_256x64``, 16.72 x 42.0, 1, 702
    ``fakeram7_128x64``, 16.72 x 21.6, 1, 361
 
-At 53% utilization the core is (9,250 + 23,407) / 0.53 = 61,617 um2. With a
-height of 1.4 times the width, that gives 209.8 x 293.7 um, rounded to
-210 x 294 um. The backlog depth is the sizing parameter, since its age matrix
-and its 2 x depth comparators grow fastest. The depth is set within 64 to 112 so
-that the placed count comes nearest to 50,000, and the first placement confirms
-it. All figures in this section are estimates.
+The floorplan adds the cell area, after the scan flop swap, to the macro area
+and divides by 0.53. In run p3 this gave a core of 228.960 x 319.680 um
+(73,194 um2), which holds about 15,400 um2 of cells at the start of placement.
+The floorplan now solves for a die, not a core, 1.4 times as tall as wide. For
+the area of p3 that gives a core of 227.232 x 321.840 um in a die of
+235.872 x 330.480 um, computed and not yet placed.
 
 Bank columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four columns of 33.25 um and two channels of 24 um take 181 um of the 210 um
-width, and the remaining 29 um holds the west and east strips and the halos. Two
-rows of 84 um take 168 um of the 176 um southern 60%. A bank's 523 signal pins
-spread over the whole 84 um of its pin edge at a 0.144 um pitch, with the read
-data in the lower 37 um, the write data above it and the address and controls
-at the top, so every bank must face a channel with that edge. A channel of
-24 x 168 um (4,032 um2) serves four banks. Their address, write, capture and skid registers are 3,104 scan
-flops, about 1,130 um2 or 28% of the channel. That leaves room at the 53% target
-for the first crossbar level and the repeaters.
+Four columns of 33.25 um and two channels of 24 um take 181 um of the 229 um
+core width of run p3, and the remaining 48 um holds the west and east strips
+and the halos. Two rows of 84 um and their halos take about 172 um of the 192 um
+southern 60%. A bank's 523 signal pins spread over the whole 84 um of its pin
+edge at a 0.144 um pitch, with the read data in the lower 37 um, the write data
+above it and the address and controls at the top, so every bank must face a
+channel with that edge. A channel of 24 x 168 um (4,032 um2) serves four banks.
+Their input, capture and skid registers are about 3,140 scan flops, about
+1,140 um2 or 28% of the channel. Placement is capped at 65% density in the
+channels, which leaves room for the first crossbar level and the repeaters.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -432,20 +503,22 @@ SRAM clock offset
 The macros need 50 ps of hold on their inputs (estimate). Their clock pins are
 clocked at least 50 ps ahead of the registers that drive them at FF, which is
 about 80 ps at SS, because the buffers that make the offset run at about 0.6
-times their SS delay at FF. An offset of 50 ps at SS would shrink to about 30 ps at
-FF and miss hold on all 2,275 SRAM data, address and enable inputs. With the
-offset, hold is met without delay cells. It costs setup only on the paths into
-the macros, each of which runs from one register straight to a pin. Such a path
-has 1,000 - 30 - 50 - 80 = 840 ps at SS. The read path gains the same offset
-against the 218 ps clock to output.
+times their SS delay at FF. An offset of 50 ps at SS would shrink to about
+30 ps at FF and miss hold on all 2,275 SRAM data, address and enable inputs.
+With the offset, hold is met without delay cells. It costs setup only on the
+paths into the macros, so every bank and table input runs from one register beside its
+macro through at most an inverter (run p3 confirms this). Such a path has
+1,000 - 30 - 50 - 80 = 840 ps at SS. The read path gains the same offset against
+the 218 ps clock to output. The payload SRAM's address and enables still come
+through the grant encoder, which is an open item.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets are input and output delays against the mean clock arrival at the
-port registers. Every input is registered at the edge and every output comes
-straight from a register placed beside its pin, so the time left inside covers
-one flop and a short wire.
+port registers. Every input other than a ready is registered at the edge, and
+every output comes straight from a register placed beside its pin, so the time
+left inside covers one flop and a short wire.
 
 .. csv-table::
    :header: Interface, Clock, Outside, Left inside
@@ -462,6 +535,17 @@ uncertainty, before the 5% on-chip variation.
 Status
 ------
 
-The RTL is not frozen yet. The outline, the backlog depth and every figure
-marked as an estimate will be replaced by measured values from the first
-synthesis, the first placement and the first clock tree.
+The RTL is not frozen. The design is placed but has no clock tree and is not
+routed, so hold, routing, DRC and IR drop are not yet checked, and the clock
+latency and SRAM offset above are still estimates. The following items are
+open:
+
+* The issue interval of a sustained multiply is 151 to 154 cycles a block
+  against 128 (see `Performance`_).
+* Setup at placement missed by 127 ps in run p3, on scheduler paths with
+  ideal clocks. The insert, reader-count and age-matrix stages added since
+  have not been placed yet.
+* The payload SRAM's inputs do not come from registers beside the macro.
+* The placed count is more than twice the plan's, and the outline is fixed
+  only at RTL freeze.
+* Return to issue meets its 13-cycle limit with no margin.
