@@ -79,7 +79,8 @@
       "+test=arith8",
       "+test=arith32",
       "+test=slots",
-      "+test=hbm"
+      "+test=hbm",
+      "+test=partner"
     ],
     "timescale": "1ns/1ps"
   },

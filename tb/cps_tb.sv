@@ -536,6 +536,7 @@ module cps_tb;
     logic [63:0] result;
     int status;
     int block_base;
+    int half_rate_base;
     int fill_base;
     int evict_base;
     int request_base;
@@ -555,7 +556,7 @@ module cps_tb;
         write_operand(b, n, b_value);
     end
     if (!error)
-      write_operand(dst, n, {$urandom(), $urandom()});
+      write_operand(dst, destination_count(opcode, n), {$urandom(), $urandom()});
     for (int handle = 0; handle < 128; handle++) begin
       writable[handle] = !error && handle >= dst && handle < dst + destination_count(opcode, n);
       readable[handle] = writable[handle] || (!error && ((handle >= a && handle < a + n)
@@ -578,6 +579,7 @@ module cps_tb;
     data[38:32] = 7'(b);
     data[55:48] = 8'(tag);
     block_base = u_cluster.blocks_received;
+    half_rate_base = u_cluster.half_rate_blocks;
     fill_base = u_hbm.fills_done;
     evict_base = u_hbm.evicts_done;
     request_base = u_hbm.requests;
@@ -600,8 +602,9 @@ module cps_tb;
 
     // Check the response
     count = int'(response[31:16]);
-    $display("%s n=%0d tag %0d: response %08h, %0d ops, %0d cycles, %0d fills, %0d evicts", opcode_name(opcode),
-             n, tag, response, count, cycle - start, u_hbm.fills_done - fill_base, u_hbm.evicts_done - evict_base);
+    $display("%s n=%0d tag %0d: response %08h, %0d ops, %0d cycles, %0d fills, %0d evicts, %0d half-rate blocks",
+             opcode_name(opcode), n, tag, response, count, cycle - start, u_hbm.fills_done - fill_base,
+             u_hbm.evicts_done - evict_base, u_cluster.half_rate_blocks - half_rate_base);
     if (response[7:0] != 8'(tag))
       fail($sformatf("response tag %0d, expected %0d", response[7:0], tag));
     if (response[8] != error)
@@ -1188,6 +1191,67 @@ module cps_tb;
     rewrite_commands();
   endtask
 
+  // Fill an empty slot set while the issue has no credit, then check that the pairs issue at full rate. At most
+  // eleven fills land before the check, so when a source is placed at least two slots are free outside the
+  // banks of the held and oldest ready blocks, and one of them lies outside the bank of its only partner.
+  task automatic partner_command(int a, int b);
+    int dst;
+    int request_base;
+    int fill_base;
+    int block_base;
+    int half_rate_base;
+    int quiet_cycles;
+    dst = 64;
+    u_cluster.credit_hold = 1'b1;
+    core_reset(16, 4);
+    wait_cycles(64);
+    pool_size = 0;
+    program_pool(dst, a, b, 8, 64);
+    u_cluster.latency_min = 3000;
+    u_cluster.latency_max = 3200;
+    request_base = u_hbm.requests;
+    fill_base = u_hbm.fills_done;
+    fork
+      run_command(OPCODE_CMP, 8, dst, a, b, random_value(), random_value());
+      begin
+        // Stop the fabric after ten requests and let every accepted fill land
+        wait (u_hbm.requests - request_base >= 10);
+        u_hbm.req_ready_percent = 0;
+        wait_cycles(2);
+        wait (u_hbm.fills_done - fill_base == u_hbm.requests - request_base);
+        wait_cycles(200);
+        $display("partner: %0d fills placed with no issue credit, releasing credits at cycle %0d",
+                 u_hbm.fills_done - fill_base, cycle);
+
+        // Release the credits and watch the blocks whose sources are all placed
+        block_base = u_cluster.blocks_received;
+        half_rate_base = u_cluster.half_rate_blocks;
+        u_cluster.credit_hold = 1'b0;
+        quiet_cycles = 0;
+        while (quiet_cycles < 400) begin
+          @(posedge clk);
+          quiet_cycles = (bsi_valid || u_cluster.block_beat != 0) ? 0 : quiet_cycles + 1;
+        end
+        $display("partner: %0d blocks issued from the placed sources, %0d at half rate",
+                 u_cluster.blocks_received - block_base, u_cluster.half_rate_blocks - half_rate_base);
+        if (u_cluster.blocks_received == block_base)
+          fail("no block issued from the sources placed while credits were withheld");
+        if (u_cluster.half_rate_blocks != half_rate_base)
+          fail("a block whose sources had slots in two banks to choose from was read from one bank");
+        u_hbm.req_ready_percent = 100;
+        u_cluster.latency_min = 300;
+        u_cluster.latency_max = 700;
+      end
+    join
+  endtask
+
+  // The partner rule of the slot choice, with either operand range filled first
+  task automatic test_partner();
+    partner_command(0, 8);
+    partner_command(24, 16);
+    partner_command(40, 32);
+  endtask
+
   initial begin
     test = "workload";
     seed = 1;
@@ -1242,6 +1306,7 @@ module cps_tb;
       "arith32": test_arith32();
       "slots": test_slots();
       "hbm": test_hbm();
+      "partner": test_partner();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(100);

@@ -31,6 +31,7 @@ module cps_tb_cluster
   int return_gap_percent = 0;
   int release_delay = 0;
   bit serial = 1'b0;
+  bit credit_hold = 1'b0;
   int serial_quiet = 24;
   bit spacing_sweep = 1'b0;
   int spacing = 0;
@@ -64,6 +65,10 @@ module cps_tb_cluster
   logic [31:0] block_phase;
   int blocks_received;
   longint unsigned first_beat_cycle [$];
+
+  // Cycles inside a block without a beat although credit was held, and blocks sent at half rate
+  int block_gaps;
+  int half_rate_blocks;
 
   // Exhausted credit, checked in the next cycle
   bit hold_check;
@@ -99,6 +104,7 @@ module cps_tb_cluster
     reset_cycles = 0;
     release_timer = 0;
     blocks_received = 0;
+    half_rate_blocks = 0;
     results_returned = 0;
     stalls_done = 0;
     holds_checked = 0;
@@ -119,6 +125,7 @@ module cps_tb_cluster
     block_handle = '0;
     block_lut = '0;
     block_phase = '0;
+    block_gaps = 0;
     hold_check = 1'b0;
     results_held = 0;
     for (int index = 0; index < RESULTS; index++)
@@ -249,6 +256,8 @@ module cps_tb_cluster
             || bsi_handle != held_handle || bsi_lut != held_lut)
           fail("bsi_* did not hold their values in the cycle after the credits ran out");
       end
+      if (!bsi_valid && block_beat != 0 && credits_seen > beats_seen + 1)
+        block_gaps++;
       if (bsi_valid) begin
         beats_seen++;
         buffer_used++;
@@ -273,6 +282,9 @@ module cps_tb_cluster
         block_beat++;
         if (block_beat == BEATS) begin
           block_beat = 0;
+          if (block_gaps >= BEATS / 2)
+            half_rate_blocks++;
+          block_gaps = 0;
           finish_block();
         end
         if (beats_seen == credits_seen) begin
@@ -312,8 +324,8 @@ module cps_tb_cluster
       end else
         credit_limit = 64'hffff_ffff_ffff;
 
-      // Send one credit a cycle
-      if (!in_reset && credits_owed > 0 && credits_given < credit_limit) begin
+      // Send one credit a cycle unless the test withholds them
+      if (!in_reset && !credit_hold && credits_owed > 0 && credits_given < credit_limit) begin
         bsi_credit <= 1'b1;
         credits_owed--;
         credits_given++;
