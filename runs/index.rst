@@ -14,3 +14,4 @@ until the stage that measures them has run.
    p1, :doc:`p1_p2_first_placement`, placement, -178, n/a, , , , "120,941 (synthesis)", n/a
    p2, :doc:`p1_p2_first_placement`, placement, -105.1, -43.2, , "0.194 (placer)", , "109,400", "15,647"
    p3, :doc:`p3_registered_sram_inputs`, placement, -127.4, -194.5, , "0.194 (placer)", , "117,101", n/a
+   p4, :doc:`p4_scheduler_stages`, placement, -71.0, -2.26, , "0.193 (placer)", , "111,862", n/a
