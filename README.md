@@ -1,0 +1,99 @@
+# Doradito-CPS
+
+Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
+accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
+core clock at the SS corner. It takes add, subtract, compare and multiply
+commands on integers of 8 to 32 radix blocks, expands them into block
+operations with a Sklansky carry tree, tracks their dependencies in a backlog
+of 64 entries over a map of 128 handles, packs two blocks into each bootstrap
+input in eight linear lanes, and streams the packed blocks to its bootstrap
+cluster. Results return into sixteen ciphertext slots held in eight
+256 x 256 SRAM banks, and ciphertexts move to and from HBM over 256-bit
+streams. Host access is an AXI4-Lite slave at half the core clock.
+
+<img src="runs/runs_p4_place.png" width="240" alt="Placed layout of run p4">
+
+The design is **not signed off**. It is placed, not yet routed, and placement
+timing misses the 1.0 GHz target by 71 ps in the scheduler's backlog select. The table below gives
+each target of the specification against what has been measured, with the
+run and the commit that measured it.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | WNS -71 ps, TNS -2.26 ns at placement, ideal clocks | p4, f04e75e |
+| AXI clock | 500 MHz, divided from clk | met at placement | p4, f04e75e |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | not measured on the main run yet | |
+| Completion tag to ready bit | one cycle | not isolated by a check yet (listed) | |
+| Return to dependent issue | at most 13 cycles | 13 cycles (latency run) | bench, 00e667b |
+| Issue rate at full load | one block every 128 cycles | 154 cycles per block (workload run) | bench, 00e667b |
+| Credit stall | every lane and bank holds the next cycle, no beat lost or repeated | passes (stall run) | bench, 00e667b |
+| Vt mix | SLVT at most 25% of cells | 9.7% SLVT | p2, ca9ca6d |
+| Outline | 1.4 times as tall as wide, 53% utilization | die 237.600 x 332.640 um (1.400), 0.529 | p4, f04e75e |
+| Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan | p4, f04e75e |
+| Layers | signals M1 to M7, power M8 and M9 | grid built on M1 to M9; not routed yet | p4, f04e75e |
+| Static IR drop | at most 3% per rail | not measured yet | |
+| Size | about 50,000 placed cells, ten SRAMs | 111,862 placed cells, ten SRAMs | p4, f04e75e |
+
+SRAM timing rests on the kit's abstract fakeram views, which have a typical
+corner only, so every figure that involves an SRAM pin is an estimate.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only a `SIGNOFF PASS` from `signoff run signoff/doradito_cps.toml` signs the
+block off. It also uses Yosys 0.69 (with `read_slang`), OpenROAD, Verilator
+5.046, Icarus Verilog 13, KLayout, Python 3 and, for `make model` only, the
+Debian package `rumur`.
+
+## Use
+
+Run the test suite that CI runs:
+
+    make test
+
+It runs the reference model's tests, the four-state simulation, the flow
+through placement with its floorplan, scan and flow checks and their failing
+cases, the scan shift simulation, `signoff run --early` on the placed
+database, and `signoff run --only lock,design,bench,mutants`. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
+| `make cts`, `route`, `final`, `views` | clock tree, routing, GDS and hand-off views (being written) |
+| `make model` | the two Murphi protocol models (outside CI, about five minutes) |
+| `make lint` | Verilator lint of the RTL |
+
+A stage reruns only when the content of its inputs changes. Make `build/` a
+link to a folder of your own outside the checkout before you start.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the project's simulation models of the three SRAM macros |
+| `tb/` | self-checking testbench with HBM, bootstrap cluster and AXI models |
+| `model/` | Python reference model and the Murphi models |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts by stage |
+| `scripts/` | own checks and the test suite |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, registers, commands, models and design review |
+| `runs/` | run table and run records |
+
+## Open items
+
+Every check that fails stands in `signoff/pending` with its figure. Where no
+sign-off check exists yet for a target, the project's own key stands there
+too. The main open items are:
+
+- setup at placement, 71 ps short in the backlog select (run p4);
+- the clock tree, routing, GDS and the first full sign-off run, none of
+  which has run on the main build;
+- the workload figure, 154 cycles per block against 128, whose causes are
+  write-after-read stalls on reused temporaries, sources in one bank, and
+  fill and return writes (doc/spec.rst, Performance);
+- the size, about 112,000 placed cells against the planned 50,000;
+- the payload SRAM's inputs, which do not yet come from registers;
+- mutation survivors 22, 29 and 91, which still need better tests
+  (runs/m1_mutants.rst);
+- RTL freeze and coverage.
