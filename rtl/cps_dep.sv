@@ -78,11 +78,14 @@ module cps_dep #(
   logic [DEPTH-1:0] update_x;
   logic [DEPTH-1:0] update_y;
 
+  logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] retire;
   logic [DEPTH-1:0] candidate;
-  logic [DEPTH-1:0] blocked;
+  logic [DEPTH-1:0] candidate_any;
   logic [DEPTH-1:0] chosen;
+  logic [DEPTH-1:0] chosen_any;
   logic             grant_enable;
-  logic             grant_load;
+  logic [DEPTH-1:0] grant_next;
   logic [DEPTH-1:0] grant_q;
   logic             grant_oldest_q;
   logic             probe;
@@ -104,6 +107,10 @@ module cps_dep #(
   logic [6:0]       sram_address;
   logic [63:0]      sram_read_data;
 
+  // Drop the granted entry from the backlog view in the cycle after the grant, before its valid bit clears
+  assign retire = grant_q & {DEPTH{grant_normal_q}};
+  assign live = valid_q & ~retire;
+
   // Pick the lowest free entry
   localparam int INDEX_BITS = $clog2(DEPTH);
 
@@ -112,7 +119,7 @@ module cps_dep #(
   logic [6:0]            free_index_next;
   logic                  free_found_next;
 
-  assign free_next = ~valid_q;
+  assign free_next = ~live;
 
   cps_first_set #(
     .WIDTH (DEPTH)
@@ -176,8 +183,8 @@ module cps_dep #(
   end
 
   // Write sources on insert, else follow a set or clear tag
-  assign update_x = match_x & valid_q & {DEPTH{tag_valid_q & ~tag_query_q}} & ~insert_mask;
-  assign update_y = match_y & valid_q & {DEPTH{tag_valid_q & ~tag_query_q}} & ~insert_mask;
+  assign update_x = match_x & live & {DEPTH{tag_valid_q & ~tag_query_q}} & ~insert_mask;
+  assign update_y = match_y & live & {DEPTH{tag_valid_q & ~tag_query_q}} & ~insert_mask;
 
   always_ff @(posedge clk) begin
     ready_x_q <= (ready_x_q & ~update_x & ~insert_mask)
@@ -211,8 +218,8 @@ module cps_dep #(
   logic [7:0] partner_of_entry [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : partner_entry
-    assign partner_of_entry[i] = ((8'(1) << slot_y_q[i][3:1]) & {8{valid_q[i] & match_x[i] & ready_y_q[i]}})
-                               | ((8'(1) << slot_x_q[i][3:1]) & {8{valid_q[i] & match_y[i] & ready_x_q[i]}});
+    assign partner_of_entry[i] = ((8'(1) << slot_y_q[i][3:1]) & {8{live[i] & match_x[i] & ready_y_q[i]}})
+                               | ((8'(1) << slot_x_q[i][3:1]) & {8{live[i] & match_y[i] & ready_x_q[i]}});
   end
 
   always_comb begin
@@ -246,22 +253,30 @@ module cps_dep #(
 
   // Form candidates, every valid entry in oldest mode; an entry whose age row is still being written waits
   logic [DEPTH-1:0] settled;
+  logic [DEPTH-1:0] banks_free;
 
-  assign settled = valid_q & ~insert_mask_q;
+  assign settled = live & ~insert_mask_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : candidate_entry
-    assign candidate[i] = settled[i] & (oldest_request
-                        | (ready_x_q[i] & ready_y_q[i]
-                           & (probe | (~bank_blocked[slot_x_q[i][3:1]] & ~bank_blocked[slot_y_q[i][3:1]]))));
+    assign banks_free[i] = ~bank_blocked[slot_x_q[i][3:1]] & ~bank_blocked[slot_y_q[i][3:1]];
+    assign candidate[i] = settled[i] & (oldest_request | (ready_x_q[i] & ready_y_q[i] & banks_free[i]));
+    assign candidate_any[i] = settled[i] & (oldest_request | (ready_x_q[i] & ready_y_q[i]));
   end
 
-  // Select the oldest candidate; an older earlier entry blocks through its row, an older later one through the own row
+  // Select the oldest candidate with and without the bank check, so that the late probe decision only picks
+  // between the two results in front of the grant register; an older earlier entry blocks through its row, an
+  // older later one through the own row
   logic [DEPTH-1:0] blocked_by_earlier;
+  logic [DEPTH-1:0] blocked_by_earlier_any;
+  logic [DEPTH-1:0] blocked;
+  logic [DEPTH-1:0] blocked_any;
 
   always_comb begin
     blocked_by_earlier = '0;
+    blocked_by_earlier_any = '0;
     for (int j = 0; j < DEPTH; j++) begin
       blocked_by_earlier = blocked_by_earlier | (age_q[j] & {DEPTH{candidate[j]}});
+      blocked_by_earlier_any = blocked_by_earlier_any | (age_q[j] & {DEPTH{candidate_any[j]}});
     end
   end
 
@@ -269,15 +284,17 @@ module cps_dep #(
     localparam logic [DEPTH-1:0] LATER = ~((DEPTH'(2) << i) - DEPTH'(1));
 
     assign blocked[i] = blocked_by_earlier[i] | (|(candidate & ~age_q[i] & LATER));
+    assign blocked_any[i] = blocked_by_earlier_any[i] | (|(candidate_any & ~age_q[i] & LATER));
   end
 
   assign chosen = candidate & ~blocked;
+  assign chosen_any = candidate_any & ~blocked_any;
 
   // Register the one-hot grant, or in a cycle that cannot issue probe for the oldest ready entry
   assign grant_any = |grant_q & ~grant_oldest_q & ~grant_probe_q;
   assign grant_enable = issue_accept & ~select_hold & ~oldest_request & ~grant_any & ~probe_due;
   assign probe = ~oldest_request & (~issue_accept | select_hold | grant_any | probe_due);
-  assign grant_load = grant_enable | oldest_request | probe;
+  assign grant_next = (chosen & {DEPTH{grant_enable | oldest_request}}) | (chosen_any & {DEPTH{probe}});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -286,7 +303,7 @@ module cps_dep #(
       grant_probe_q <= 1'b0;
       grant_normal_q <= 1'b0;
     end else begin
-      grant_q <= chosen & {DEPTH{grant_load}};
+      grant_q <= grant_next;
       grant_oldest_q <= oldest_request;
       grant_probe_q <= probe;
       grant_normal_q <= grant_enable;
@@ -305,12 +322,12 @@ module cps_dep #(
     end
   end
 
-  // Set and clear entry valid bits
+  // Set entry valid bits on insert, clear them one cycle after the grant
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= insert_mask | (valid_q & ~(chosen & {DEPTH{grant_enable}}));
+      valid_q <= insert_mask | live;
     end
   end
 
@@ -386,7 +403,7 @@ module cps_dep #(
   assign issue_payload = payload_t'(sram_read_data);
 
   // Flag any entry with both sources resident
-  assign ready_now = |(valid_q & ready_x_q & ready_y_q);
+  assign ready_now = |(live & ready_x_q & ready_y_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
