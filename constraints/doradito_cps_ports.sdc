@@ -78,7 +78,9 @@ set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[15]}]
 # Bound the asynchronous resets
 # rst_n and axi_rst_n are asserted asynchronously and enter two-flop synchronizers. Each is referred to the clock of
 # its synchronizer, but only its wire to the first stage is bounded, to half a core cycle, and no hold check applies.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
+# The input delay names the clock without a reference pin, since a reference pin would add the tree's latency to a
+# bound that ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -19,11 +19,20 @@ synth_inputs := flow/synth.tcl $(FLOW_SCRIPTS)/setup.tcl $(wildcard $(FLOW_RTL)/
 floorplan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON)
 pdn_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON)
 place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_COMMON)
+cts_inputs := $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+route_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+final_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/corners.tcl \
+  $(FLOW_COMMON)
 
 $(FLOW_BUILD)/synth.inputs: $(synth_inputs) FORCE
 $(FLOW_BUILD)/floorplan.inputs: $(floorplan_inputs) FORCE
 $(FLOW_BUILD)/pdn.inputs: $(pdn_inputs) FORCE
 $(FLOW_BUILD)/place.inputs: $(place_inputs) FORCE
+$(FLOW_BUILD)/cts.inputs: $(cts_inputs) FORCE
+$(FLOW_BUILD)/route.inputs: $(route_inputs) FORCE
+$(FLOW_BUILD)/final.inputs: $(final_inputs) FORCE
+$(FLOW_BUILD)/views.inputs: $(views_inputs) FORCE
 
 # Hash stage inputs
 $(FLOW_BUILD)/%.inputs:
@@ -56,16 +65,49 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.inputs
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(call run_stage,place,$(OPENROAD) $(FLOW_SCRIPTS)/place.tcl)
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(call run_stage,cts,$(OPENROAD) $(FLOW_SCRIPTS)/clock.tcl)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(call run_stage,route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
+
+# The shift session reads back the parasitics that the functional one extracted
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
+	$(call run_stage,final,$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl)
+	$(call run_stage,final_shift,FLOW_MODE=shift $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl)
+
+# Stream the layout with the platform's layer map and the kit's cell layouts
+# The SRAMs have no layout in the kit and stay empty cells. The technology file names its LEFs relative to the
+# DEF's folder, so it is generated there.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(KIT_DIR)/lef/$(sram).lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.gds \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+
+# Write the hand-off views, each timing model in a session of its own corner
+$(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/views.inputs
+	$(call run_stage,views_slow,FLOW_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
+	$(call run_stage,views_fast,FLOW_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
+	for corner in slow fast; do cp $(FLOW_BUILD)/final_$$corner.spef $(FLOW_BUILD)/views/$(FLOW_DESIGN)_$$corner.spef; done
+
 # Stage targets
-.PHONY: synth floorplan pdn place cts route final flow-checks check-flow check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route final views flow-checks check-flow check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
-
-# Later stages are not written yet
-cts route final: place
-	@echo "The $@ stage is not implemented yet"; exit 1
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef
 
 # Checks on the placed design
 check-flow: place

@@ -1,17 +1,34 @@
 # Doradito-CPS ECO
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
-load_stage route
-
-# Apply the ECO edits, given as a script by the caller
+source flow/doradito_cps/corners.tcl
 if {![info exists ::env(ECO_SCRIPT)]} {
   error "set ECO_SCRIPT to the edit script of this ECO"
 }
+set ::clock_tree_built 1
+load_corners route
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Annotate both corners with the routed parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+
+# Apply the edits between incremental routes
+# The edit script destroys the wires of every net whose pins it changes or moves, so that those nets are routed
+# again.
+remove_fillers
 global_route -start_incremental
 source $::env(ECO_SCRIPT)
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# Route the changed nets and fill again
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
+check_placement
+
+report_summary eco
 save_stage eco

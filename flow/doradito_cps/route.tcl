@@ -1,16 +1,37 @@
 # Doradito-CPS routing
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
-load_stage cts
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-# Route globally, then repair antennas and timing on the routed estimate
-global_route -congestion_report_file $build_dir/congestion.rpt
+source flow/doradito_cps/corners.tcl
+set ::clock_tree_built 1
+load_corners cts
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route globally and stop on overflow
+# A congested result is kept for inspection, and detailed routing starts only from a clean one.
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose} message]} {
+  write_db $build_dir/route_congested.odb
+  error "global routing left overflow: $message"
+}
+write_db $build_dir/route_global.odb
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold
+report_summary global_route
+puts "worst hold slack at the fast corner [sta::worst_slack -corner fast -min]"
+
+# Check antennas
+# The kit's technology LEF has no antenna rules and its libraries no diode cell, so there is nothing to repair.
+check_antennas -report_file $build_dir/antennas.rpt
 
 # Route in detail
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set_thread_count $threads
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Fill the rows
+# Decaps carry metal that can crowd the routed wires, so only plain fillers go in after routing.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+report_summary route
 save_stage route
