@@ -16,3 +16,4 @@ until the stage that measures them has run.
    p3, :doc:`p3_registered_sram_inputs`, placement, -127.4, -194.5, , "0.194 (placer)", , "117,101", n/a
    p4, :doc:`p4_scheduler_stages`, placement, -71.0, -2.26, , "0.193 (placer)", , "111,862", n/a
    c1, :doc:`c1_first_clock_tree`, global route, -593, -763, -93 (FF), 0, , "124,115", "16,998"
+   p5, :doc:`p5_select_retire`, placement, -32.1, -0.89, , "0.193 (placer)", , "115,861", n/a

@@ -11,28 +11,29 @@ cluster. Results return into sixteen ciphertext slots held in eight
 256 x 256 SRAM banks, and ciphertexts move to and from HBM over 256-bit
 streams. Host access is an AXI4-Lite slave at half the core clock.
 
-<img src="runs/runs_p4_place.png" width="240" alt="Placed layout of run p4">
+<img src="runs/runs_p5_place.png" width="240" alt="Placed layout of run p5">
 
-The design is **not signed off**. It is placed, not yet routed, and placement
-timing misses the 1.0 GHz target by 71 ps in the scheduler's backlog select. The table below gives
+The design is **not signed off**. It is placed, and an older netlist has been
+globally routed with a first clock tree. Placement timing misses 1.0 GHz by
+32 ps in the scheduler, and the clock tree misses its insertion caps. The table below gives
 each target of the specification against what has been measured, with the
 run and the commit that measured it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | WNS -71 ps, TNS -2.26 ns at placement, ideal clocks | p4, f04e75e |
-| AXI clock | 500 MHz, divided from clk | met at placement | p4, f04e75e |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | not measured on the main run yet | |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | WNS -32 ps, TNS -0.89 ns at placement, ideal clocks; -593 ps at global route on an older netlist with no setup repair after the tree | p5, ec71d17; c1, ca9ca6d |
+| AXI clock | 500 MHz, divided from clk | met at placement | p5, ec71d17 |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | clk 403 ps mean, 533 ps max at SS; axi_clk 451 ps (missed) | c1, ca9ca6d |
 | Completion tag to ready bit | one cycle | not isolated by a check yet (listed) | |
 | Return to dependent issue | at most 13 cycles | 13 cycles (latency run) | bench, 00e667b |
 | Issue rate at full load | one block every 128 cycles | 154 cycles per block (workload run) | bench, 00e667b |
 | Credit stall | every lane and bank holds the next cycle, no beat lost or repeated | passes (stall run) | bench, 00e667b |
 | Vt mix | SLVT at most 25% of cells | 9.7% SLVT | p2, ca9ca6d |
-| Outline | 1.4 times as tall as wide, 53% utilization | die 237.600 x 332.640 um (1.400), 0.529 | p4, f04e75e |
-| Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan | p4, f04e75e |
-| Layers | signals M1 to M7, power M8 and M9 | grid built on M1 to M9; not routed yet | p4, f04e75e |
+| Outline | 1.4 times as tall as wide, 53% utilization | die 238.464 x 334.800 um (1.404), 0.528 | p5, ec71d17 |
+| Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan | p5, ec71d17 |
+| Layers | signals M1 to M7, power M8 and M9 | grid on M1 to M9; global route on M1 to M7 with no overflow | c1, ca9ca6d |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Size | about 50,000 placed cells, ten SRAMs | 111,862 placed cells, ten SRAMs | p4, f04e75e |
+| Size | about 50,000 placed cells, ten SRAMs | 115,861 placed cells, ten SRAMs | p5, ec71d17 |
 
 SRAM timing rests on the kit's abstract fakeram views, which have a typical
 corner only, so every figure that involves an SRAM pin is an estimate.
@@ -86,9 +87,10 @@ Every check that fails stands in `signoff/pending` with its figure. Where no
 sign-off check exists yet for a target, the project's own key stands there
 too. The main open items are:
 
-- setup at placement, 71 ps short in the backlog select (run p4);
-- the clock tree, routing, GDS and the first full sign-off run, none of
-  which has run on the main build;
+- setup at placement, 32 ps short in the scheduler (run p5), and setup
+  after the tree, which needs a repair step that runs at this size;
+- the clock tree's insertion delay and SRAM lead (run c1), detailed
+  routing, GDS and the first full sign-off run;
 - the workload figure, 154 cycles per block against 128, whose causes are
   write-after-read stalls on reused temporaries, sources in one bank, and
   fill and return writes (doc/spec.rst, Performance);
