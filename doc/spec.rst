@@ -535,16 +535,18 @@ uncertainty, before the 5% on-chip variation.
 Status
 ------
 
-The RTL is not frozen. The design is placed but has no clock tree and is not
-routed, so hold, routing, DRC and IR drop are not yet checked, and the clock
-latency and SRAM offset above are still estimates. The following items are
-open:
+The RTL is not frozen. The current RTL is placed but has no clock tree and is
+not routed. An older netlist has a first clock tree and a global route (run
+c1), which missed the insertion caps and the SRAM lead. Hold, detailed
+routing, DRC and IR drop are not yet checked, and the clock latency and SRAM
+offset above are still estimates. The following items are open:
 
 * The issue interval of a sustained multiply is 151 to 154 cycles a block
   against 128 (see `Performance`_).
-* Setup at placement missed by 127 ps in run p3, on scheduler paths with
-  ideal clocks. The insert, reader-count and age-matrix stages added since
-  have not been placed yet.
+* Setup at placement misses by 32 ps in run p5, on scheduler paths with
+  ideal clocks, within 5% of the period.
+* The clock tree of run c1 gave 403 ps mean and 533 ps worst insertion on
+  ``clk`` at SS and 451 ps on ``axi_clk``, against caps of 350 and 420 ps.
 * The payload SRAM's inputs do not come from registers beside the macro.
 * The placed count is more than twice the plan's, and the outline is fixed
   only at RTL freeze.
