@@ -1149,6 +1149,26 @@ module cps_tb;
     random_command(OPCODE_CMP, 32);
   endtask
 
+  // Keep every result below handle 32, so the slots can be freed only by evicting such handles
+  task automatic low_handle_command();
+    int evicts;
+    evicts = u_hbm.evicts_done;
+    for (int index = 0; index < 16; index++) begin
+      pool[index] = 16 + index;
+      u_axi.poke(REG_POOL + 12'(4 * index), 32'(pool[index]));
+    end
+    pool_size = 16;
+    u_axi.poke(REG_POOL_COUNT, 32'(pool_size));
+    expect_register(REG_POOL_COUNT, 32'(pool_size), "POOL_COUNT");
+    u_cluster.latency_min = 1500;
+    u_cluster.latency_max = 4000;
+    run_command(OPCODE_ADD, 16, 0, 32, 48, random_value(), random_value());
+    $display("slots: %0d evicts with every result below handle 32", u_hbm.evicts_done - evicts);
+    // Check that results were evicted before the flush, which writes back the sixteen destinations only
+    if (u_hbm.evicts_done - evicts <= 16)
+      fail("no result below handle 32 was evicted before the flush");
+  endtask
+
   // Long bootstrap latency fills every slot, so results are evicted and filled again
   task automatic test_slots();
     int evicts;
@@ -1161,6 +1181,7 @@ module cps_tb;
     u_cluster.latency_min = 200;
     u_cluster.latency_max = 3000;
     random_command(OPCODE_ADD, 32);
+    low_handle_command();
     $display("slots: %0d evicts", u_hbm.evicts_done - evicts);
     if (u_hbm.evicts_done - evicts < 40)
       fail("too few evictions to fill the slots");
