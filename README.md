@@ -96,6 +96,6 @@ too. The main open items are:
   fill and return writes (doc/spec.rst, Performance);
 - the size, about 112,000 placed cells against the planned 50,000;
 - the payload SRAM's inputs, which do not yet come from registers;
-- mutation survivors 22, 29 and 91, which still need better tests
+- mutation survivors 22 and 29, which still need better tests
   (runs/m1_mutants.rst);
 - RTL freeze and coverage.
