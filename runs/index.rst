@@ -17,3 +17,4 @@ until the stage that measures them has run.
    p4, :doc:`p4_scheduler_stages`, placement, -71.0, -2.26, , "0.193 (placer)", , "111,862", n/a
    c1, :doc:`c1_first_clock_tree`, global route, -593, -763, -93 (FF), 0, , "124,115", "16,998"
    p5, :doc:`p5_select_retire`, placement, -32.1, -0.89, , "0.193 (placer)", , "115,861", n/a
+   c2, :doc:`c2_clock_tree_current_rtl`, clock tree, -120.1, -64.5, -176.8 (FF), , , "138,464", "19,391"

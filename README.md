@@ -15,7 +15,8 @@ streams. Host access is an AXI4-Lite slave at half the core clock.
 
 The design is **not signed off**. It is placed, and an older netlist has been
 globally routed with a first clock tree. Placement timing misses 1.0 GHz by
-32 ps in the scheduler, and the clock tree misses its insertion caps. The table below gives
+32 ps in the scheduler, and the clock tree misses its insertion caps and the
+SRAM clock lead. The table below gives
 each target of the specification against what has been measured, with the
 run and the commit that measured it.
 
@@ -23,7 +24,8 @@ run and the commit that measured it.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | WNS -32 ps, TNS -0.89 ns at placement, ideal clocks; -593 ps at global route on an older netlist with no setup repair after the tree | p5, ec71d17; c1, ca9ca6d |
 | AXI clock | 500 MHz, divided from clk | met at placement | p5, ec71d17 |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | clk 403 ps mean, 533 ps max at SS; axi_clk 451 ps (missed) | c1, ca9ca6d |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | clk 419 ps mean, 553 ps max at SS; axi_clk 464 ps mean (missed) | c2, ee889d1 |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | met on 1 of 10 macros; hold at FF -177 ps after 20,569 hold buffers | c2, ee889d1 |
 | Completion tag to ready bit | one cycle | not isolated by a check yet (listed) | |
 | Return to dependent issue | at most 13 cycles | 13 cycles (latency run) | bench, 00e667b |
 | Issue rate at full load | one block every 128 cycles | 154 cycles per block (workload run) | bench, 00e667b |
