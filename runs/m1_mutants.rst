@@ -12,6 +12,7 @@ the nine bench runs on commit e461dc8 (414 s). m2 ran the ten runs,
 
    m1, 26 of 30 or better, 19 of 20 or better, "21, 22, 29, 98"
    m2, 27 of 30 (90%), 18 of 20 (90%), "21, 22, 29, 91, 98"
+   m3, passed, passed, "21, 28, 98"
 
 The survivors, as the tool prints them, and what was found for each:
 
@@ -22,9 +23,10 @@ The survivors, as the tool prints them, and what was found for each:
    21, "``cps_map.sv``: bit 0 of ``return_grant_slot_q`` stuck at 0", "Not seen at the ports. A grant that uses this register always comes from a bank with both slots free, whose lowest slot is even. A grant that waited for the partner query uses another register. A probe for an odd slot on such a grant never fired."
    22, "``cps_dep.sv``: ``valid_q[i] & match_x[i]`` stuck at 1 in ``partner_of_entry``", "Changes only which slot a fill or return lands in, for one entry. The partner run catches a partner query forced to zero for every entry, but a fault in one entry shows only when the single free slot outside the partner's bank sits in the wrongly reported bank."
    29, "``cps_dep.sv``: bit 4 of a constant inverted in ``slot_x_q[i]`` in ``partner_of_entry``", "As survivor 22, for entry 33 reading entry 49's bank."
+   28 (m3), "``cps_dep.sv``: bit 4 of a constant inverted in ``slot_x_q[i]`` in ``partner_of_entry``", "The same kind of fault as survivor 29, drawn at a different entry after the RTL moved."
    91, "``cps_first_set``: ``lower.lower.found`` stuck at 0 in the dirty-victim finder", "Hides dirty handles 0 to 31 from the victim finder. The slots run now ends with a 16-block ADD whose results and temporaries lie below handle 32 and fails unless some are evicted before the command ends (commit 1088640). A hand-made copy of the RTL with bits 31 to 0 of the finder's request zeroed, which acts like this mutant, hangs there on seeds 1 to 3. The tool's own mutant has not been rerun."
    98, "``cps_dep.sv``: the y-slot load of entry 63 stuck", "Unreachable at a depth of 64: the lowest free entry is used, the valid entries have distinct destinations, and a command has at most 63 of them (ADD or SUB at 32 blocks). The highest entry used in any run was 46."
 
-Survivors 22 and 29 still need better tests, and the mutation check has not
-been rerun since the test for 91 was added. The design and the draw stay as
-they are.
+In m3, survivor 91's kind no longer survives. The partner-query survivors
+(22, 28, 29) still need better tests. The design and the draw stay as they
+are.
