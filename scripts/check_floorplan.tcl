@@ -18,8 +18,10 @@ proc near {value target tolerance} {
 }
 
 # Check the flow settings against the targets
-verdict "setting utilization" [near $core_utilization 0.53 1e-6] "core_utilization $core_utilization, target 0.53"
-verdict "setting aspect" [near $core_aspect 1.4 1e-6] "core_aspect $core_aspect, target 1.4"
+verdict "setting outline" [expr {[near $die_width 239.760 1e-6] && [near $die_height 334.800 1e-6]}] \
+  "die $die_width x $die_height um, fixed at 239.760 x 334.800 um"
+verdict "setting outline area" [expr {$die_width * $die_height <= 80300}] \
+  [format "%.0f um2, goal at most 80,300 um2" [expr {$die_width * $die_height}]]
 verdict "setting bank orientation" [expr {$bank_orientations eq {MY R0 MY R0}}] \
   "columns west to east $bank_orientations, pins must face the channels (MY R0 MY R0)"
 verdict "setting north SRAMs" [expr {$table_orientation in {R0 MY} && $payload_orientation in {R0 MY}}] \

@@ -77,3 +77,8 @@ max = 128
 [[goal]]
 figure = "bench_max_return_to_issue_cycles"
 max = 13
+
+# outline at RTL freeze: 239.760 x 334.800 um, cells and macros at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 80300

@@ -33,17 +33,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Size the core for the starting utilization
+# Lay the core inside the fixed outline
 # Widths step by 0.432 um and heights by 2.16 um, so rows, sites and the M4 and M5 tracks repeat at the core edges.
-# The outline, not the core, is 1.4 times as tall as wide, so the width solves
-# w * (aspect * (w + 2 margin) - 2 margin) = core area.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set linear [expr {2 * $core_margin * ($core_aspect - 1)}]
-set core_width [snap [expr {(-$linear + sqrt($linear * $linear + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}] 0.432]
-set core_height [snap [expr {$core_aspect * ($core_width + 2 * $core_margin) - 2 * $core_margin}] 2.16]
-puts [format "Core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {length step} [list $core_width 0.432 $core_height 2.16] {
+  if {abs($length - [snap $length $step]) > 1e-6} { error "core side $length um is off the $step um grid" }
+}
+puts [format "Core %.3f x %.3f um, %.2f%% starting utilization with %.0f um2 of cells and %.0f um2 of macros" \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $cell_area $macro_area]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl

@@ -45,10 +45,14 @@ set clock_period_ps 1000
 set abc_driver_cell BUFx2_ASAP7_75t_$primary_vt
 set abc_load_ff 3.898
 
-# Floorplan targets
-set core_utilization 0.53
-set core_aspect 1.4
+# Outline
+# The outline was fixed at RTL freeze from the frozen netlist's cells and macros at 53% starting utilization,
+# 1.4 times as tall as wide. It stays put for chip integration whatever later netlists give.
+set die_width 239.760
+set die_height 334.800
 set core_margin 4.32
+
+# Floorplan targets
 set bank_orientations {MY R0 MY R0}
 set table_orientation MY
 set payload_orientation MY
