@@ -19,7 +19,8 @@ synth_inputs := flow/synth.tcl $(FLOW_SCRIPTS)/setup.tcl $(wildcard $(FLOW_RTL)/
 floorplan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON)
 pdn_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON)
 place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_COMMON)
-cts_inputs := $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+cts_inputs := $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SCRIPTS)/corners.tcl \
+  $(FLOW_COMMON)
 route_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)

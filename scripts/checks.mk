@@ -9,8 +9,11 @@ CHECKS_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit 
 .PHONY: test-scan-shift test-check-clock test-check-vt test-check-outline
 
 # Shift through every scan chain of the netlist
+# The clock stage stitches the chains again along the clock leaves and writes its own record.
+SCAN_RECORD ?= $(if $(filter %/place.odb %/place_global.odb,$(CHECKS_DATABASE)),$(FLOW_BUILD)/scan_chains.txt,$(FLOW_BUILD)/scan_chains_cts.txt)
+
 scan-shift:
-	SCAN_WORK=$(CHECKS_WORK)/scan_shift SCAN_DATABASE=$(CHECKS_DATABASE) scripts/scan_shift/run.sh
+	SCAN_WORK=$(CHECKS_WORK)/scan_shift SCAN_DATABASE=$(CHECKS_DATABASE) SCAN_RECORD=$(SCAN_RECORD) scripts/scan_shift/run.sh
 
 # Check the clock trees at both corners in both modes
 # Without CLOCK_DATABASE the latest stage present is checked.
@@ -42,7 +45,8 @@ endef
 
 test-scan-shift:
 	$(call expect_failure,scan_skipped_flop,SCAN_EDIT=tests/cases/scan_skipped_flop.tcl \
-	  SCAN_WORK=$(CHECKS_WORK)/scan_shift_case SCAN_DATABASE=$(CHECKS_DATABASE) scripts/scan_shift/run.sh,FAIL chain  5)
+	  SCAN_WORK=$(CHECKS_WORK)/scan_shift_case SCAN_DATABASE=$(CHECKS_DATABASE) SCAN_RECORD=$(SCAN_RECORD) \
+	  scripts/scan_shift/run.sh,FAIL chain  5)
 
 test-check-clock:
 	$(call expect_failure,clock_tree_removed,CHECK_EDIT=tests/cases/clock_tree_removed.tcl CHECK_CORNER=ss CHECK_MODE=func \

@@ -2,6 +2,8 @@
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
+source flow/lib/scan.tcl
+source flow/doradito_cps/scan_order.tcl
 load_corners place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -119,50 +121,79 @@ proc clock_spine {port master step x y} {
 
 # Run the core clock up the middle of the die to its centre
 # The tree builder leaves its top levels as long unbuffered wires across the die (over 170 ps a stage at SS), so
-# the trunk is placed here: a spine from the south pin to the centre, then two levels of an H-tree to 16 taps.
+# the trunk is placed here: a spine from the south pin to the centre, then two levels of four branches to 16 taps.
 set trunk_master BUFx24_ASAP7_75t_SL
-set trunk_step 120
+# Buffers stand 200 um apart, since a BUFx24 costs about 30 ps at SS with a short wire or a long one, and on the
+# wide trunk wires each stage saved is that much less insertion delay.
+set trunk_step 200
 set core [$block getCoreArea]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
 set root_net [clock_spine clk $trunk_master $trunk_step $core_x $core_y]
 
-# Branch the H-tree to the centre of each quarter, then of each sixteenth
-set tap_nets {}
-set tap_boxes {}
-foreach quarter_x {-1 1} {
-  foreach quarter_y {-1 1} {
-    set quarter_cx [expr {$core_x + $quarter_x * $core_width / 4.0}]
-    set quarter_cy [expr {$core_y + $quarter_y * $core_height / 4.0}]
-    set quarter_net [add_clock_buffer $root_net $trunk_master clk_quarter_${quarter_x}_$quarter_y \
-      $quarter_cx $quarter_cy]
-    foreach tap_x {-1 1} {
-      foreach tap_y {-1 1} {
-        set tap_cx [expr {$quarter_cx + $tap_x * $core_width / 8.0}]
-        set tap_cy [expr {$quarter_cy + $tap_y * $core_height / 8.0}]
-        set name clk_tap_[llength $tap_nets]
-        lappend tap_nets [add_clock_buffer $quarter_net $trunk_master $name $tap_cx $tap_cy]
-        lappend tap_boxes [list [expr {$tap_cx - $core_width / 8.0}] [expr {$tap_cy - $core_height / 8.0}] \
-          [expr {$tap_cx + $core_width / 8.0}] [expr {$tap_cy + $core_height / 8.0}]]
-      }
-    }
-  }
+# Weigh each clock pin on the root by the registers behind it
+set sinks {}
+foreach term [$root_net getITerms] {
+  if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+  set inst [$term getInst]
+  set weight 1
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} { set weight [expr {[llength [[$gated getNet] getITerms]] - 1}] }
+  lappend sinks [list $term {*}[$inst getLocation] $weight]
 }
 
-# Hang each register and clock gate on the tap of its sixteenth
-foreach term [$root_net getITerms] {
-  if {[[$term getMTerm] getIoType] ne "INPUT" || [string match clk_quarter_* [[$term getInst] getName]]} continue
-  lassign [[$term getInst] getLocation] x y
+# Cut a list of {term x y weight} into two halves of equal weight across its longer side
+proc halve_sinks {sinks} {
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 3 }]] / 2.0}]
+  set seen 0
   set index 0
-  foreach box $tap_boxes net $tap_nets {
-    lassign $box left bottom right top
-    if {$x >= $left - 1 && $x <= $right + 1 && $y >= $bottom - 1 && $y <= $top + 1} break
+  foreach sink $sorted {
+    incr seen [lindex $sink 3]
     incr index
+    if {$seen >= $half} break
   }
-  $term disconnect
-  $term connect [lindex $tap_nets [expr {min($index, 15)}]]
+  return [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
+}
+
+# Weighted centre of a list of sinks
+proc sink_centre {sinks} {
+  set total 0.0
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign $sink - sink_x sink_y weight
+    set total [expr {$total + $weight}]
+    set x [expr {$x + $weight * $sink_x}]
+    set y [expr {$y + $weight * $sink_y}]
+  }
+  return [list [expr {$x / $total}] [expr {$y / $total}]]
+}
+
+# Branch to four quarters and 16 taps of equal register counts, each buffer at the centre of its registers
+# Geometric sixteenths left the taps over the banks with a handful of registers and the northern ones with up to
+# 2,700, so their subtrees differed by a level and the port registers near the banks ran 60 ps early.
+set tap_nets {}
+set quarter_index 0
+foreach half [halve_sinks $sinks] {
+  foreach quarter [halve_sinks $half] {
+    set quarter_net [add_clock_buffer $root_net $trunk_master clk_quarter_$quarter_index {*}[sink_centre $quarter]]
+    foreach eighth [halve_sinks $quarter] {
+      foreach sixteenth [halve_sinks $eighth] {
+        set tap_net [add_clock_buffer $quarter_net $trunk_master clk_tap_[llength $tap_nets] {*}[sink_centre $sixteenth]]
+        foreach sink $sixteenth {
+          set term [lindex $sink 0]
+          $term disconnect
+          $term connect $tap_net
+        }
+        lappend tap_nets $tap_net
+      }
+    }
+    incr quarter_index
+  }
 }
 foreach net $tap_nets {
   puts "[$net getName]: [llength [$net getITerms]] clock pins"
@@ -294,6 +325,65 @@ while {1} {
   estimate_parasitics -placement
 }
 detailed_placement
+
+# Balance the port registers on the mean clock arrival
+# Port budgets count from the mean arrival, so a port register far from it eats its budget or its hold margin
+# (lane result registers 156 ps early in run s1). An early register gets a buffer ahead of its clock pin, shared
+# with the early port registers on its clock net, and a late one moves up to the net that drives its leaf buffer.
+# Two rounds, since a buffer's delay depends on its load. The AXI registers sit on a short tree of their own with
+# about 12 ps of skew and are left alone.
+set port_inputs [get_ports -filter "direction == input" {hbm_* bsi_* bsr_* cmd_*}]
+set port_outputs [get_ports -filter "direction == output" {hbm_* bsi_* bsr_* cmd_*}]
+set port_registers {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {[llength $clock_pin]} { lappend port_registers [get_full_name $clock_pin] }
+}
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
+  if {[get_property $pin name] eq "CLK"} { lappend port_registers [get_full_name $pin] }
+}
+set port_registers [lsort -unique $port_registers]
+puts "Port registers: [llength $port_registers]"
+set port_window 25
+set port_delay_master BUFx2_ASAP7_75t_SL
+for {set round 0} {$round < 2} {incr round} {
+  lassign [::clock_arrival::measure clk] - - means
+  set mean_slow [expr {1e12 * [dict get $means slow]}]
+  set mean_fast [expr {1e12 * [dict get $means fast]}]
+  set early {}
+  set late 0
+  foreach name $port_registers {
+    set pin [get_pins $name]
+    set offset_slow [expr {[lindex [clock_latencies $pin slow] 0] - $mean_slow}]
+    set offset_fast [expr {[lindex [clock_latencies $pin fast] 0] - $mean_fast}]
+    set term [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$offset_slow < -$port_window && $offset_fast < -0.6 * $port_window} {
+      dict lappend early [[$term getNet] getName] $term
+    } elseif {$offset_slow > $port_window && $offset_fast > 0.6 * $port_window} {
+      set leaf_input [[[[$term getNet] getFirstOutput] getInst] findITerm A]
+      if {$leaf_input eq "NULL" || [[$leaf_input getNet] getSigType] ne "CLOCK"} continue
+      $term disconnect
+      $term connect [$leaf_input getNet]
+      incr late
+    }
+  }
+  set delayed 0
+  dict for {net_name terms} $early {
+    set xs [lmap term $terms { lindex [[$term getInst] getLocation] 0 }]
+    set ys [lmap term $terms { lindex [[$term getInst] getLocation] 1 }]
+    set output [add_clock_buffer [$block findNet $net_name] $port_delay_master port_clock_delay_${round}_$delayed \
+      [mean $xs] [mean $ys]]
+    move_clock_loads $terms $output
+    incr delayed [llength $terms]
+  }
+  puts [format "Port registers, round %d: mean %.1f ps at SS, %d early ones delayed, %d late ones moved up" \
+    $round $mean_slow $delayed $late]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Stitch the scan chains again along the clock leaves
+restitch_scan_chains $scan_chains $scan_domains $scan_in_port $scan_out_port $build_dir/scan_chains_cts.txt
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1

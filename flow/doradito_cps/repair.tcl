@@ -26,9 +26,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
 }
 
-# Repair setup and then hold between incremental routes
+# Repair slew and capacitance, setup and then hold between incremental routes
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 5
