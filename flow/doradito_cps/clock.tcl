@@ -257,27 +257,31 @@ foreach entry $srams {
 detailed_placement
 estimate_parasitics -placement
 
-# Move an SRAM that is short of its lead to a twin of the root
-# The root twin stands beside the last spine buffer, so the SRAM's long wire again stays off the trunk.
+# Move an SRAM that is short of its lead to a twin of an earlier trunk buffer
+# The root comes first, then the first spine buffer beside the clock pin, which the southern banks stand near (bank 0
+# led by 37 ps at FF on the root twin in run s3). Each twin stands beside its buffer, so the SRAM's long wire stays
+# off the trunk.
 set root_buffer [[[lindex $sram_sources 0 0] getFirstOutput] getInst]
 set root_buffer [[[[$root_buffer findITerm A] getNet] getFirstOutput] getInst]
-set root_twin_net ""
-foreach plan $sram_plans {
-  lassign $plan inst launch
-  set lead [expr {[lindex [clock_latencies $launch fast] 0] - [lindex [clock_latencies [get_pins [$inst getName]/clk] fast] 0]}]
-  if {$lead >= $sram_offset} continue
-  if {$root_twin_net eq ""} {
-    lassign [$root_buffer getLocation] root_x root_y
-    set root_twin_net [add_clock_buffer [[$root_buffer findITerm A] getNet] $trunk_master [$root_buffer getName]_sram \
-      [expr {$root_x + 2 * $dbu}] $root_y]
+foreach source_buffer [list $root_buffer [$block findInst clk_spine0]] {
+  set twin_net ""
+  foreach plan $sram_plans {
+    lassign $plan inst launch
+    set lead [expr {[lindex [clock_latencies $launch fast] 0] - [lindex [clock_latencies [get_pins [$inst getName]/clk] fast] 0]}]
+    if {$lead >= $sram_offset} continue
+    if {$twin_net eq ""} {
+      lassign [$source_buffer getLocation] source_x source_y
+      set twin_net [add_clock_buffer [[$source_buffer findITerm A] getNet] $trunk_master [$source_buffer getName]_sram \
+        [expr {$source_x + 2 * $dbu}] $source_y]
+    }
+    set sram_buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+    [[$sram_buffer getInst] findITerm A] disconnect
+    [[$sram_buffer getInst] findITerm A] connect $twin_net
+    puts [format "%s leads by %.0f ps at FF, moved to a twin of %s" [$inst getName] $lead [$source_buffer getName]]
   }
-  set sram_buffer [[[$inst findITerm clk] getNet] getFirstOutput]
-  [[$sram_buffer getInst] findITerm A] disconnect
-  [[$sram_buffer getInst] findITerm A] connect $root_twin_net
-  puts [format "%s leads by %.0f ps at FF on its quarter, moved to the root" [$inst getName] $lead]
+  detailed_placement
+  estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 
 # Report each SRAM's lead as built
 foreach plan $sram_plans {
