@@ -445,10 +445,12 @@ the cells may be SLVT.
 Floorplan
 ---------
 
-The die is a rectangle 1.4 times as tall as wide, with the core 4.32 um inside
-its edges, at 53% starting utilization with the macros counted. The core is
-sized from the measured area (see `Core area`_), and the outline is fixed at RTL
-freeze.
+The die is 239.760 x 334.800 um (80,272 um2), 1.4 times as tall as wide, with
+the core 4.32 um inside its edges. The outline was fixed at RTL freeze from the
+synthesized cells and macros of that netlist at 53% starting utilization (see
+`Core area`_), and it is set once in the flow settings, so that it stays put for
+chip integration. Each later netlist gives its own starting utilization inside
+it, which the floorplan reports (53.2% for the RTL of run s3).
 
 ::
 
@@ -483,7 +485,9 @@ the south half. Signals route on M1 to M7, and routing over the banks uses M5
 to M7.
 
 The clock enters at the south centre and is carried on an upper-layer trunk
-with double-width rules to taps over both halves. The tree uses SLVT clock
+with wide wires to the centre, then to four branches and 16 taps. Each tap
+stands at the centre of an equal share of the registers, since the banks leave
+the southern taps of a regular grid almost empty. The tree uses SLVT clock
 buffers and places the clock gates at the leaves. The SRAM clock pins are
 clocked ahead of the registers that drive them (see the derivation below).
 
