@@ -48,7 +48,9 @@ operation never reads and writes the same handle. Two mark bits (``last_x`` and
 value in a source, which no later operation reads before the handle is written
 again. The payload word of an operation (``payload_t``, 64 bits) holds, from
 bit 0 upwards, the constant, weight b, weight a, the function number and the
-destination handle. Bits 63 to 30 are zero.
+destination handle. Bits 63 to 30 are zero. Every operation that the command
+unit issues has weight b 1 and the constant 0, so these two fields are driven
+as constants up to the payload SRAM and held in no register.
 
 Units
 -----
@@ -220,9 +222,9 @@ An entry source is ready when its handle has been computed and sits in a slot.
 The tag bus carries one registered tag a cycle (handle, slot, set or clear),
 which is compared against both sources of every entry in one cycle. A set tag
 makes a matching source ready with the tag's slot, and a clear tag makes it not
-ready. Each producer (return, fill and victim) keeps one tag waiting when tags
-meet, and returns go first. A cycle without a tag may carry the partner query
-of a fill or return.
+ready. Returns go first, so a return tag never waits. Fills and victims keep
+one tag waiting each when tags meet. A cycle without a tag may carry the
+partner query of a fill or return.
 
 An entry can be selected when both sources are ready and no fill, return or
 evict owns either source bank. The select takes the oldest such entry. The age

@@ -541,18 +541,35 @@ module cps_cmd
     end
   end
 
+  logic    op_last;
+  handle_t op_dest;
+  handle_t op_src_x;
+  handle_t op_src_y;
+  weight_t op_weight_a;
+  func_t   op_func;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      op.last_x <= logical_last;
-      op.last_y <= logical_last;
-      op.dest <= resolve(logical_dest, a_base, b_base, dst_base, pool_handles);
-      op.src_x <= resolve(logical_x, a_base, b_base, dst_base, pool_handles);
-      op.src_y <= resolve(logical_y, a_base, b_base, dst_base, pool_handles);
-      op.weight_a <= logical_sum ? 5'd1 : 5'd4;
-      op.weight_b <= 5'd1;
-      op.constant <= 5'd0;
-      op.func <= logical_func;
+      op_last <= logical_last;
+      op_dest <= resolve(logical_dest, a_base, b_base, dst_base, pool_handles);
+      op_src_x <= resolve(logical_x, a_base, b_base, dst_base, pool_handles);
+      op_src_y <= resolve(logical_y, a_base, b_base, dst_base, pool_handles);
+      op_weight_a <= logical_sum ? 5'd1 : 5'd4;
+      op_func <= logical_func;
     end
+  end
+
+  // Drive weight b and the constant without a register, they never change
+  always_comb begin
+    op.last_x = op_last;
+    op.last_y = op_last;
+    op.dest = op_dest;
+    op.src_x = op_src_x;
+    op.src_y = op_src_y;
+    op.weight_a = op_weight_a;
+    op.weight_b = OP_WEIGHT_B;
+    op.constant = OP_CONSTANT;
+    op.func = op_func;
   end
 
   // Issued op count

@@ -13,7 +13,9 @@ module cps_dep #(
   input  logic                   insert_ready_y,
   input  cps_pkg::slot_t         insert_slot_x,
   input  cps_pkg::slot_t         insert_slot_y,
-  input  cps_pkg::payload_t      insert_payload,
+  input  cps_pkg::handle_t       insert_dest,
+  input  cps_pkg::func_t         insert_func,
+  input  cps_pkg::weight_t       insert_weight_a,
 
   input  logic                   tag_valid,
   input  logic                   tag_query,
@@ -101,7 +103,10 @@ module cps_dep #(
 
   logic             write_pending_q;
   logic [6:0]       write_index_q;
-  payload_t         write_data_q;
+  handle_t          write_dest_q;
+  cps_pkg::func_t   write_func_q;
+  cps_pkg::weight_t write_weight_a_q;
+  payload_t         write_word;
   logic             sram_enable;
   logic             sram_write;
   logic [6:0]       sram_address;
@@ -375,8 +380,22 @@ module cps_dep #(
     end
     if (insert_fire) begin
       write_index_q <= free_index_q;
-      write_data_q <= insert_payload;
+      write_dest_q <= insert_dest;
+      write_func_q <= insert_func;
+      write_weight_a_q <= insert_weight_a;
     end
+  end
+
+  // Form the payload word
+  // Weight b and the constant are the same for every operation, so they are tied here and not carried in
+  // registers. The word keeps its layout, and the issue reads them back from the macro.
+  always_comb begin
+    write_word = '0;
+    write_word.dest = write_dest_q;
+    write_word.func = write_func_q;
+    write_word.weight_a = write_weight_a_q;
+    write_word.weight_b = cps_pkg::OP_WEIGHT_B;
+    write_word.constant = cps_pkg::OP_CONSTANT;
   end
 
   assign sram_enable = grant_any | write_pending_q;
@@ -388,7 +407,7 @@ module cps_dep #(
     .chip_enable  (sram_enable),
     .write_enable (sram_write),
     .address      (sram_address),
-    .write_data   (64'(write_data_q)),
+    .write_data   (64'(write_word)),
     .read_data    (sram_read_data)
   );
 

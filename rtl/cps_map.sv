@@ -21,7 +21,9 @@ module cps_map (
   output logic                   insert_ready_y,
   output cps_pkg::slot_t         insert_slot_x,
   output cps_pkg::slot_t         insert_slot_y,
-  output cps_pkg::payload_t      insert_payload,
+  output cps_pkg::handle_t       insert_dest,
+  output cps_pkg::func_t         insert_func,
+  output cps_pkg::weight_t       insert_weight_a,
 
   output logic                   tag_valid,
   output logic                   tag_query,
@@ -79,7 +81,6 @@ module cps_map (
 
   import cps_pkg::handle_t;
   import cps_pkg::slot_t;
-  import cps_pkg::op_t;
 
   localparam int HANDLE_COUNT = 128;
   localparam int SLOT_COUNT = 16;
@@ -172,7 +173,13 @@ module cps_map (
 
   // Operation holding register
   logic                         hold_valid_q;
-  op_t                          hold_q;
+  logic                         hold_last_x_q;
+  logic                         hold_last_y_q;
+  handle_t                      hold_dest_q;
+  handle_t                      hold_src_x_q;
+  handle_t                      hold_src_y_q;
+  cps_pkg::weight_t             hold_weight_a_q;
+  cps_pkg::func_t               hold_func_q;
   logic [HANDLE_COUNT-1:0]      hold_dest_line_q;
   logic [HANDLE_COUNT-1:0]      hold_x_line_q;
   logic [HANDLE_COUNT-1:0]      hold_y_line_q;
@@ -291,7 +298,13 @@ module cps_map (
       hold_valid_q <= 1'b0;
     end
     if (op_valid && op_ready) begin
-      hold_q <= op;
+      hold_last_x_q <= op.last_x;
+      hold_last_y_q <= op.last_y;
+      hold_dest_q <= op.dest;
+      hold_src_x_q <= op.src_x;
+      hold_src_y_q <= op.src_y;
+      hold_weight_a_q <= op.weight_a;
+      hold_func_q <= op.func;
       hold_dest_line_q <= decode_handle(op.dest);
       hold_x_line_q <= decode_handle(op.src_x);
       hold_y_line_q <= decode_handle(op.src_y);
@@ -328,19 +341,14 @@ module cps_map (
   assign insert_fire = hold_valid_q & dest_free & insert_room & tag_backlog_empty;
   assign insert_valid = hold_valid_q & dest_free & tag_backlog_empty;
 
-  assign insert_src_x = hold_q.src_x;
-  assign insert_src_y = hold_q.src_y;
+  assign insert_src_x = hold_src_x_q;
+  assign insert_src_y = hold_src_y_q;
   assign insert_ready_x = |(hold_x_line_q & resident);
   assign insert_ready_y = |(hold_y_line_q & resident);
 
-  always_comb begin
-    insert_payload = '0;
-    insert_payload.dest = hold_q.dest;
-    insert_payload.func = hold_q.func;
-    insert_payload.weight_a = hold_q.weight_a;
-    insert_payload.weight_b = hold_q.weight_b;
-    insert_payload.constant = hold_q.constant;
-  end
+  assign insert_dest = hold_dest_q;
+  assign insert_func = hold_func_q;
+  assign insert_weight_a = hold_weight_a_q;
 
   // Slot choice for fills and returns
 
@@ -491,7 +499,7 @@ module cps_map (
                    : leaving_ok ? return_leaving_slot_q
                    : free_slot;
 
-  // Tag queue, one pending tag per producer
+  // Tag queue, one pending tag each for fills and victims
 
   logic       return_tag_new;
   logic       fill_tag_new;
@@ -506,8 +514,8 @@ module cps_map (
   logic       victim_fire;
   logic       victim_evict;
 
-  logic [2:0] tag_pending_q;
-  logic [2:0][10:0] tag_pending_data_q;
+  logic [2:1] tag_pending_q;
+  logic [2:1][10:0] tag_pending_data_q;
   logic [2:0] tag_available;
   logic [2:0][10:0] tag_source_data;
   logic [2:0] tag_chosen;
@@ -521,10 +529,11 @@ module cps_map (
 
   assign tag_backlog_empty = ~(|tag_pending_q);
 
-  assign tag_available[0] = tag_pending_q[0] | return_tag_new;
+  // Hold no tag for returns, they always win the bus
+  assign tag_available[0] = return_tag_new;
   assign tag_available[1] = tag_pending_q[1] | fill_tag_new;
   assign tag_available[2] = tag_pending_q[2] | victim_tag_new;
-  assign tag_source_data[0] = tag_pending_q[0] ? tag_pending_data_q[0] : {return_handle_q, return_slot_q};
+  assign tag_source_data[0] = {return_handle_q, return_slot_q};
   assign tag_source_data[1] = tag_pending_q[1] ? tag_pending_data_q[1] : {fill_handle_q, fill_slot_q};
   assign tag_source_data[2] = tag_pending_q[2] ? tag_pending_data_q[2] : {victim_handle, victim_slot};
 
@@ -571,7 +580,7 @@ module cps_map (
       prequery_asked_q <= 1'b0;
       prequery_known_q <= 1'b0;
     end else begin
-      tag_pending_q <= tag_available & ~tag_chosen;
+      tag_pending_q <= tag_available[2:1] & ~tag_chosen[2:1];
       if (query_load) begin
         query_owner_return_q <= query_for_return;
         query_inflight_q <= 1'b1;
@@ -589,7 +598,7 @@ module cps_map (
         prequery_known_q <= 1'b1;
       end
     end
-    tag_pending_data_q <= tag_source_data;
+    tag_pending_data_q <= tag_source_data[2:1];
   end
 
   // Fill and evict queues
@@ -979,8 +988,8 @@ module cps_map (
       dead_q <= '0;
     end else if (read_valid_q) begin
       dead_q <= (dead_q & ~hold_dest_line_q)
-              | (hold_x_line_q & {HANDLE_COUNT{hold_q.last_x}})
-              | (hold_y_line_q & {HANDLE_COUNT{hold_q.last_y}});
+              | (hold_x_line_q & {HANDLE_COUNT{hold_last_x_q}})
+              | (hold_y_line_q & {HANDLE_COUNT{hold_last_y_q}});
     end
   end
 

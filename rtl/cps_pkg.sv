@@ -35,6 +35,10 @@ package cps_pkg;
     weight_t     constant;
   } payload_t;
 
+  // Weight b and the constant of every block operation
+  localparam weight_t OP_WEIGHT_B = 5'd1;
+  localparam weight_t OP_CONSTANT = 5'd0;
+
   // Opcodes of the command port
   localparam logic [3:0] OPCODE_ADD = 4'd1;
   localparam logic [3:0] OPCODE_SUB = 4'd2;

@@ -60,7 +60,9 @@ module cps_sched #(
   logic                  insert_ready_y;
   cps_pkg::slot_t        insert_slot_x;
   cps_pkg::slot_t        insert_slot_y;
-  cps_pkg::payload_t     insert_payload;
+  cps_pkg::handle_t      insert_dest;
+  cps_pkg::func_t        insert_func;
+  cps_pkg::weight_t      insert_weight_a;
   logic                  tag_valid;
   logic                  tag_query;
   logic                  tag_set;
@@ -93,7 +95,9 @@ module cps_sched #(
     .insert_ready_y      (insert_ready_y),
     .insert_slot_x       (insert_slot_x),
     .insert_slot_y       (insert_slot_y),
-    .insert_payload      (insert_payload),
+    .insert_dest         (insert_dest),
+    .insert_func         (insert_func),
+    .insert_weight_a     (insert_weight_a),
     .tag_valid           (tag_valid),
     .tag_query           (tag_query),
     .tag_set             (tag_set),
@@ -140,7 +144,9 @@ module cps_sched #(
     .insert_ready_y      (insert_ready_y),
     .insert_slot_x       (insert_slot_x),
     .insert_slot_y       (insert_slot_y),
-    .insert_payload      (insert_payload),
+    .insert_dest         (insert_dest),
+    .insert_func         (insert_func),
+    .insert_weight_a     (insert_weight_a),
     .tag_valid           (tag_valid),
     .tag_query           (tag_query),
     .tag_set             (tag_set),

@@ -90,12 +90,6 @@ module = "cps_lane"
 text = ["weight_a[3] ?", "weight_a[4] ? ~", "weight_b[2] ?", "weight_b[3] ?", "weight_b[4] ? ~"]
 reason = "the command unit issues weight_a 1 or 4 and weight_b 1 only, so these weight bits are never set from the ports; the lane keeps the full 5-bit weights of the op format"
 
-# the return tag never waits
-[[coverage.exclude]]
-module = "cps_map"
-text = ["assign tag_source_data[0] = tag_pending_q[0] ?"]
-reason = "returns always win the tag bus, so the return producer's pending flag is never set and its held tag never used"
-
 # the fourth state code
 [[coverage.exclude]]
 module = "cps_axi_slave"

@@ -43,7 +43,9 @@ module return_slot_even (
   logic             insert_ready_y;
   cps_pkg::slot_t   insert_slot_x;
   cps_pkg::slot_t   insert_slot_y;
-  cps_pkg::payload_t insert_payload;
+  cps_pkg::handle_t insert_dest;
+  cps_pkg::func_t   insert_func;
+  cps_pkg::weight_t insert_weight_a;
   logic             tag_valid;
   logic             tag_query;
   logic             tag_set;
