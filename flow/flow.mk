@@ -59,6 +59,11 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 	@grep -E "cells$$|Chip area" $(FLOW_BUILD)/synth_stat.txt | head -2
 
+# Count cells and flops by unit in a synthesis with the hierarchy kept
+size:
+	$(call run_stage,size,$(YOSYS) -c scripts/size_by_unit.tcl)
+	python3 scripts/size_table.py $(FLOW_BUILD)/size_stat.json
+
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
 	$(call run_stage,floorplan,$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl)
 
@@ -107,7 +112,7 @@ $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/views.inputs
 	for corner in slow fast; do cp $(FLOW_BUILD)/final_$$corner.spef $(FLOW_BUILD)/views/$(FLOW_DESIGN)_$$corner.spef; done
 
 # Stage targets
-.PHONY: synth floorplan pdn place cts route repair final views flow-checks check-flow check-floorplan test-check-floorplan FORCE
+.PHONY: synth size floorplan pdn place cts route repair final views flow-checks check-flow check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
