@@ -646,11 +646,19 @@ The RTL is frozen at the RTL of commit e5910a0. That RTL is placed,
 clock-treed and globally routed in run s2, whose detailed routing did not
 end clean (runs/s2_frozen_rtl.rst). After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test, and its run record names it. One change has been made since, to the
-handle map's slot policy, for the workload goal that the frozen RTL misses
-(runs/w1_workload_slots.rst). It has not been placed. The clock latency and
-SRAM offset figures rest on the abstract SRAM views and are estimates. The
-following items are open:
+test, and its run record names it. Two changes have been made since, and
+neither has been placed:
+
+* the handle map's slot policy, for the workload goal that the frozen RTL
+  misses (runs/w1_workload_slots.rst);
+* the removal of registers that only ever held a constant or were never read
+  (the return producer's pending tag, weight b and the constant of the
+  payload), for the sign-off rtl check, whose report found thirteen of them
+  turned into constants by synthesis and the payload SRAM's ``wd_in[5]``
+  unmatched (runs/r1_constant_registers.rst).
+
+The clock latency and SRAM offset figures rest on the abstract SRAM views and
+are estimates. The following items are open:
 
 * The issue interval of a sustained multiply is 132 cycles a block against
   128 with the slot policy changed after the freeze, and 133 in the frozen

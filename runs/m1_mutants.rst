@@ -17,6 +17,7 @@ the nine bench runs on commit e461dc8 (414 s). m2 ran the ten runs,
    m5, 28 of 30 (93.3%), 19 of 20 (95%), "21, 28, 97"
    m6, 28 of 30 (93.3%), 19 of 20 (95%), "21, 28, 97"
    m7, 29 of 30 (96.7%), 19 of 20 (95%), "21, 97"
+   m8, 28 of 30 (93.3%), 19 of 20 (95%), "21, 28, 97"
 
 The survivors, as the tool prints them, and what was found for each:
 
@@ -125,3 +126,9 @@ The ``partner`` run now takes about 1.5 s, and the ten runs 29.7 s together
 on a loaded machine. The bench and coverage checks of 9276d06 pass.
 
 The two survivors left, 21 and 97, are unobservable for the reasons above.
+
+m8 ran in the test suite on commit f9a0ded, whose RTL change (run r1)
+changed the draw. Survivor 28 is again entry 33 reporting the bank of entry
+49's x source. The directed case of the ``partner`` run no longer reaches it
+since the slot policy of w1, on the frozen RTL as well, and a new case is
+still needed (runs/r1_constant_registers.rst, Checks).

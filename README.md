@@ -19,9 +19,11 @@ review or a failing test, named in its run record. The frozen RTL is placed,
 clock-treed and globally routed in run s2 (flow of commit 0a3864c), whose
 detailed routing did not end clean. The earlier
 routed run s1 (RTL of d86cb04) went through one whole sign-off run, whose
-figures are in runs/signoff.csv (runs/s1_first_signoff.rst). One change has
-been made since the freeze, to the handle map's slot policy for the
-workload goal (runs/w1_workload_slots.rst), and it has not been placed. The
+figures are in runs/signoff.csv (runs/s1_first_signoff.rst). Two changes
+have been made since the freeze, neither of them placed: the handle map's
+slot policy for the workload goal (runs/w1_workload_slots.rst), and the
+removal of registers that only held a constant or were never read, for the
+sign-off rtl check (runs/r1_constant_registers.rst). The
 table below gives each target of the specification against what has been
 measured, with the run and the commit that measured it.
 
@@ -112,12 +114,12 @@ The main open items are:
   registers (156 ps against 50 ps in s1);
 - the workload figure, 132 cycles per block against 128 (doc/spec.rst,
   Performance);
-- the sign-off rtl check: with the state encoding kept and register arrays
-  mapped before the memory passes, no register's next state differs, but
-  thirteen registers that synthesis turns into constants still leave one
-  payload SRAM input unmatched;
+- the sign-off rtl check on a layout: the synthesized netlist of the RTL
+  after run r1 passes it (2 of 69,540 points on random cycles), but no
+  layout of that RTL has been made (runs/r1_constant_registers.rst);
 - the static IR drop, 4.8% against 3% with the first grid; the denser grid
   is not yet judged;
-- mutation survivors 21 and 97, both shown unobservable
+- mutation survivors 21 and 97, both shown unobservable, and survivor 28,
+  which needs a new directed case in the `partner` run
   (runs/m1_mutants.rst);
 - the hand-off views and a whole sign-off run of the frozen RTL.
