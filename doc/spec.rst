@@ -556,6 +556,12 @@ out.
    "Top, resets and glue", 10, 4, "The two reset synchronizers"
    Total, "128,764", "21,544",
 
+After run r1 (commit f9a0ded) the same synthesis gives 128,406 cells and
+21,490 flops. The backlog drops to 28,249 cells and 3,837 flops and the handle
+map to 34,049 cells and 3,982 flops, because weight b and the constant no
+longer cross the boundary between them in registers. The flat netlist had
+removed those registers already.
+
 The backlog depth moves the size most. The scheduler alone maps to 42,485
 cells at a depth of 64, 57,557 at 96 and 67,439 at 112, so the depth is set to
 64, the lowest legal value. The flops of the banks, lanes, return FIFO and

@@ -81,11 +81,16 @@ same before and after:
 Checks
 ------
 
-The test suite (``make test``) ran on commit f9a0ded. The bench passed its
-14 items (132 cycles per block, 12 cycles from return to issue), coverage
-passed (99.7% of lines, 99.5% of branches), and the mutants check passed with
-28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%). The
-return slot proof needed the map's new ports in its wrapper and then passed.
+The test suite (``make test``) ran on the RTL of commit f9a0ded, 16 of its
+17 steps passing. The bench passed its 14 items (132 cycles per block, 12
+cycles from return to issue), coverage passed (99.7% of lines, 99.5% of
+branches), and the mutants check passed with 28 of 30 over all modules
+(93.3%) and 19 of 20 in control logic (95%). The flow through placement, its
+checks and failing cases, the scan shift simulation and ``signoff run
+--early`` passed. The return slot proof failed in that run because its
+wrapper still had the old map ports. With the wrapper fixed in the same
+commit, ``make formal-return-slot`` passed on its own (k-induction), and the
+suite was not run again as a whole.
 
 The mutant draw changed with the RTL, and survivor 28 of the earlier draws is
 back: entry 33 reports the bank of entry 49's x source in its partner answer.
