@@ -99,15 +99,28 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.gds \
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 
-# Write the hand-off views, each timing model in a session of its own corner
+# Write the hand-off views
+# Each mode's constraints come from a session with both corners, and each timing model from a session of its own
+# corner, so that the fast model keeps the fast clock-to-output times.
 $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/views.inputs
-	$(call run_stage,views_slow,FLOW_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
-	$(call run_stage,views_fast,FLOW_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
+	$(call run_stage,views_func,FLOW_VIEW=func $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
+	$(call run_stage,views_shift,FLOW_VIEW=shift $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
+	$(call run_stage,views_slow,FLOW_VIEW=slow $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
+	$(call run_stage,views_fast,FLOW_VIEW=fast $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(FLOW_DESIGN).gds
 	for corner in slow fast; do cp $(FLOW_BUILD)/final_$$corner.spef $(FLOW_BUILD)/views/$(FLOW_DESIGN)_$$corner.spef; done
 
+# Read every view back with a tool that uses it
+check-views:
+	VIEW_THREADS=$(FLOW_THREADS) bash scripts/check_views.sh
+
+# The read-back must fail on an abstract with a pin inside the macro
+test-check-views:
+	$(call expect_failure,views_pin_off_edge,VIEW_EDIT=tests/cases/views_pin_off_edge.tcl \
+	  $(OPENROAD) scripts/check_views.tcl,FAIL pin cmd_valid)
+
 # Stage targets
-.PHONY: synth floorplan pdn place cts route repair final views flow-checks check-flow check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route repair final views check-views test-check-views flow-checks check-flow check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -117,6 +130,7 @@ route: $(FLOW_BUILD)/route.odb
 repair: $(FLOW_BUILD)/repair.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef
+	$(MAKE) check-views
 
 # Checks on the placed design
 check-flow: place
