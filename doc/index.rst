@@ -13,3 +13,4 @@ accelerator, built as an ASAP7 hard macro for 1.0 GHz at the SS corner.
    commands
    models
    design_review
+   integration

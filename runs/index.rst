@@ -26,3 +26,4 @@ until the stage that measures them has run.
    s2, :doc:`s2_frozen_rtl`, detailed route (not clean), -27.3 (global route), -0.34, +3.9 (FF), 0, "304 after 10 iterations", "130,665", "19,138"
    w1, :doc:`w1_workload_slots`, bench only (slot policy after freeze), , , , , , , 
    p6, :doc:`s2_frozen_rtl`, "placement (CI rehearsal of c462312)", -14.0, -0.11, , "0.194 (placer)", , "121,012", "18,015"
+   v1, :doc:`v1_views_s1`, "hand-off views of s1, read back", -444.2, -360.1, "-266.0 (SS), -234.5 (FF)", , , "126,854", 
