@@ -14,3 +14,4 @@ accelerator, built as an ASAP7 hard macro for 1.0 GHz at the SS corner.
    models
    design_review
    integration
+   release

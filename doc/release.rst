@@ -1,0 +1,71 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 hands ``doradito_cps`` to chip integration as a hard macro with
+its GDS, LEF, timing models at SS and FF, netlists, parasitics and the
+constraints of both modes (see :doc:`integration`). It is built from the RTL
+frozen at commit e5910a0 with the handle map's slot policy change of commit
+6d44e1a (runs/w1_workload_slots.rst).
+
+**Release 1.0 is not signed off.** The table below holds the current state.
+Each row marked *release run* must be replaced by the figure of the
+``make signoff`` run that closes the design, and the commit of that run must
+be named.
+
+.. csv-table::
+   :header: Item, Current state, Release run
+   :widths: 26, 50, 24
+
+   Commit whose ``make signoff`` gave the figures, "None. The last whole sign-off run is that of run s1, on the RTL and flow of commit d86cb04, with the sign-off configuration of commit 28cdf1d.", *release run*
+   Verdict of that run, "s1 failed: the clocks and record checks failed, and the rtl, slack, electrical, ir and goals checks stood open on the pending list (runs/s1_first_signoff.rst).", *release run*
+   ``signoff run signoff/doradito_cps.toml --release``, "Not run. A release run allows no open item, and signoff/pending lists seven, so it cannot pass on any layout built so far.", *release run*
+   "Own checks (scan shift, clock, Vt, outline) and four-state simulation", "On s1: scan shift, check_vt and check_outline passed, check_clock was not valid (runs/s1_first_signoff.rst).", *release run*
+   Hand-off views, "Built by ``make views`` on the s1 layout (run v1, flow of commit 1f509a9) and read back, every view readable and every pin on its edge (runs/v1_views_s1.rst).", *release run*
+
+Figures
+~~~~~~~
+
+The figures of the release run go in the last column. Until then the
+current column names the run that measured each figure.
+
+.. csv-table::
+   :header: Figure, Limit, Current, Run, Release run
+   :widths: 24, 14, 26, 16, 20
+
+   Setup WNS at SS, 0 ps, -444.2 ps, "s1, sign-off", *release run*
+   Hold WNS at SS and FF, 0 ps, "-266.0 ps, -234.5 ps", "s1, sign-off", *release run*
+   ``clk`` insertion delay at SS (mean / latest), 350 ps, "526 / 649 ps", "s1, extracted", *release run*
+   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "408 / 422 ps", "s1, extracted", *release run*
+   Skew at the port registers, 50 ps, 156 ps, "s1, sign-off", *release run*
+   Static IR drop (VDD / VSS), 3%, "4.82% / 4.67% (estimate)", "s1, sign-off", *release run*
+   Power on the workload, , 134.75 mW (estimate), "s1, sign-off", *release run*
+   SLVT share of cells, 25%, 7.18%, "s1, check_vt", *release run*
+   Issue interval at full load, 128 cycles, 132 cycles, "bench, 6d44e1a", *release run*
+   Return to dependent issue, 13 cycles, 12 cycles, "bench, 6d44e1a", *release run*
+   Credit stall, "hold, no beat lost", "308 stalls, 3,800 hold checks, pass", "bench, RTL of 6d44e1a", *release run*
+   Placed cells, "about 50,000", "130,665", "s2, global route", *release run*
+   Outline, "239.760 x 334.800 um", "238.464 x 334.800 um", s1, *release run*
+
+Known limits of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The timing models leave out on-chip variation and clock uncertainty, and
+  state each output's earliest arrival from its latest one, 11 to 25 ps late
+  on the ports sampled on s1. Check hold into the parent with the flat
+  netlist and parasitics.
+* The timing models list ``VDD`` and ``VSS`` as input pins without arcs.
+* Every figure that involves an SRAM pin rests on the kit's typical-only
+  SRAM views and is an estimate.
+* The views of s1 have the outline of s1, not the fixed one.
+* Shift hold at SS reads -36.3 ps from the views and -62.8 ps in the final
+  report of s1, for a reason not yet found.
+
+Open items
+~~~~~~~~~~
+
+The open items are those of ``signoff/pending`` and :doc:`integration`, Open
+items. The release run must close each of them, or the pending list must
+keep it with its best figure and cause and this section must say so.

@@ -2,63 +2,87 @@
 
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
-core clock at the SS corner. It takes add, subtract, compare and multiply
-commands on integers of 8 to 32 radix blocks, expands them into block
-operations with a Sklansky carry tree, tracks their dependencies in a backlog
-of 64 entries over a map of 128 handles, packs two blocks into each bootstrap
-input in eight linear lanes, and streams the packed blocks to its bootstrap
-cluster. Results return into sixteen ciphertext slots held in eight
-256 x 256 SRAM banks, and ciphertexts move to and from HBM over 256-bit
-streams. Host access is an AXI4-Lite slave at half the core clock.
+core clock at the SS corner. **It is not signed off.** No routed layout of the
+frozen RTL exists yet, and the only whole sign-off run, on the earlier routed
+run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
+electrical limits, the IR drop, the workload goal and the RTL match. The
+hand-off views are built and read back on that s1 layout only.
+
+The macro takes add, subtract, compare and multiply commands on integers of 8
+to 32 radix blocks, expands them into block operations with a Sklansky carry
+tree, tracks their dependencies in a backlog of 64 entries over a map of 128
+handles, packs two blocks into each bootstrap input in eight linear lanes, and
+streams the packed blocks to its bootstrap cluster. Results return into
+sixteen ciphertext slots held in eight 256 x 256 SRAM banks, and ciphertexts
+move to and from HBM over 256-bit streams. Host access is an AXI4-Lite slave
+at half the core clock.
 
 <img src="runs/runs_s1_final.png" width="240" alt="Routed layout of run s1">
 
-The design is **not signed off**. The RTL is frozen at the RTL of commit
-e5910a0, and after the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its run record. The frozen RTL is placed,
-clock-treed and globally routed in run s2 (flow of commit 0a3864c), whose
-detailed routing did not end clean. The earlier
-routed run s1 (RTL of d86cb04) went through one whole sign-off run, whose
-figures are in runs/signoff.csv (runs/s1_first_signoff.rst). One change has
-been made since the freeze, to the handle map's slot policy for the
-workload goal (runs/w1_workload_slots.rst), and it has not been placed. The
-table below gives each target of the specification against what has been
-measured, with the run and the commit that measured it.
+## Targets and results
+
+Each figure names the run and the commit that measured it. Figures that rest
+on the kit's typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | placement of the current RTL: -14.0 ps (TNS -0.11 ns, ideal clocks, p6, c462312); frozen RTL on global routes after repair: setup -27 ps at SS (TNS -0.34 ns), hold +3.9 ps at FF (estimate, not yet extracted); first routed database, sign-off: setup -444 ps, hold -266 ps at SS | s2, 0a3864c; s1, d86cb04 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | frozen RTL on global routes after repair: setup -27 ps at SS (TNS -0.34 ns), hold +3.9 ps at FF (estimate, not extracted); first routed database in sign-off: setup -444 ps, hold -266 ps at SS; current RTL placed with ideal clocks: -14.0 ps | s2, 0a3864c; s1, d86cb04; p6, c462312 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | on global routes at SS: clk 343 ps mean, 367 ps at the latest register (missed by 17 ps), axi_clk 390 ps mean (estimate) | s2, 0a3864c |
-| Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check, missed) | s1, d86cb04 |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 55 to 103 ps on all ten macros on global routes | s2, 0a3864c |
-| Hold buffers (DR-7) | | 7,133 after the tree and 261 on the global routes, 130,665 cells in all | s2, 0a3864c |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted: clk 526 ps mean, 649 ps latest, axi_clk 408 ps mean at SS; on global routes: clk 343 ps mean, 367 ps latest, axi_clk 390 ps mean (estimate) | s1, d86cb04; s2, 0a3864c |
+| Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 55 to 103 ps on all ten macros on global routes (estimate) | s2, 0a3864c |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
-| Return to dependent issue | at most 13 cycles | 13 cycles (latency run) on the frozen RTL, 12 after the slot policy change | bench, e5910a0; 6d44e1a |
-| Issue rate at full load | one block every 128 cycles | 133 cycles per block on the frozen RTL, 132 after the slot policy change (workload run, missed) | bench, e5910a0; 6d44e1a |
-| Credit stall | every lane and bank holds the next cycle, no beat lost or repeated | passes (stall run) | bench, 6d44e1a |
+| Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
+| Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
+| Credit stall | every lane and bank holds the next cycle, no beat lost or repeated | 308 planned stalls, 3,800 hold checks, BENCH PASS (stall run) | bench, RTL of 6d44e1a |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | sign-off, 6d44e1a |
-| Vt mix | SLVT at most 25% of cells | 7.18% SLVT (check_vt on the final database) | s1, d86cb04 |
-| Outline | 1.4 times as tall as wide, 53% utilization | die 238.464 x 334.800 um (1.404), 0.528 at the floorplan | p5, ec71d17 |
-| Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan | CI, 6d44e1a |
+| Vt mix | SLVT at most 25% of cells | 7.18% SLVT (check_vt) | s1, d86cb04 |
+| Outline | 1.4 times as tall as wide, 53% utilization | fixed at 239.760 x 334.800 um (1.396) at RTL freeze; s1 was 238.464 x 334.800 um, 52.85% at the floorplan | cf50604; s1, d86cb04 |
+| Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan, and every pin of the s1 abstract on its edge (view read-back) | CI, 6d44e1a; s1, d86cb04 |
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline) | s1, d86cb04 |
-| Static IR drop | at most 3% per rail | 4.82% on VDD, 4.67% on VSS with the first grid (missed, estimate); the denser grid of s2 is estimated at 2.4% and not yet judged | s1, d86cb04; g1 |
+| Static IR drop | at most 3% per rail | 4.82% on VDD, 4.67% on VSS with the first grid (estimate); the denser grid is estimated at 2.4% and not yet judged | s1, d86cb04; g1 |
 | Size | about 50,000 placed cells, ten SRAMs | 130,665 cells after repair on the global routes, ten SRAMs; 117,628 cells at synthesis | s2, 0a3864c |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and read back; flat timing of the views equals sign-off (-444.2 ps setup, -266.0 ps hold at SS); Liberty arcs within 0.5 ps of flat timing on the sampled ports, earliest clock to output 11 to 25 ps late | v1 on s1, flow 1f509a9 |
 
-SRAM timing rests on the kit's abstract fakeram views, which have a typical
-corner only, so every figure that involves an SRAM pin is an estimate.
+## What is closed and what is open
+
+Closed: the function in every bench run (including the latency, stall and
+reset runs), the one-cycle tag to ready bit, coverage, the Vt mix, the pin
+edges and layers, and the read-back of every hand-off view. The RTL is frozen
+at the RTL of commit e5910a0, and one change has been made since, to the
+handle map's slot policy for the workload goal (runs/w1_workload_slots.rst).
+
+Open, each with its figure in `signoff/pending`:
+
+- timing of the frozen RTL, whose detailed routing in run s2 did not end
+  clean (runs/s2_frozen_rtl.rst), so no extracted figure of it exists yet;
+- the clock insertion delay on `clk` and the skew at the port registers;
+- the workload figure, 132 cycles per block against 128;
+- the size, about 131,000 placed cells against the planned 50,000;
+- the sign-off rtl check, with one payload SRAM input unmatched;
+- the static IR drop of the denser grid, not yet judged;
+- mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
+- the timing models' earliest clock to output (11 to 25 ps late) and their
+  supply pins, listed as inputs;
+- a whole sign-off run of the frozen RTL, and its hand-off views.
+
+The release notes (doc/release.rst) say what the release run must fill in,
+and the integration notes (doc/integration.rst) give what the engineer who
+places the macro needs.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a `SIGNOFF PASS` from `signoff run signoff/doradito_cps.toml` signs the
-block off. It also uses Yosys 0.69 (with `read_slang`), OpenROAD, Verilator
-5.046, Icarus Verilog 13, KLayout, Python 3 and, for `make model` only, the
-Debian package `rumur`.
+block off. It also uses Yosys 0.69 (with `read_slang`), OpenROAD with its
+OpenSTA (`sta`), Verilator 5.046, Icarus Verilog 13, KLayout, Python 3 and,
+for `make model` only, the Debian package `rumur`.
 
 ## Use
 
-Run the test suite that CI runs:
+Make `build/` a link to a folder of your own outside the checkout, and set
+`FLOW_HOME` to the OpenROAD flow's folder (`/opt/orfs/flow` here). Then run
+the test suite that CI runs:
 
     make test
 
@@ -71,15 +95,21 @@ targets:
 
 | Target | What it does |
 |---|---|
+| `make lint` | Verilator lint of the RTL |
+| `make reference` | the reference model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
-| `make cts`, `route`, `repair`, `final`, `views` | clock tree, routing, timing repair on the routed database, the final database and GDS, and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
+| `make cts`, `route`, `repair`, `final` | clock tree, routing, timing repair on the routed database, and the final database and GDS |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
+| `make check-views`, `test-check-views` | the read-back alone, and its failing case |
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
 | `make own-checks` | scan shift, clock tree, Vt mix and outline checks (set `CHECKS_DATABASE`) |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
-| `make lint` | Verilator lint of the RTL |
 
-A stage reruns only when the content of its inputs changes. Make `build/` a
-link to a folder of your own outside the checkout before you start.
+A stage reruns only when the content of its inputs changes. To build the
+views of a final database copied from another build, without remaking it,
+mark it as old:
+
+    make views -o build/doradito_cps/final.odb -o build/doradito_cps/final.gds
 
 ## Layout of the repository
 
@@ -89,35 +119,8 @@ link to a folder of your own outside the checkout before you start.
 | `tb/` | self-checking testbench with HBM, bootstrap cluster and AXI models |
 | `model/` | Python reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts by stage |
-| `scripts/` | own checks and the test suite |
+| `flow/` | Yosys and OpenROAD scripts by stage, and the hand-off views |
+| `scripts/` | own checks, the view read-back and the test suite |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, registers, commands, models and design review |
+| `doc/` | specification, interface, registers, commands, models, design review, integration and release notes |
 | `runs/` | run table and run records |
-
-## Open items
-
-Every check that fails stands in `signoff/pending` with its figure. Where no
-sign-off check exists for a target, the project's own key stands there too.
-The main open items are:
-
-- timing of the frozen RTL: setup -27 ps at SS on the global routes of run s2
-  after repair; its detailed routing left violations on the clock trunk,
-  whose double-width rule broke the kit's width table (runs/s2_frozen_rtl.rst),
-  so no extracted figure of it exists yet; the first routed database (s1)
-  read -444 ps setup and -266 ps hold at SS in sign-off;
-- the clock insertion delay, 367 ps on the latest `clk` register at SS on
-  the global routes of s2 against 350 ps, and the skew at the port
-  registers (156 ps against 50 ps in s1);
-- the workload figure, 132 cycles per block against 128 (doc/spec.rst,
-  Performance);
-- the size, about 131,000 placed cells against the planned 50,000;
-- the sign-off rtl check: with the state encoding kept and register arrays
-  mapped before the memory passes, no register's next state differs, but
-  thirteen registers that synthesis turns into constants still leave one
-  payload SRAM input unmatched;
-- the static IR drop, 4.8% against 3% with the first grid; the denser grid
-  is not yet judged;
-- mutation survivors 21 and 97, both shown unobservable
-  (runs/m1_mutants.rst);
-- the hand-off views and a whole sign-off run of the frozen RTL.
