@@ -267,13 +267,15 @@ of the views is committed.
    "``doradito_cps_slow.spef``, ``doradito_cps_fast.spef``", extracted parasitics, OpenSTA
    "``doradito_cps_func.sdc``, ``doradito_cps_shift.sdc``", "constraints of each mode, resolved on the layout", OpenSTA
 
-The SDC of each mode is the project's constraints as resolved on the layout,
-so the port budgets name the register nearest the mean clock arrival as their
-reference pin. Each timing model is written in an OpenROAD session that holds
-only its own corner, from the functional constraints without their driving
-cells. With both corners loaded, the fast model would take the slow
-clock-to-output times, and a driving cell on the clock port would be counted
-into every arc. A port on ``axi_clk`` has its arcs against ``axi_clk``.
+The two SPEF files hold the same values, because the kit has one set of
+extraction rules, and the corners differ only in their Liberty. The SDC of
+each mode is the project's constraints as resolved on the layout, so the port
+budgets name the register nearest the mean clock arrival as their reference
+pin. Each timing model is written in an OpenROAD session that holds only its
+own corner, from the functional constraints without their driving cells. With
+both corners loaded, the fast model would take the slow clock-to-output times,
+and a driving cell on the clock port would be counted into every arc. A port
+on ``axi_clk`` has its arcs against ``axi_clk``.
 
 The timing models contain setup and hold arcs for every input and a
 clock-to-output arc for every output, against the port's own clock, apart

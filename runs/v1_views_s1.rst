@@ -11,6 +11,9 @@ their read-back, not the release figures. The copied files were marked old
 The four OpenROAD sessions took 223 s (func constraints, abstract and
 netlists), 191 s (shift constraints), 127 s (SS model) and 133 s (FF model).
 The read-back took about six minutes, and the whole target 17 min 42 s.
+A second build from a fresh clone of commit dc8a542, with ``build/`` linked
+to an empty folder and the s1 files copied in, gave the same LEF, Liberty,
+SDC and netlist files byte for byte and passed the read-back in 18 min 36 s.
 
 Read-back
 ---------

@@ -30,14 +30,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set def [open $build_dir/final.def]
-while {[gets $def line] >= 0 && ![regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_x die_y]} {}
+while {[gets $def line] >= 0 && ![regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_x die_y]} {
+  regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+}
 close $def
-if {![info exists die_x]} { error "no DIEAREA in $build_dir/final.def" }
-if {$die_x != [$master getWidth] || $die_y != [$master getHeight]} {
+if {![info exists die_x] || ![info exists def_units]} { error "no UNITS or DIEAREA in $build_dir/final.def" }
+if {abs($die_x / double($def_units) - $width) > 1e-6 || abs($die_y / double($def_units) - $height) > 1e-6} {
   fail "abstract outline $width x $height um differs from the layout's die"
 }
 puts [format "views: abstract %.3f x %.3f um, fixed outline %.3f x %.3f um%s" $width $height $die_width $die_height \
-  [expr {abs($width - $die_width) > 1e-6 || abs($height - $die_height) > 1e-6 ? " (this layout predates the fixed outline)" : ""}]]
+  [expr {abs($width - $die_width) > 1e-6 || abs($height - $die_height) > 1e-6 ? " (differs, an older layout)" : ""}]]
 
 # Expected edge of each pin
 proc pin_edge {name} {
