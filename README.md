@@ -52,7 +52,8 @@ edges and layers, and the read-back of every hand-off view. The RTL is frozen
 at the RTL of commit e5910a0, and one change has been made since, to the
 handle map's slot policy for the workload goal (runs/w1_workload_slots.rst).
 
-Open, each with its figure in `signoff/pending`:
+Open, with every miss of a check listed in `signoff/pending` with its
+figure:
 
 - timing of the frozen RTL, whose detailed routing in run s2 did not end
   clean (runs/s2_frozen_rtl.rst), so no extracted figure of it exists yet;
