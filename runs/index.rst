@@ -27,3 +27,4 @@ until the stage that measures them has run.
    w1, :doc:`w1_workload_slots`, bench only (slot policy after freeze), , , , , , , 
    p6, :doc:`s2_frozen_rtl`, "placement (CI rehearsal of c462312)", -14.0, -0.11, , "0.194 (placer)", , "121,012", "18,015"
    r1, :doc:`r1_constant_registers`, "placement (test suite of f9a0ded, RTL change after freeze)", -24.4, -0.89, , "0.194 (placer)", , "121,021", "18,010"
+   v1, :doc:`v1_views_s1`, "hand-off views of s1, read back", -444.2, -360.1, "-266.0 (SS), -234.5 (FF)", , , "126,854", 
