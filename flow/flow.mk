@@ -125,8 +125,13 @@ test-check-views:
 	$(call expect_failure,views_pin_off_edge,VIEW_EDIT=tests/cases/views_pin_off_edge.tcl \
 	  $(OPENROAD) scripts/check_views.tcl,FAIL pin cmd_valid)
 
+# Draw the layout, the estimated congestion and the clock tree of a stage (final unless IMAGE_STAGE is set)
+images:
+	IMAGE_STAGE=$(or $(IMAGE_STAGE),final) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit -threads $(FLOW_THREADS) \
+	  $(FLOW_SCRIPTS)/images.tcl
+
 # Stage targets
-.PHONY: synth size floorplan pdn place cts route repair final views check-views test-check-views flow-checks check-flow \
+.PHONY: synth size floorplan pdn place cts route repair final views images check-views test-check-views flow-checks check-flow \
   check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
