@@ -1299,7 +1299,8 @@ module cps_tb;
   // 32-block ADD take entries 0 to 46, and twelve fills take one slot in every bank and a second in banks 3 to 6.
   // Four blocks are then sent and their results returned newest first. D_3 lands in slot 1 beside A_0, which is
   // dropped to keep four slots free, so when T_1 lands, slots 3, 5 and 15 are free outside the bank of D_3. The
-  // rule keeps T_1 out of that bank, so op 33 (T_2 from D_3 and T_1) must be sent at full rate.
+  // rule keeps T_1 out of that bank, so op 33 (T_2 from D_3 and T_1) must be sent at full rate. Since the map frees
+  // slots until ten are free, D_3 and T_1 both find a free bank pair here and the partner answer is not used.
   task automatic deep_partner_command();
     int dst;
     int a;
@@ -1367,12 +1368,123 @@ module cps_tb;
     join
   endtask
 
-  // The partner rule of the slot choice, with either operand range filled first and deep in the backlog
+  // Return the newest held result alone, check its handle and wait until it is written
+  task automatic return_one_result(int handle);
+    int returned;
+    returned = u_cluster.results_returned;
+    u_cluster.return_hold = 1'b0;
+    wait (u_cluster.returning);
+    u_cluster.return_hold = 1'b1;
+    if (u_cluster.result_handle[u_cluster.return_index] != 7'(handle))
+      fail($sformatf("returned handle %0d where the case needs handle %0d",
+                     u_cluster.result_handle[u_cluster.return_index], handle));
+    wait (u_cluster.results_returned != returned);
+    wait_cycles(200);
+  endtask
+
+  // Let the fabric take a number of fill requests and wait until every accepted fill has landed
+  task automatic admit_fills(int count, int request_base, int fill_base);
+    int admitted;
+    admitted = u_hbm.requests - request_base + count;
+    u_hbm.req_ready_percent = 100;
+    wait (u_hbm.requests - request_base >= admitted);
+    u_hbm.req_ready_percent = 0;
+    wait_cycles(2);
+    wait (u_hbm.fills_done - fill_base == u_hbm.requests - request_base);
+    wait_cycles(200);
+    if (u_hbm.requests - request_base != admitted)
+      fail($sformatf("%0d fills admitted where the case needs %0d", u_hbm.requests - request_base, admitted));
+  endtask
+
+  // Land T_1 while no usable bank has both slots free, so only the partner answer of entry 33 (op 33, T_2 from D_3
+  // and T_1) keeps it out of the bank of D_3. As in the case above, twelve fills land and four blocks are sent with
+  // no further credit, which leaves three free bank pairs. D_3 and two fills of the next leaves then take one pair
+  // each, one at a time and far apart, so every query sees what has landed before. With early_fill clear, D_3 comes
+  // first, and with it set, second. T_1 comes last and must stay out of the bank of D_3, so the first block for T_2
+  // must be sent at full rate.
+  // The two orders put D_3 in the lowest and in the second lowest pair. As long as the map takes the lowest usable
+  // slot, a wrong answer that names any other bank moves T_1 beside D_3 in one of the two.
+  task automatic crowded_partner_command(bit early_fill);
+    int dst;
+    int a;
+    int b;
+    int request_base;
+    int fill_base;
+    int block_base;
+    int merge_handle;
+    int merge_blocks;
+    int merge_half_rate;
+    logic [65:0] value;
+    dst = 64;
+    a = 0;
+    b = 1;
+    value = {$urandom(), $urandom(), $urandom()};
+    u_cluster.credit_hold = 1'b1;
+    core_reset(16, 4);
+    wait_cycles(64);
+    pool_size = 0;
+    program_pool(dst, a, b, 32, 64);
+    merge_handle = pool[2];
+    merge_blocks = u_cluster.blocks_of[merge_handle];
+    merge_half_rate = u_cluster.half_rate_of[merge_handle];
+    u_cluster.latency_min = 600;
+    u_cluster.latency_max = 600;
+    u_cluster.return_hold = 1'b1;
+    u_cluster.newest_first = 1'b1;
+    request_base = u_hbm.requests;
+    fill_base = u_hbm.fills_done;
+    fork
+      run_command(OPCODE_ADD, 32, dst, a, b, value[63:0], value[65:2]);
+      begin
+        // Stop the fabric after twelve requests and let every accepted fill land
+        wait (u_hbm.requests - request_base >= 12);
+        u_hbm.req_ready_percent = 0;
+        wait_cycles(2);
+        wait (u_hbm.fills_done - fill_base == u_hbm.requests - request_base);
+        wait_cycles(200);
+
+        // Send four blocks and hold their results
+        block_base = u_cluster.blocks_received;
+        u_cluster.clear_stalls();
+        u_cluster.add_stall(u_cluster.credits_given + 4 * BEATS, 1000000);
+        u_cluster.credit_hold = 1'b0;
+        wait (u_cluster.blocks_received - block_base == 4);
+        wait_cycles(800);
+
+        // Land D_3 and two more leaves, then T_1
+        if (early_fill)
+          admit_fills(1, request_base, fill_base);
+        return_one_result(dst + 3);
+        admit_fills(early_fill ? 1 : 2, request_base, fill_base);
+        return_one_result(pool[1]);
+        $display("partner: %0d fills, D_3 %0s the fill of the next leaf, T_1 landed at cycle %0d",
+                 u_hbm.fills_done - fill_base, early_fill ? "after" : "before", cycle);
+
+        // Release the other results, credits and the fabric
+        u_cluster.newest_first = 1'b0;
+        u_cluster.return_hold = 1'b0;
+        u_cluster.clear_stalls();
+        u_hbm.req_ready_percent = 100;
+        u_cluster.latency_min = 300;
+        u_cluster.latency_max = 700;
+        wait (u_cluster.blocks_of[merge_handle] != merge_blocks);
+        $display("partner: first block for handle %0d (T_2 from D_3 and T_1) sent at cycle %0d, %0s", merge_handle,
+                 cycle, (u_cluster.half_rate_of[merge_handle] != merge_half_rate) ? "half rate" : "full rate");
+        if (u_cluster.half_rate_of[merge_handle] != merge_half_rate)
+          fail("T_1 was placed in the bank of D_3 with no free bank pair while slots in other banks were free");
+      end
+    join
+  endtask
+
+  // The partner rule of the slot choice, with either operand range filled first, deep in the backlog and with no
+  // free bank pair left
   task automatic test_partner();
     partner_command(0, 8);
     partner_command(24, 16);
     partner_command(40, 32);
     deep_partner_command();
+    crowded_partner_command(1'b0);
+    crowded_partner_command(1'b1);
   endtask
 
   initial begin
