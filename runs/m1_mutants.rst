@@ -18,6 +18,7 @@ the nine bench runs on commit e461dc8 (414 s). m2 ran the ten runs,
    m6, 28 of 30 (93.3%), 19 of 20 (95%), "21, 28, 97"
    m7, 29 of 30 (96.7%), 19 of 20 (95%), "21, 97"
    m8, 28 of 30 (93.3%), 19 of 20 (95%), "21, 28, 97"
+   m9, 29 of 30 (96.7%), 19 of 20 (95%), "21, 97"
 
 The survivors, as the tool prints them, and what was found for each:
 
@@ -28,7 +29,7 @@ The survivors, as the tool prints them, and what was found for each:
    21, "``cps_map.sv``: bit 0 of ``return_grant_slot_q`` stuck at 0", "Unobservable, proved in m6. A grant that uses this register always comes from a bank with both slots free, whose lowest slot is even. A grant that waited for the partner query uses another register."
    22, "``cps_dep.sv``: ``valid_q[i] & match_x[i]`` stuck at 1 in ``partner_of_entry``", "Changes only which slot a fill or return lands in, for one entry. The partner run catches a partner query forced to zero for every entry, but a fault in one entry shows only when the single free slot outside the partner's bank sits in the wrongly reported bank."
    29, "``cps_dep.sv``: bit 4 of a constant inverted in ``slot_x_q[i]`` in ``partner_of_entry``", "As survivor 22, for entry 33 reading entry 49's bank."
-   28 (m3), "``cps_dep.sv``: bit 4 of a constant inverted in ``slot_x_q[i]`` in ``partner_of_entry``", "The same kind of fault as survivor 29, drawn at a different entry after the RTL moved. Caught at the ports by the ``partner`` run from m7."
+   28 (m3), "``cps_dep.sv``: bit 4 of a constant inverted in ``slot_x_q[i]`` in ``partner_of_entry``", "The same kind of fault as survivor 29, drawn at a different entry after the RTL moved. Caught at the ports by the ``partner`` run in m7, missed in m8 and caught again from m9 by its cases with no free bank pair."
    91, "``cps_first_set``: ``lower.lower.found`` stuck at 0 in the dirty-victim finder", "Hides dirty handles 0 to 31 from the victim finder. The slots run now ends with a 16-block ADD whose results and temporaries lie below handle 32 and fails unless some are evicted before the command ends (commit 1088640). A hand-made copy of the RTL with bits 31 to 0 of the finder's request zeroed, which acts like this mutant, hangs there on seeds 1 to 3. The tool's own mutant has not been rerun."
    98, "``cps_dep.sv``: the y-slot load of entry 63 stuck", "Unreachable at a depth of 64. No command keeps more than 47 entries waiting, so entries 47 to 63 are never written (m6). The highest entry used in any run was 46."
    97 (m5), "``cps_dep.sv``: the y-slot write of entry 63 after ``if (insert_mask[i])`` stuck at 0", "The same entry as survivor 98, named ``slot_y_q[6'h3f]`` in the mutated netlists of m5 and m6. Unreachable for the same reason."
@@ -132,3 +133,53 @@ changed the draw. Survivor 28 is again entry 33 reporting the bank of entry
 49's x source. The directed case of the ``partner`` run no longer reaches it
 since the slot policy of w1, on the frozen RTL as well, and a new case is
 still needed (runs/r1_constant_registers.rst, Checks).
+
+m9 ran on commit 2cfdb96 (RTL of de5a4ee, mutants passed in 707 s on four
+cores), after the ``partner`` run gained two cases that leave no free bank
+pair when T_1 lands. Survivor 28 is caught there (``test=partner``), and
+the survivors left are 21 and 97. Each case runs the 32-block ADD of the
+case before it, with twelve fills and four blocks. Its results then come
+back one at a time, hundreds of cycles apart, and two fills of the next
+leaves are let through between them. D_3 and the two fills take the three
+free bank pairs, D_3 the lowest in one case and the second lowest in the
+other, so when T_1 lands every usable bank holds a slot and the bank of D_3
+still has one free. The rule keeps T_1 out of that bank, and the run fails
+unless the first block for T_2 is sent at full rate.
+
+A hand-made copy of the RTL in which entry 33 reads ``slot_x_q[49]`` in
+its partner term gave these results in the ``partner`` run:
+
+.. csv-table::
+   :header: Build, Start of the unused entries, Bank of entry 49, D_3 first, D_3 second, Run
+
+   copy, zeros (default), 0, full rate, half rate, fails
+   copy, all ones, 7, half rate, full rate, fails
+   copy, random (seeds 1 to 6), "6, 7, 4, 0, 6, 2", half rate except seed 4, half rate on seed 4, fails on every seed
+   RTL, zeros and all ones, , full rate, full rate, passes
+
+The tool's run for survivor 28 starts from all ones and fails in the case
+with D_3 first::
+
+   partner: 14 fills, D_3 before the fill of the next leaf, T_1 landed at cycle 75488
+   partner: first block for handle 125 (T_2 from D_3 and T_1) sent at cycle 79075, half rate
+   BENCH FAIL cycle 79075: T_1 was placed in the bank of D_3 with no free bank pair while slots in other banks were free
+
+A bench built with the probes, as the coverage check builds it, fails the
+copy in the ``partner`` run too, with a wrong partner answer for T_1. On
+the RTL, ``signoff run --only design,bench,coverage`` passes (99.7% of
+lines, 99.5% of branches), and the ten runs of the plain bench took 38.1 s
+together there and 35.6 s in a run of the bench alone. That is close to the
+40 s budget. The ``partner`` run takes about 3 s, half of it in the two new
+cases (76,638 of its 146,098 cycles). Each case checks the handle of each
+result that it returns alone, and a copy of the bench that expected D_2 in
+place of D_3 failed on that check. A fill count other than the one planned
+fails its own check or stalls the case until the watchdog ends the run.
+Only the stall was seen, in the same copy.
+
+The cases rest on the map taking the lowest usable slot and filling the
+lowest-numbered handle first, as the case from m7 did. Whether T_1 finds
+no free bank pair is not visible at the ports, so a later change of the
+victim or slot policy can again leave a free pair, and the cases would then
+pass without using the partner answer. The debug trace that showed the
+placements (D_3 in slot 0 or 2, T_1 in slot 3 or 1 beside a fill, with
+partner banks 00000001 or 00000010) is not part of the repository.

@@ -104,7 +104,8 @@ returns 400 cycles apart lets the query see D_3, but a free bank pair still
 decides the slot. A directed case that leaves no free bank pair under the
 present victim policy is still needed, and survivor 28 stays open until then.
 The slot probe of the coverage build does not catch the fault in the
-``partner`` run either.
+``partner`` run either. Commit 2cfdb96 added such cases to the
+``partner`` run, which catches survivor 28 in run m9 (runs/m1_mutants.rst).
 
 RTL check
 ---------

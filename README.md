@@ -119,7 +119,7 @@ The main open items are:
   layout of that RTL has been made (runs/r1_constant_registers.rst);
 - the static IR drop, 4.8% against 3% with the first grid; the denser grid
   is not yet judged;
-- mutation survivors 21 and 97, both shown unobservable, and survivor 28,
-  which needs a new directed case in the `partner` run
-  (runs/m1_mutants.rst);
+- mutation survivors 21 and 97, both shown unobservable
+  (runs/m1_mutants.rst); survivor 28 is caught by the `partner` run's cases
+  with no free bank pair since run m9;
 - the hand-off views and a whole sign-off run of the frozen RTL.
