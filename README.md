@@ -69,8 +69,7 @@ figure:
   after run r1 passes it (2 of 69,540 points on random cycles), but no
   layout of that RTL has been checked (runs/r1_constant_registers.rst);
 - the static IR drop of the denser grid, not yet judged;
-- mutation survivors 21 and 97, both shown unobservable, and survivor 28,
-  which needs a new directed case in the `partner` run (runs/m1_mutants.rst);
+- mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - the timing models' earliest clock to output (11 to 25 ps late) and their
   supply pins, listed as inputs;
 - a whole sign-off run of the current RTL, and its hand-off views.
