@@ -332,23 +332,27 @@ detailed_placement
 
 # Balance the port registers on the mean clock arrival
 # Port budgets count from the mean arrival, so a port register far from it eats its budget or its hold margin
-# (lane result registers 156 ps early in run s1). An early register gets a buffer ahead of its clock pin, shared
-# with the early port registers on its clock net, and a late one moves up to the net that drives its leaf buffer.
-# Two rounds, since a buffer's delay depends on its load. The AXI registers sit on a short tree of their own with
-# about 12 ps of skew and are left alone.
+# (lane result registers 156 ps early in run s1). Each register gets a window inside the 50 ps that sign-off allows.
+# A register that captures an input sits early in it, since the input's minimum delay of 0 is a hold check against
+# the mean, and one that launches an output sits late, for the same reason at the output. Balanced on the mean
+# alone, input port paths took 2,536 of run s3's 5,922 hold buffers, and the return FIFO's capture register gave
+# its clock gates' enables 37 ps less. An early register gets a buffer ahead of its clock pin, shared with the
+# early port registers on its clock net, and a late one moves up to the net that drives its leaf buffer. Two
+# rounds, since a buffer's delay depends on its load. The AXI registers sit on a short tree of their own with about
+# 12 ps of skew and are left alone.
 set port_inputs [get_ports -filter "direction == input" {hbm_* bsi_* bsr_* cmd_*}]
 set port_outputs [get_ports -filter "direction == output" {hbm_* bsi_* bsr_* cmd_*}]
-set port_registers {}
+set port_windows {}
 foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
   set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-  if {[llength $clock_pin]} { lappend port_registers [get_full_name $clock_pin] }
+  if {[llength $clock_pin]} { dict set port_windows [get_full_name $clock_pin] {-40 10} }
 }
 foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
-  if {[get_property $pin name] eq "CLK"} { lappend port_registers [get_full_name $pin] }
+  if {[get_property $pin name] ne "CLK"} continue
+  set name [get_full_name $pin]
+  dict set port_windows $name [expr {[dict exists $port_windows $name] ? {-25 25} : {-10 40}}]
 }
-set port_registers [lsort -unique $port_registers]
-puts "Port registers: [llength $port_registers]"
-set port_window 25
+puts "Port registers: [dict size $port_windows]"
 set port_delay_master BUFx2_ASAP7_75t_SL
 for {set round 0} {$round < 2} {incr round} {
   lassign [::clock_arrival::measure clk] - - means
@@ -356,14 +360,15 @@ for {set round 0} {$round < 2} {incr round} {
   set mean_fast [expr {1e12 * [dict get $means fast]}]
   set early {}
   set late 0
-  foreach name $port_registers {
+  dict for {name window} $port_windows {
+    lassign $window low high
     set pin [get_pins $name]
     set offset_slow [expr {[lindex [clock_latencies $pin slow] 0] - $mean_slow}]
     set offset_fast [expr {[lindex [clock_latencies $pin fast] 0] - $mean_fast}]
     set term [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-    if {$offset_slow < -$port_window && $offset_fast < -0.6 * $port_window} {
+    if {$offset_slow < $low && $offset_fast < 0.6 * $low} {
       dict lappend early [[$term getNet] getName] $term
-    } elseif {$offset_slow > $port_window && $offset_fast > 0.6 * $port_window} {
+    } elseif {$offset_slow > $high && $offset_fast > 0.6 * $high} {
       set leaf_input [[[[$term getNet] getFirstOutput] getInst] findITerm A]
       if {$leaf_input eq "NULL" || [[$leaf_input getNet] getSigType] ne "CLOCK"} continue
       $term disconnect
