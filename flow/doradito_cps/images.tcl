@@ -22,7 +22,7 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 proc picture {name} {
-  save_image -area $::area -width 1200 $::image_dir/${::stage}_$name.png
+  save_image -area $::area -width 700 $::image_dir/${::stage}_$name.png
   puts "Wrote $::image_dir/${::stage}_$name.png"
 }
 gui::clear_highlights -1
