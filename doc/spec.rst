@@ -582,12 +582,13 @@ The macros take 23,407 um2:
    ``fakeram_256x64``, 16.72 x 42.0, 1, 702
    ``fakeram7_128x64``, 16.72 x 21.6, 1, 361
 
-The floorplan adds the cell area, after the scan flop swap, to the macro area
-and divides by 0.53. In run p3 this gave a core of 228.960 x 319.680 um
-(73,194 um2), which holds about 15,400 um2 of cells at the start of placement.
-The floorplan now solves for a die, not a core, 1.4 times as tall as wide. For
-the area of p3 that gives a core of 227.232 x 321.840 um in a die of
-235.872 x 330.480 um, computed and not yet placed.
+The outline was derived once, at RTL freeze. The cell area of the netlist of
+commit 28dab38 after the scan flop swap (16,706 um2) and the macro area,
+divided by 0.53, gave the core, and the die 4.32 um larger on every side was
+solved to be 1.4 times as tall as wide, with widths on the 0.432 um grid and
+heights on the 2.16 um row grid. That gave a die of 239.760 x 334.800 um and a
+core of 231.120 x 326.160 um (75,382 um2). The die is now fixed, and the RTL
+of run s3 starts at 53.25% inside it.
 
 Bank columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
