@@ -1,0 +1,120 @@
+Closure run on the fixed outline, s3
+====================================
+
+s3 took the RTL of commit de5a4ee (the frozen RTL with the slot policy of
+run w1 and the constant registers of run r1 removed) through ``make`` at
+eight threads, in the fixed outline of 239.760 x 334.800 um. The flow is
+that of commit 847b8c4 up to the clock tree. The clock stage was new in four
+ways: taps on equal register counts, the scan chains stitched again along
+the clock leaves, the port registers balanced on the mean clock arrival, and
+trunk buffers 200 um apart, with an SRAM still short of its lead moved to a
+twin of the first spine buffer.
+
+Stages
+------
+
+.. csv-table::
+   :header: Stage, Time, Cells, Setup at SS, Hold at FF, Note
+   :widths: 14, 10, 12, 18, 12, 34
+
+   synthesis, 538 s, "118,356", , , 
+   floorplan, 17 s, , , , "53.25% starting utilization in the fixed outline"
+   placement, "1,001 s", "121,021", "-24.4 ps, TNS -0.89 ns", , "ideal clocks"
+   clock tree, "2,047 s", "129,239", "-171.7 ps, TNS -17.6 ns", +6.0 ps, "5,922 hold buffers; placement parasitics"
+   global route, , "129,239", "-113.2 ps, TNS -14.5 ns", , "before repair, 0 overflow"
+   "repair, incremental route", , "129,327", "-29.5 ps, TNS -0.67 ns", +1.2 ps, "581 cells to SLVT, 89 hold buffers"
+
+Clock tree
+----------
+
+The geometric sixteenths of the earlier trunk left the taps over the banks
+with a handful of registers and the northern taps with up to 2,700, so their
+subtrees differed by a level. Each tap now stands at the centre of an equal
+share of the registers, found by halving the registers across the longer
+side four times (1,321 to 1,342 registers a tap at placement). At placement
+estimates this moved the mean insertion from 422 to 413 ps and the latest
+register from 451 to 445 ps, both measured on s3's placement with the same
+tree builder settings. A larger sink cluster (30 in place of 20) changed
+nothing.
+
+On the global routes at SS, ``clk`` reads 266.0 ps at the earliest
+register, 317.6 ps mean and 359.7 ps at the latest, 93.8 ps of skew.
+Against run s2 (343 ps mean, 367 ps latest) the mean fell 26 ps and the
+latest 7 ps, so the latest register is still 10 ps over the 350 ps cap before
+extraction. ``axi_clk`` reads 306.8 ps mean against 420 ps. The latest
+registers are bank 4's skid registers at the die's south edge (x 151 to
+156 um, y 4 to 12 um), behind a leaf clock gate and three buffers below tap
+0. The earliest are the control registers of banks 0 and 1 at the top of the
+west channel, three buffers below tap 2 with no gate.
+
+Lifting the clock gates of late registers one level up the tree was tried on
+s3's placement and made things worse: the latest register went from 462 to
+510 ps at placement estimates, because the lifted gates loaded the longer
+nets above them. It was not kept.
+
+Every SRAM leads its launching registers by 63.2 to 86.1 ps at FF on the
+global routes (bank 0 the least), against at least 50 ps. At placement
+estimates bank 0 led by only 37 ps on the root twin, and moving it to a twin
+of the first spine buffer, beside the clock pin, gave 69 ps.
+
+Hold buffers
+------------
+
+Hold repair after the tree, with the scan enable free, inserted 5,922
+buffers for 3,067 endpoints in the 34-minute clock stage, against 7,133
+buffers for 4,076 endpoints in s2's 98-minute one. The chains were first
+stitched in placement order, so consecutive flops were often on different
+clock leaves. Stitched again after the tree, each chain runs through the
+flops of one clock net before it moves to the next net along the same
+serpentine, and only the steps between nets can see skew.
+
+.. csv-table::
+   :header: Hold buffers ending on, s2, s3
+   :widths: 40, 15, 15
+
+   scan input (SI) of a scan flop, "3,657", 485
+   data input (D) of a scan flop, "1,397", "3,472"
+   other cells, "2,079", "1,965"
+   total, "7,133", "5,922"
+
+Of s3's buffers, 2,536 sit in chains fed by an input port or its port
+buffer. An input's minimum delay of 0 is a hold check against the mean clock
+arrival, so every register that captures an input and sits at or after the
+mean needs delay. Balancing the port registers on the mean moved 293 early
+registers later by a buffer each, which made this worse. The clock stage now
+gives each port register a window, early for input capture (-40 to +10 ps)
+and late for output launch (-10 to +40 ps), commit c56c447. Run s4 built
+the tree with it on s3's placement: 181 registers moved (against 293), every
+port register stayed within 41 ps of the mean at placement estimates, and
+hold repair inserted 5,732 buffers for 3,125 endpoints, 2,283 of them on the
+input ports. That is 190 fewer than s3, and the input ports still need
+delay, since their registers sit near the mean. s4 was not routed.
+
+Setup
+-----
+
+After the tree the worst setup paths ended at the return FIFO's clock gate
+enables (-171.7 ps). The FIFO's capture register, a port register, had been
+delayed by a buffer on its clock, and the gates' clock pins are one level
+ahead of the registers. Repair on the global routes took them off the list.
+After that repair the worst paths are:
+
+.. code-block:: text
+
+   u_sched.dependency.tag_handle_q[0]$_DFF_P_/D             1231.66  1261.16  -29.49 (VIOLATED)
+   u_datapath.g_lane[7].u_lane.result[31]$_DFF_P_/D         1258.99  1284.87  -25.88 (VIOLATED)
+   u_sched.dependency.grant_q[17]$_SDFF_PP0_/D              1255.05  1279.63  -24.58 (VIOLATED)
+   u_sched.residency.state_q[141]$_SDFFE_PP0P_/D            1251.75  1273.85  -22.10 (VIOLATED)
+   u_sched.dependency.payload_memory.u_macro/addr_in[5]     1089.67  1111.21  -21.54 (VIOLATED)
+
+Congestion
+----------
+
+Global routing ended with 0 overflow. The estimated congestion of the
+placement (runs_s3_congestion.png) shows two hot spots in the dependency
+engine, west of centre above the banks, and the mouths of both crossbar
+channels. The detailed router's leftover violations in run s2 lay in the
+larger of the two hot spots (x 52 to 81 um, y 209 to 257 um).
+
+.. image:: runs_s3_congestion.png
+   :width: 240

@@ -33,11 +33,11 @@ on the kit's typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | frozen RTL on global routes after repair: setup -27 ps at SS (TNS -0.34 ns), hold +3.9 ps at FF (estimate, not extracted); first routed database in sign-off: setup -444 ps, hold -266 ps at SS; current RTL placed with ideal clocks: -14.0 ps | s2, 0a3864c; s1, d86cb04; p6, c462312 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL on global routes after repair: setup -29.5 ps at SS (TNS -0.67 ns), hold +1.2 ps at FF (estimate, not extracted); first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted: clk 526 ps mean, 649 ps latest, axi_clk 408 ps mean at SS; on global routes: clk 343 ps mean, 367 ps latest, axi_clk 390 ps mean (estimate) | s1, d86cb04; s2, 0a3864c |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | on global routes at SS: clk 317.6 ps mean, 359.7 ps at the latest register, axi_clk 306.8 ps mean (estimate, not extracted); extracted in s1's older tree: clk 649 ps latest | s3, RTL de5a4ee; s1, d86cb04 |
 | Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 55 to 103 ps on all ten macros on global routes (estimate) | s2, 0a3864c |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 63 to 86 ps on all ten macros on global routes (estimate) | s3, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
@@ -48,7 +48,7 @@ on the kit's typical-only SRAM views are estimates.
 | Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan, and every pin of the s1 abstract on its edge (view read-back) | CI, 6d44e1a; s1, d86cb04 |
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline) | s1, d86cb04 |
 | Static IR drop | at most 3% per rail | 4.82% on VDD, 4.67% on VSS with the first grid (missed, estimate); the denser grid of s2 is estimated at 2.4% and not yet judged | s1, d86cb04; g1 |
-| Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,089 cells at synthesis (cf50604), 121,012 placed (p6), 130,665 after repair on the global routes (s2) | synthesis, cf50604; p6, c462312; s2, 0a3864c |
+| Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,356 cells at synthesis, 121,021 placed, 129,327 after the tree and repair on the global routes | s3, RTL de5a4ee |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and read back; flat timing of the views equals sign-off (-444.2 ps setup, -266.0 ps hold at SS); Liberty arcs within 0.5 ps of flat timing on the sampled ports, earliest clock to output 11 to 25 ps late | v1 on s1, flow 1f509a9 |
 
 ## What is closed and what is open
