@@ -12,7 +12,9 @@ and then built in the reference model, the RTL and the bench (5317978,
 314a3ce, f3097f2, 28001f6, 522dbb6, dda3ce2). This RTL has not been placed.
 
 The change is held on the branch ``inflight`` (last commit 60ba367) and is
-not in the RTL of main, since it misses the goal it was made for, has not
+not in the RTL of main, so the documents named here (the specification, the
+review table's rows CF and CU, and the models page) are the branch's. It stays
+off main since it misses the goal it was made for, has not
 been placed, and ``make model`` did not pass at four threads. Main's RTL,
 its bench and the closure runs stay without it, and every figure below is
 from the branch.
