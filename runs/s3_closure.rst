@@ -47,6 +47,32 @@ registers are bank 4's skid registers at the die's south edge (x 151 to
 0. The earliest are the control registers of banks 0 and 1 at the top of the
 west channel, three buffers below tap 2 with no gate.
 
+The trunk takes most of the insertion. On the global routes at SS the clock
+reaches the tap outputs at 188 ps, and three leaf levels of about 20 ps each
+follow:
+
+.. code-block:: text
+
+     1    8.16   54.18   22.69   22.69 ^ clk (in)
+     2   37.13   33.82   32.29   54.99 ^ clk_spine0/Y (BUFx24_ASAP7_75t_SL)
+     6   73.39   55.99   49.89  104.88 ^ clk_spine1/Y (BUFx24_ASAP7_75t_SL)
+     4   50.51   42.00   45.32  150.20 ^ clk_quarter_0/Y (BUFx24_ASAP7_75t_SL)
+     2    9.79   18.06   37.59  187.79 ^ clk_tap_2/Y (BUFx24_ASAP7_75t_SL)
+     1    1.33   10.95   21.95  209.74 ^ clkbuf_regs_0_/Y (BUFx12_ASAP7_75t_SL)
+     2    2.35   11.61   19.05  228.79 ^ clkbuf_0_clk_tap_2_out_regs/Y (BUFx12_ASAP7_75t_SL)
+     7    4.39   13.15   20.10  248.89 ^ clkbuf_1_1__f_clk_tap_2_out_regs/Y (BUFx12_ASAP7_75t_SL)
+
+Each BUFx24 stage of the trunk costs 32 to 50 ps, set by its load (the root
+drives four branches, the SRAM twin and its own wire, 73 fF). The tree
+builder also starts each tap's subtree with a buffer of one load. Removing
+those 12 one-load buffers was tried on the tree of s4 and took the earliest
+register 19 ps earlier and the mean 6 ps, but left the latest register where
+it was, so it was not kept. The latest registers sit three buffers and a gate
+below tap 0, far from the tap's centre at the die's south edge. The next
+step for the cap is a shallower trunk: the root stage can go, with the spine's
+first buffer driving the four branch buffers, and the southern taps can stand
+nearer their farthest registers.
+
 Lifting the clock gates of late registers one level up the tree was tried on
 s3's placement and made things worse: the latest register went from 462 to
 510 ps at placement estimates, because the lifted gates loaded the longer
