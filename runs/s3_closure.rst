@@ -67,11 +67,13 @@ drives four branches, the SRAM twin and its own wire, 73 fF). The tree
 builder also starts each tap's subtree with a buffer of one load. Removing
 those 12 one-load buffers was tried on the tree of s4 and took the earliest
 register 19 ps earlier and the mean 6 ps, but left the latest register where
-it was, so it was not kept. The latest registers sit three buffers and a gate
-below tap 0, far from the tap's centre at the die's south edge. The next
-step for the cap is a shallower trunk: the root stage can go, with the spine's
-first buffer driving the four branch buffers, and the southern taps can stand
-nearer their farthest registers.
+it was, so it was not kept. Dropping the root stage, so that the spine's
+first buffer beside the pin drives the four branch buffers over their long
+wires, was tried on s3's placement and made the tree slower (mean 488 ps and
+latest 542 ps at placement estimates, against 414 and 450). The latest
+registers sit three buffers and a gate below tap 0, far from the tap's
+centre at the die's south edge, so the next step for the cap is to place the
+southern taps nearer their farthest registers and to split the root's load.
 
 Lifting the clock gates of late registers one level up the tree was tried on
 s3's placement and made things worse: the latest register went from 462 to
