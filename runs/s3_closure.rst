@@ -23,6 +23,7 @@ Stages
    clock tree, "2,047 s", "129,239", "-171.7 ps, TNS -17.6 ns", +6.0 ps, "5,922 hold buffers; placement parasitics"
    global route, , "129,239", "-113.2 ps, TNS -14.5 ns", , "before repair, 0 overflow"
    "repair, incremental route", , "129,327", "-29.5 ps, TNS -0.67 ns", +1.2 ps, "581 cells to SLVT, 89 hold buffers"
+   detailed route, about 110 min, "129,327", , , "0 violations after 15 iterations; route stage 9,117 s in all"
 
 Clock tree
 ----------
@@ -134,6 +135,16 @@ After that repair the worst paths are:
    u_sched.dependency.grant_q[17]$_SDFF_PP0_/D              1255.05  1279.63  -24.58 (VIOLATED)
    u_sched.residency.state_q[141]$_SDFFE_PP0P_/D            1251.75  1273.85  -22.10 (VIOLATED)
    u_sched.dependency.payload_memory.u_macro/addr_in[5]     1089.67  1111.21  -21.54 (VIOLATED)
+
+Detailed routing
+----------------
+
+The router ended clean. Its violation counts after each iteration were
+61,085, 18,739, 18,275, 2,636, 873, 435, 225, 99, 76, 72, 46, 17, 11, 11 and 0.
+The 46 left after the tenth iteration were end-of-line keep-outs (13), metal
+spacing (10), shorts (18), end-of-line spacing (4) and one cut spacing, and
+none was the rectangle-only fault on the clock trunk that stopped run s2:
+the trunk rule of 0.16 um on M6 and M7 from the width table routes clean.
 
 Congestion
 ----------
