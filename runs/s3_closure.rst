@@ -146,6 +146,37 @@ spacing (10), shorts (18), end-of-line spacing (4) and one cut spacing, and
 none was the rectangle-only fault on the clock trunk that stopped run s2:
 the trunk rule of 0.16 um on M6 and M7 from the width table routes clean.
 
+Extracted
+---------
+
+The routed database was extracted (``make repair``'s first step, 178 s) and
+timed before repair, one session with both corners, each with its own SPEF:
+
+.. csv-table::
+   :header: Figure, Global routes, Extracted, Limit
+   :widths: 40, 18, 18, 18
+
+   "clk insertion at SS, earliest / mean / latest (ps)", "266 / 318 / 360", "310 / 368 / 422", latest at most 350
+   "clk skew at SS (ps)", 94, 112,
+   "axi_clk insertion at SS, mean / latest (ps)", "307 / 312", "367 / 373", latest at most 420
+   "clk insertion at FF, mean / latest (ps)", "208 / 246", "262 / 310",
+   "SRAM lead at FF, least (ps)", "63.2 (bank 0)", "67.8 (bank 0)", at least 50
+   "setup WNS at SS (ps)", -29.5, -116.5, 0
+   "setup TNS at SS (ns)", -0.67, -18.4, 0
+   "hold WNS at FF (ps)", +1.2, -27.6, 0
+
+Extraction adds about 50 ps to every register's insertion, and the latest
+register is 72 ps over the 350 ps cap. The present trunk, two levels of four
+branches below a spine to the die's centre, takes 188 ps to the taps on the
+global routes before the leaves begin, so it cannot reach the cap with
+margin after extraction. The AXI tree and the SRAM leads meet their limits.
+The worst setup paths end at the oldest-ready select's grant registers
+(-116.5 ps), a bank's chip enable (-91.3 ps) and the payload SRAM's address
+(-72.3 ps), and the worst hold paths are shift paths into the bank skid and
+capture registers at FF (-27.6 ps). 1,124 pins were over their slew limit at
+SS before repair and none over its capacitance or fanout limit, the worst on
+repeaters placed during placement (1.36 ns).
+
 Congestion
 ----------
 

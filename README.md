@@ -33,11 +33,11 @@ on the kit's typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL on global routes after repair: setup -29.5 ps at SS (TNS -0.67 ns), hold +1.2 ps at FF (estimate, not extracted); first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL, routed clean and extracted before the repair stage: setup -116.5 ps at SS (TNS -18.4 ns), hold -27.6 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | on global routes at SS: clk 317.6 ps mean, 359.7 ps at the latest register, axi_clk 306.8 ps mean (estimate, not extracted); extracted in s1's older tree: clk 649 ps latest | s3, RTL de5a4ee; s1, d86cb04 |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS: clk 368 ps mean, 422 ps at the latest register (missed); axi_clk 367 ps mean, 373 ps latest (met) | s3, RTL de5a4ee |
 | Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 63 to 86 ps on all ten macros on global routes (estimate) | s3, RTL de5a4ee |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 67.8 to 110.9 ps on all ten macros, extracted | s3, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
