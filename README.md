@@ -2,9 +2,11 @@
 
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
-core clock at the SS corner. **It is not signed off.** No routed layout of the
-frozen RTL exists yet, and the only whole sign-off run, on the earlier routed
-run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
+core clock at the SS corner. **It is not signed off.** The current RTL is
+routed with no router violation in run s3, but its extracted timing and
+clock insertion miss their limits and its repair and final stages had not
+ended when this was written. The only whole sign-off run, on the earlier
+routed run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
 electrical limits, the IR drop, the workload goal and the RTL match. The
 hand-off views are built and read back on that s1 layout only.
 
@@ -61,9 +63,10 @@ the read-back of every hand-off view.
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
 
-- timing of the frozen RTL, whose detailed routing in run s2 did not end
-  clean (runs/s2_frozen_rtl.rst), so no extracted figure of it exists yet;
-- the clock insertion delay on `clk` and the skew at the port registers;
+- timing: run s3 routes clean but reads -116.5 ps setup at SS and -27.6 ps
+  hold at FF once extracted, before its repair stage (runs/s3_closure.rst);
+- the clock insertion delay on `clk`, 422 ps at the latest register against
+  350 ps once extracted, and the skew at the port registers;
 - the workload figure, 132 cycles per block against 128;
 - the sign-off rtl check on a layout: the synthesized netlist of the RTL
   after run r1 passes it (2 of 69,540 points on random cycles), but no
@@ -72,7 +75,11 @@ figure:
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - the timing models' earliest clock to output (11 to 25 ps late) and their
   supply pins, listed as inputs;
-- a whole sign-off run of the current RTL, and its hand-off views.
+- the hold buffers after the tree (5,922 in s3), most of them on input
+  ports and functional paths;
+- a whole sign-off run of the current RTL, and its hand-off views;
+- commands in flight (run w2), held on a branch since they gain only about
+  two cycles a block on a sustained stream.
 
 The release notes (doc/release.rst) say what the release run must fill in,
 and the integration notes (doc/integration.rst) give what the engineer who
