@@ -76,6 +76,16 @@ registers sit three buffers and a gate below tap 0, far from the tap's
 centre at the die's south edge, so the next step for the cap is to place the
 southern taps nearer their farthest registers and to split the root's load.
 
+The routed clock nets and the tree drawn by latency (``make images`` on the
+routed database, with placement parasitics, so its scale reads about 70 ps
+above the extracted figures):
+
+.. image:: runs_s3_clock.png
+   :width: 240
+
+.. image:: runs_s3_clock_tree.png
+   :width: 480
+
 Lifting the clock gates of late registers one level up the tree was tried on
 s3's placement and made things worse: the latest register went from 462 to
 510 ps at placement estimates, because the lifted gates loaded the longer
@@ -176,6 +186,11 @@ The worst setup paths end at the oldest-ready select's grant registers
 capture registers at FF (-27.6 ps). 1,124 pins were over their slew limit at
 SS before repair and none over its capacitance or fanout limit, the worst on
 repeaters placed during placement (1.36 ns).
+
+The routed layout, without the supply grid:
+
+.. image:: runs_s3_route.png
+   :width: 240
 
 Congestion
 ----------
