@@ -77,7 +77,7 @@ centre at the die's south edge, so the next step for the cap is to place the
 southern taps nearer their farthest registers and to split the root's load.
 
 The routed clock nets and the tree drawn by latency (``make images`` on the
-routed database, with placement parasitics, so its scale reads about 70 ps
+routed database, with placement parasitics, so its scale reads 40 to 60 ps
 above the extracted figures):
 
 .. image:: runs_s3_clock.png
