@@ -76,10 +76,10 @@ whole ``axi_clk`` cycle. In shift mode your divider must be bypassed, so that
 The insertion delay from each pin to the registers, as extracted in run s1,
 is given below against the specification's caps of 350 ps on ``clk`` and
 420 ps on ``axi_clk``. The s1 tree carried known faults (runs/s1_first_signoff.rst),
-and ``clk`` misses its cap by 176 ps at the mean. The frozen RTL read 295 ps
-at the earliest, 343 ps mean and 367 ps at the latest ``clk`` register at SS
-on global routes in run s2, still 17 ps over the cap at the latest register,
-and ``axi_clk`` 390 ps mean (estimates, not extracted).
+and ``clk`` misses its cap by 176 ps at the mean. The current RTL, routed
+clean in run s3 and extracted before its repair stage, reads 368 ps mean and
+422 ps at the latest ``clk`` register at SS, still 72 ps over the cap at the
+latest register, and ``axi_clk`` 367 ps mean, within its cap.
 
 .. csv-table::
    :header: Clock, Corner, Earliest (ps), Mean (ps), Latest (ps), Cap (ps), Run
@@ -89,6 +89,10 @@ and ``axi_clk`` 390 ps mean (estimates, not extracted).
    ``clk``, FF, 278, 413, 534, 350, "s1, extracted"
    ``axi_clk``, SS, 399, 408, 422, 420, "s1, extracted"
    ``axi_clk``, FF, 273, 282, 297, 420, "s1, extracted"
+   ``clk``, SS, 310, 368, 422, 350, "s3, extracted before repair"
+   ``clk``, FF, 223, 262, 310, 350, "s3, extracted before repair"
+   ``axi_clk``, SS, 359, 367, 373, 420, "s3, extracted before repair"
+   ``axi_clk``, FF, 244, 250, 256, 420, "s3, extracted before repair"
    ``clk``, SS, *release run*, *release run*, *release run*, 350, 
    ``axi_clk``, SS, *release run*, *release run*, *release run*, 420, 
 
