@@ -187,6 +187,22 @@ capture registers at FF (-27.6 ps). 1,124 pins were over their slew limit at
 SS before repair and none over its capacitance or fanout limit, the worst on
 repeaters placed during placement (1.36 ns).
 
+Repair on the routed database
+-----------------------------
+
+``make repair`` then read both SPEF files and repaired on the routed
+database: ``repair_design`` buffered 343 nets over their slew limit (232
+buffers, 13 resized cells), setup repair took the worst path from -116.5 to
+-34.3 ps (TNS -18.4 to -1.1 ns) by 741 Vt swaps and 7 resizes, and hold repair
+inserted 722 buffers for 690 endpoints, to +5.1 ps at FF, all in its own
+estimate with the old wires of the changed nets. It then dropped the wires of
+3,050 nets on new, resized or moved cells and routed again. The router's
+first pass over the whole block left 25,878 violations, far more than the
+changed nets alone suggest, and it was still iterating when this record was
+written, so no routed and extracted figure after repair exists yet. The
+incremental router reruns its first passes over every net, which at this size
+costs most of a full detailed route.
+
 The routed layout, without the supply grid:
 
 .. image:: runs_s3_route.png
