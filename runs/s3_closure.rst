@@ -116,6 +116,11 @@ serpentine, and only the steps between nets can see skew.
    other cells, "2,079", "1,965"
    total, "7,133", "5,922"
 
+The first step of the scan shift check (``scripts/scan_shift/chains.tcl``),
+run on s3's clock-stage database against the clock stage's record, found all
+16 chains wired as recorded (1,410 to 1,436 flops on ``clk`` and 189 on
+``axi_clk``). The shift simulation itself was not run on it.
+
 Of s3's buffers, 2,536 sit in chains fed by an input port or its port
 buffer. An input's minimum delay of 0 is a hold check against the mean clock
 arrival, so every register that captures an input and sits at or after the
