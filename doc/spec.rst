@@ -551,7 +551,7 @@ out.
    Backlog (``cps_dep``), "28,514", "3,881", "64 entries of two 7-bit sources, two 4-bit slots and three flags (1,600 flops), the upper half of the 64 x 64 age matrix (2,016 flops), 128 tag comparators of 7 bits, and the oldest-entry select through the age matrix, built twice (with and without the bank check)"
    Handle map (``cps_map``), "34,142", "3,992", "128 handles with a 3-bit state, a 4-bit slot and an 8-bit reader count (1,920 flops), twelve 128-bit handle vectors (decoded lines, reads, releases, dead marks, eligibility, 1,536 flops), and the update logic and four 128-way first-set finders that work on them"
    Command unit (``cps_cmd``), "4,147", 328, "The command word, the expansion counters and three selects that resolve an operand to a handle of the pool"
-   Banks and crossbar (``cps_bank``, ``cps_xbar``), "25,059", "6,280", "Eight banks with three 256-bit registers each (macro input, capture and skid, 6,144 flops), and the 256-bit selects between eight banks, two lane inputs, the evict stream and the bank write ports"
+   "Banks and crossbar (``cps_bank``, ``cps_xbar``)", "25,059", "6,280", "Eight banks with three 256-bit registers each (macro input, capture and skid, 6,144 flops), and the 256-bit selects between eight banks, two lane inputs, the evict stream and the bank write ports"
    Lanes (``cps_lane``), "15,536", "1,264", "Eight lanes of 32 bits with five registers each (operands x and y, product sum and carry, result), less 16 carry bits that are always zero, and an 11-row carry-save array"
    Issue (``cps_issue``), "1,603", 456, "Three 64-bit function entries in flight, the 64-bit table write buffer and the credit count"
    Return (``cps_return``), "7,894", "2,419", "Eight 256-bit FIFO entries (2,048 flops), the 256-bit capture register and the 8-way read select"
