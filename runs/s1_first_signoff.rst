@@ -86,7 +86,7 @@ folder. The function checks ran first, on the same RTL.
    structure, fail, "89 unread reserved cmd_data bits and 11 constant outputs (cmd_rsp_data[15:9], s_axi_bresp, s_axi_rresp) not listed; listed in commit dcd8084, after which the check passes on this netlist"
    frozen, n/a, nothing is frozen
    placement, pass, 4 of 4
-   grid, pass, 7 of 7 (1,890 s)
+   grid, pass, "7 of 7 (1,890 s)"
    antenna, n/a, the kit has no antenna rules
    drc, pass, "3 of 3 on 164 of 816 windows; 70,584 markers in 17 rules that stock blocks break too, not judged (1,824 s)"
    lvs, pass, "7 of 7; metal and vias traced to every pin, SRAMs as black boxes (592 s)"
