@@ -203,10 +203,10 @@ inserted 722 buffers for 690 endpoints, to +5.1 ps at FF, all in its own
 estimate with the old wires of the changed nets. It then dropped the wires of
 3,050 nets on new, resized or moved cells and routed again. The router's
 first pass over the whole block left 25,878 violations, far more than the
-changed nets alone suggest, and it was still iterating when this record was
-written, so no routed and extracted figure after repair exists yet. The
-incremental router reruns its first passes over every net, which at this size
-costs most of a full detailed route.
+changed nets alone suggest, and it ended clean after 15 iterations (25,878,
+4,417, 3,203, 1,165, 582, 397, 269, 153, 108, 90, 73, 35, 18, 18, 0). The
+stage took 5,506 s, most of it in the router, which reruns its passes over
+every net at this size.
 
 The routed layout, without the supply grid:
 
