@@ -28,6 +28,6 @@ until the stage that measures them has run.
    p6, :doc:`s2_frozen_rtl`, "placement (CI rehearsal of c462312)", -14.0, -0.11, , "0.194 (placer)", , "121,012", "18,015"
    r1, :doc:`r1_constant_registers`, "placement (test suite of f9a0ded, RTL change after freeze)", -24.4, -0.89, , "0.194 (placer)", , "121,021", "18,010"
    v1, :doc:`v1_views_s1`, "hand-off views of s1, read back", -444.2, -360.1, "-266.0 (SS), -234.5 (FF)", , , "126,854", 
-   s3, :doc:`s3_closure`, "repair stage routed clean (figures extracted before it)", -116.5, -18.4, -27.6 (FF), 0, 0 (router), "129,327", "19,031"
+   s3, :doc:`s3_closure`, "final database, extracted after the repair stage", -34.5, -1.06, "-14.8 (SS), -9.8 (FF)", 0, 0 (router), "1,149,302 with fillers", 
    s4, :doc:`s3_closure`, "clock tree (port windows of c56c447 on s3's placement)", -171.7, -17.6, +5.6 (FF), , , "129,041", "19,011"
    w2, :doc:`w2_commands_in_flight`, "bench only, on the branch inflight (not in main)", , , , , , "127,587 (synthesis)", 

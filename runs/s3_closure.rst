@@ -208,6 +208,35 @@ changed nets alone suggest, and it ended clean after 15 iterations (25,878,
 stage took 5,506 s, most of it in the router, which reruns its passes over
 every net at this size.
 
+Final
+-----
+
+``make final`` wrote the database, netlist and DEF from the repaired routes,
+extracted them and timed the ``func`` mode at both corners (543 s). These
+are the flow's own reports, with each corner's SPEF read with ``-corner``,
+which agreed with sign-off in run s1:
+
+.. csv-table::
+   :header: Figure, Extracted before repair, Final
+   :widths: 44, 22, 22
+
+   "setup WNS at SS, func (ps)", -116.5, -34.5
+   "setup TNS at SS, func (ns)", -18.4, -1.06
+   "hold WNS at SS / FF, func (ps)", "-17.0 / -27.6", "-14.8 / -9.8"
+   "clk insertion at SS, earliest / mean / latest (ps)", "310 / 368 / 422", "322 / 380 / 437"
+   "axi_clk insertion at SS, mean / latest (ps)", "367 / 373", "361 / 367"
+   "SRAM lead at FF, least (ps)", 67.8, 68.4
+   "pins over a slew, capacitance or fanout limit, SS / FF", "1,124 / not read", "283 / 198"
+
+The worst setup paths end at the residency state (-34.5 ps), the tag
+register (-31.7 ps), bank 4's capture register (-31.3 ps) and the
+oldest-ready select's grant registers. The worst hold paths end at the scan
+inputs (SI) of bank registers (-9.8 ps at FF), which the ``func`` mode times
+too, and at bank 3's capture registers (-6.3 ps). The repair's buffers and the new routes added 12 ps to the mean
+insertion, so the latest register is 87 ps over the 350 ps cap. The next
+repair round has to hold the clock nets' routes, and the trunk has to be
+redesigned to meet the cap.
+
 The routed layout, without the supply grid:
 
 .. image:: runs_s3_route.png

@@ -3,9 +3,8 @@
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
 core clock at the SS corner. **It is not signed off.** The current RTL is
-routed with no router violation in run s3, but its extracted timing and
-clock insertion miss their limits and its repair and final stages had not
-ended when this was written. The only whole sign-off run, on the earlier
+routed with no router violation in run s3 and repaired on its routed
+database, but its extracted timing and clock insertion miss their limits. The only whole sign-off run, on the earlier
 routed run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
 electrical limits, the IR drop, the workload goal and the RTL match. The
 hand-off views are built and read back on that s1 layout only.
@@ -35,11 +34,11 @@ on the kit's typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL, routed clean and extracted before the repair stage: setup -116.5 ps at SS (TNS -18.4 ns), hold -27.6 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL after the repair stage on its routed database, extracted (flow's final report): setup -34.5 ps at SS (TNS -1.06 ns), hold -14.8 ps at SS and -9.8 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS: clk 368 ps mean, 422 ps at the latest register (missed); axi_clk 367 ps mean, 373 ps latest (met) | s3, RTL de5a4ee |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 380 ps mean, 437 ps at the latest register (missed); axi_clk 361 ps mean, 367 ps latest (met) | s3, RTL de5a4ee |
 | Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 67.8 to 110.9 ps on all ten macros, extracted | s3, RTL de5a4ee |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 68.4 to 113.5 ps on all ten macros, extracted on the final database | s3, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
@@ -63,10 +62,11 @@ the read-back of every hand-off view.
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
 
-- timing: run s3 routes clean but reads -116.5 ps setup at SS and -27.6 ps
-  hold at FF once extracted, before its repair stage (runs/s3_closure.rst);
-- the clock insertion delay on `clk`, 422 ps at the latest register against
-  350 ps once extracted, and the skew at the port registers;
+- timing: run s3 routes clean and, after the repair stage on its routed
+  database, reads -34.5 ps setup at SS and -9.8 ps hold at FF once
+  extracted (runs/s3_closure.rst);
+- the clock insertion delay on `clk`, 437 ps at the latest register against
+  350 ps on s3's final database, and the skew at the port registers;
 - the workload figure, 132 cycles per block against 128;
 - the sign-off rtl check on a layout: the synthesized netlist of the RTL
   after run r1 passes it (2 of 69,540 points on random cycles), but no
