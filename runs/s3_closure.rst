@@ -212,7 +212,8 @@ Final
 -----
 
 ``make final`` wrote the database, netlist and DEF from the repaired routes,
-extracted them and timed the ``func`` mode at both corners (543 s). These
+extracted them and timed the ``func`` mode at both corners (543 s), then the
+``shift`` mode from the same parasitics, and streamed the GDS (53 s). These
 are the flow's own reports, with each corner's SPEF read with ``-corner``,
 which agreed with sign-off in run s1:
 
@@ -223,6 +224,8 @@ which agreed with sign-off in run s1:
    "setup WNS at SS, func (ps)", -116.5, -34.5
    "setup TNS at SS, func (ns)", -18.4, -1.06
    "hold WNS at SS / FF, func (ps)", "-17.0 / -27.6", "-14.8 / -9.8"
+   "setup WNS at SS / FF, shift (ps)", , "+276.3 / +367.4"
+   "hold WNS at SS / FF, shift (ps)", , "+29.4 / -4.2"
    "clk insertion at SS, earliest / mean / latest (ps)", "310 / 368 / 422", "322 / 380 / 437"
    "axi_clk insertion at SS, mean / latest (ps)", "367 / 373", "361 / 367"
    "SRAM lead at FF, least (ps)", 67.8, 68.4
