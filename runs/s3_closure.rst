@@ -76,9 +76,10 @@ registers sit three buffers and a gate below tap 0, far from the tap's
 centre at the die's south edge, so the next step for the cap is to place the
 southern taps nearer their farthest registers and to split the root's load.
 
-The routed clock nets and the tree drawn by latency (``make images`` on the
-routed database, with placement parasitics, so its scale reads 40 to 60 ps
-above the extracted figures):
+The routed clock nets of the final database and its tree drawn by latency
+at SS from the extracted parasitics (``make images``). The viewer's scale
+runs to about 470 ps, above the 437 ps of the table, and the table's figures
+are the measured ones:
 
 .. image:: runs_s3_clock.png
    :width: 240
@@ -240,9 +241,9 @@ insertion, so the latest register is 87 ps over the 350 ps cap. The next
 repair round has to hold the clock nets' routes, and the trunk has to be
 redesigned to meet the cap.
 
-The routed layout, without the supply grid:
+The final layout, without the supply grid:
 
-.. image:: runs_s3_route.png
+.. image:: runs_s3_final.png
    :width: 240
 
 Congestion

@@ -18,7 +18,7 @@ sixteen ciphertext slots held in eight 256 x 256 SRAM banks, and ciphertexts
 move to and from HBM over 256-bit streams. Host access is an AXI4-Lite slave
 at half the core clock.
 
-<img src="runs/runs_s1_final.png" width="240" alt="Routed layout of run s1">
+<img src="runs/runs_s3_final.png" width="240" alt="Final layout of run s3">
 
 The RTL is frozen at the RTL of commit e5910a0, and after the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
