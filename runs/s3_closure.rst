@@ -241,6 +241,30 @@ insertion, so the latest register is 87 ps over the 350 ps cap. The next
 repair round has to hold the clock nets' routes, and the trunk has to be
 redesigned to meet the cap.
 
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/doradito_cps.toml --only slack,clocks,electrical -j 2``
+ran on the final database from the run's work tree (signoff 1.6d, 45 min for
+these two). Its lines:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2699 s
+           fail slew/func/SS: 283 pins over; worst place27922/A 0.9504 ns (at most 0.32), _125156_/A1 0.8297 ns (at most 0.32)
+           fail slew/func/TT: 205 pins over
+           fail slew/func/FF: 198 pins over
+           (the same three in shift)
+   OPEN  slack        33 of 36 items passed, 2701 s
+           fail setup/func/SS: -0.034511 ns (at least 0), u_sched.residency.protect_y_q[4]$_DFFE_PP_/QN to u_sched.residency.state_q[141]$_SDFFE_PP0P_/D; 111 of 46427 endpoints miss, by 1.062 ns in all
+           fail hold/func/FF: -0.009831 ns (at least 0), u_datapath.g_bank[3].u_bank.captured_word[115]$_DFF_P_/QN to u_datapath.g_bank[4].u_bank.address[5]$_DFFE_PP_/SI; 10 of 46425 endpoints miss, by 0.0487 ns in all
+           fail hold/shift/FF: the same path
+
+The flow's final report agrees with sign-off on setup at SS (-34.5 ps, TNS
+1.06 ns) and on hold at FF (-9.8 ps). Every other slack item passes, output
+hold included (-41 ps on ``bsi_data`` in s1). The clocks check had not ended
+when this record was written.
+
 The final layout, without the supply grid:
 
 .. image:: runs_s3_final.png
