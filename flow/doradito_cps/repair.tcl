@@ -31,8 +31,10 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
+# The hold margin covers the step to the final extraction, which read run s3's +5.1 ps at FF as -9.8 ps once the
+# changed nets were routed again.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 read_constraints
 detailed_placement
 

@@ -18,10 +18,19 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $buil
 estimate_parasitics -global_routing
 report_summary global_route_before_repair
 
+# Repair slew and capacitance on the global routes
+# Placement estimates miss the detours and thin layers of long nets, and repair after detailed routing has no
+# estimates to buffer with, so run s3 ended with 283 pins over their slew limit at SS (repeaters at 0.95 ns
+# against 0.32 ns, and the clock gates' test enables). The margin covers the step from global routes to
+# extraction, and the scan enable is left free so that its tree is repaired too.
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 20 -cap_margin 20
+read_constraints
+
 # Repair setup and hold on the global routes
 # The worst path of each failing endpoint is repaired, mostly by Vt swaps, which took run c4's database from
 # -118 ps to -24 ps at SS in six minutes. Hold is repaired again with the scan enable free, as after the tree.
-global_route -start_incremental
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 10
