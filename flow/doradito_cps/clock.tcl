@@ -159,38 +159,39 @@ proc halve_sinks {sinks} {
   return [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
 }
 
-# Weighted centre of a list of sinks
-proc sink_centre {sinks} {
-  set total 0.0
-  set x 0.0
-  set y 0.0
-  foreach sink $sinks {
-    lassign $sink - sink_x sink_y weight
-    set total [expr {$total + $weight}]
-    set x [expr {$x + $weight * $sink_x}]
-    set y [expr {$y + $weight * $sink_y}]
-  }
-  return [list [expr {$x / $total}] [expr {$y / $total}]]
+# Centre of the bounding box of a list of points
+# A buffer there has the shortest wire to its farthest load, and the farthest load sets the latest arrival.
+proc box_centre {points} {
+  set xs [lsort -real [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 2 }]]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
 }
 
-# Branch to four quarters and 16 taps of equal register counts, each buffer at the centre of its registers
+# Branch to four quarters and 16 taps of equal register counts
 # Geometric sixteenths left the taps over the banks with a handful of registers and the northern ones with up to
-# 2,700, so their subtrees differed by a level and the port registers near the banks ran 60 ps early.
+# 2,700, so their subtrees differed by a level and the port registers near the banks ran 60 ps early. Each tap
+# stands at the centre of its registers' box and each quarter at the centre of its taps. On weighted centres the
+# quarter over the south-west banks reached one of its taps over 94 um, 40 ps of extracted wire in run s3.
 set tap_nets {}
 set quarter_index 0
 foreach half [halve_sinks $sinks] {
   foreach quarter [halve_sinks $half] {
-    set quarter_net [add_clock_buffer $root_net $trunk_master clk_quarter_$quarter_index {*}[sink_centre $quarter]]
+    set taps {}
     foreach eighth [halve_sinks $quarter] {
       foreach sixteenth [halve_sinks $eighth] {
-        set tap_net [add_clock_buffer $quarter_net $trunk_master clk_tap_[llength $tap_nets] {*}[sink_centre $sixteenth]]
-        foreach sink $sixteenth {
-          set term [lindex $sink 0]
-          $term disconnect
-          $term connect $tap_net
-        }
-        lappend tap_nets $tap_net
+        lappend taps [list $sixteenth {*}[box_centre $sixteenth]]
       }
+    }
+    set quarter_net [add_clock_buffer $root_net $trunk_master clk_quarter_$quarter_index {*}[box_centre $taps]]
+    foreach tap $taps {
+      lassign $tap sixteenth tap_x tap_y
+      set tap_net [add_clock_buffer $quarter_net $trunk_master clk_tap_[llength $tap_nets] $tap_x $tap_y]
+      foreach sink $sixteenth {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $tap_net
+      }
+      lappend tap_nets $tap_net
     }
     incr quarter_index
   }
@@ -212,6 +213,31 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $axi_root_net] { $net
   -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -distance_between_buffers 60 -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 40 -apply_ndr none
+
+# Drive the first level of each leaf tree from its tap
+# The tree builder gives each tap a root buffer of its own for the clock gates and a split buffer for the
+# registers, each beside the tap buffer and each a stage of about 30 ps that buys nothing. Both go, so the two
+# branches lose one stage each and stay balanced as built.
+set top_buffers 0
+foreach net $tap_nets {
+  set buffers {}
+  foreach term [$net getITerms] {
+    set name [[$term getInst] getName]
+    if {$name eq "clkbuf_0_[$net getName]" || [string match clkbuf_regs_* $name]} { lappend buffers [$term getInst] }
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getIoType] eq "INPUT"} { lappend loads $load }
+    }
+    move_clock_loads $loads $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr top_buffers
+  }
+}
+puts "Clock tree: $top_buffers top buffers of the leaf trees removed"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
