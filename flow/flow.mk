@@ -106,8 +106,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 
 # Write the hand-off views
-# Each mode's constraints come from a session with both corners, and each timing model from a session of its own
-# corner, so that the fast model keeps the fast clock-to-output times.
+# Each mode's constraints come from a session with both corners, and the late and early timing models of each
+# corner from a session of their own, so that the fast models keep the fast clock-to-output times.
 $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/views.inputs
 	$(call run_stage,views_func,FLOW_VIEW=func $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
 	$(call run_stage,views_shift,FLOW_VIEW=shift $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl)
@@ -120,10 +120,12 @@ $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/views.inputs
 check-views:
 	VIEW_THREADS=$(FLOW_THREADS) bash scripts/check_views.sh
 
-# The read-back must fail on an abstract with a pin inside the macro
+# The read-back must fail on an abstract with a pin inside the macro, and on early models that hold the late tables
 test-check-views:
 	$(call expect_failure,views_pin_off_edge,VIEW_EDIT=tests/cases/views_pin_off_edge.tcl \
 	  $(OPENROAD) scripts/check_views.tcl,FAIL pin cmd_valid)
+	$(call expect_failure,views_late_as_early,VIEW_EDIT=tests/cases/views_late_as_early.tcl \
+	  $(OPENROAD) scripts/check_views.tcl,FAIL slow cmd_rsp_valid early)
 
 # Draw the layout, the estimated congestion and the clock tree of a stage (final unless IMAGE_STAGE is set)
 images:

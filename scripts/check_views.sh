@@ -40,8 +40,8 @@ read_back() {
 }
 
 # Check that every view is there
-for view in $design.lef $design.gds ${design}_slow.lib ${design}_fast.lib $design.v ${design}_power.v \
-  ${design}_slow.spef ${design}_fast.spef ${design}_func.sdc ${design}_shift.sdc; do
+for view in $design.lef $design.gds ${design}_slow.lib ${design}_slow_early.lib ${design}_fast.lib ${design}_fast_early.lib \
+  $design.v ${design}_power.v ${design}_slow.spef ${design}_fast.spef ${design}_func.sdc ${design}_shift.sdc; do
   if [ ! -s "$VIEW_DIR/$view" ]; then
     echo "views: $VIEW_DIR/$view is missing or empty"
     failed+=("$view")

@@ -15,12 +15,13 @@ proc fail {message} {
   incr ::failures
 }
 
-# Read the abstract and both timing models
+# Read the abstract and the late and early timing model of each corner
 read_lef $tech_lef
 read_lef $view_dir/$design_name.lef
 define_corners slow fast
 foreach corner {slow fast} {
-  read_liberty -corner $corner $view_dir/${design_name}_$corner.lib
+  read_liberty -corner $corner -max $view_dir/${design_name}_$corner.lib
+  read_liberty -corner $corner -min $view_dir/${design_name}_${corner}_early.lib
 }
 set master [[ord::get_db] findMaster $design_name]
 if {$master eq "NULL"} { error "$view_dir/$design_name.lef holds no macro $design_name" }
@@ -149,13 +150,13 @@ proc model_arcs {file} {
   return $arcs
 }
 
-# Check every port's arcs in both models
-foreach corner {slow fast} {
-  set arcs [model_arcs $view_dir/${design_name}_$corner.lib]
+# Check every port's arcs in every model
+foreach view {slow slow_early fast fast_early} {
+  set arcs [model_arcs $view_dir/${design_name}_$view.lib]
   set counts {timed 0 untimed 0}
   foreach name $signal_pins {
     if {![dict exists $arcs $name]} {
-      fail "$corner model has no port $name"
+      fail "$view model has no port $name"
       continue
     }
     set found [lsort -unique [dict get $arcs $name]]
@@ -172,11 +173,11 @@ foreach corner {slow fast} {
       set expected [list "hold $clock" "setup $clock"]
     }
     if {$found ne $expected} {
-      fail "$corner model port $name has arcs {[join $found ", "]}, expected {[join $expected ", "]}"
+      fail "$view model port $name has arcs {[join $found ", "]}, expected {[join $expected ", "]}"
     }
     dict incr counts [expr {[llength $expected] ? "timed" : "untimed"}]
   }
-  puts "views: $corner model: [dict get $counts timed] ports timed against their own clock,\
+  puts "views: $view model: [dict get $counts timed] ports timed against their own clock,\
     [dict get $counts untimed] clock, scan enable, reserved or constant ports without arcs"
 }
 
@@ -201,6 +202,8 @@ puts $out "endmodule"
 close $out
 
 # Time the sampled ports through each model and compare them with flat timing
+# The late tables are read between their load points, which leaves up to about 0.5 ps, so 2 ps is allowed.
+set model_tolerance 2.0
 read_verilog $parent
 link_design ${design_name}_parent
 constrain_sample_ports
@@ -216,7 +219,11 @@ foreach corner {slow fast} {
   dict for {port values} $model {
     dict for {name value} $values {
       set other [dict get $flat $port $name]
-      puts [format "views: %-18s %-6s %9.1f %9.1f %9.1f" $port $name $value $other [expr {$value - $other}]]
+      set difference [expr {$value - $other}]
+      puts [format "views: %-18s %-6s %9.1f %9.1f %9.1f" $port $name $value $other $difference]
+      if {abs($difference) > $model_tolerance} {
+        fail [format "%s %s %s differs from flat timing by %.1f ps" $corner $port $name $difference]
+      }
     }
   }
 }
@@ -225,4 +232,5 @@ if {$failures} {
   puts "FAIL: the abstract and timing models fail $failures checks"
   exit 1
 }
-puts "PASS: abstract and both timing models read, every pin on its edge and layer, every port timed against its clock"
+puts "PASS: abstract and all four timing models read, every pin on its edge and layer, every port timed against its clock,\
+  sampled ports within $model_tolerance ps of flat timing"

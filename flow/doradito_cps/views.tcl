@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 
 # Pick the view
 # A constraints session writes the SDC of one mode at both corners, and the functional one also the abstract and
-# the netlists. A model session writes the timing model of one corner, with only that corner loaded, because with
-# both loaded the fast model would take the slow clock-to-output times.
+# the netlists. A model session writes the late and early timing models of one corner, with only that corner
+# loaded, because with both loaded the fast model would take the slow clock-to-output times.
 set view [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : "func"}]
 set corners [expr {$view in {slow fast} ? [list $view] : {slow fast}}]
 
@@ -63,6 +63,63 @@ if {$view in {slow fast}} {
   set_propagated_clock [all_clocks]
 
   # Write the timing model of this corner
-  write_timing_model -library_name ${design_name}_$view -cell_name $design_name $view_dir/${design_name}_$view.lib
-  puts "Timing model of the $view corner written to $view_dir/${design_name}_$view.lib"
+  set model $view_dir/${design_name}_$view.lib
+  write_timing_model -library_name ${design_name}_$view -cell_name $design_name $model
+  puts "Timing model of the $view corner written to $model"
+
+  # Measure each output's early and late arrival without derates
+  # write_timing_model builds every clock-to-output table from the late arrival alone. Early analysis gives the
+  # kit's pins the low end of their capacitance range, and an output behind a select can change first from another
+  # register, so outputs change sooner than that table says. The early model, read with -min, moves each table by
+  # the difference found here at the constraints' own loads.
+  unset_timing_derate
+  set shifts {}
+  set moves {}
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach delay {min max} {
+        set path [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+        if {$path ne ""} { lappend arrivals [sta::time_sta_ui [$path data_arrival_time]] }
+      }
+      if {[llength $arrivals] == 2} {
+        dict set shifts $name $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+        lappend moves [dict get $shifts $name $edge]
+      }
+    }
+  }
+  unset -nocomplain path
+
+  # Write the early model with the clock-to-output tables moved
+  set early ${design_name}_${view}_early
+  set in [open $model]
+  set out [open $view_dir/$early.lib w]
+  set port ""
+  set edge ""
+  set clocked 0
+  set moved 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^library \(} $line]} {
+      set line "library ($early) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+      set clocked 0
+    } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+      set clocked [expr {$type eq "rising_edge"}]
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set edge ""
+    } elseif {$clocked && $edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+      if {![dict exists $shifts $port $edge]} { error "no early and late arrival of $port $edge" }
+      set shift [dict get $shifts $port $edge]
+      set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+      set edge ""
+      incr moved
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  puts [format "Early timing model of the $view corner written to $view_dir/$early.lib, %d tables moved by %.1f to %.1f ps" \
+    $moved [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves]]
 }

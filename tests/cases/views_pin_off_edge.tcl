@@ -4,7 +4,8 @@
 set case_dir $build_dir/views_case
 file delete -force $case_dir
 file mkdir $case_dir
-foreach view [list ${design_name}_slow.lib ${design_name}_fast.lib $design_name.v] {
+foreach view [list ${design_name}_slow.lib ${design_name}_slow_early.lib ${design_name}_fast.lib ${design_name}_fast_early.lib \
+  $design_name.v] {
   file link -symbolic $case_dir/$view [file normalize $view_dir/$view]
 }
 
