@@ -57,7 +57,9 @@ read_back flat_shift_slow VIEW_CORNER=slow VIEW_SPEF=1 VIEW_SDC=$VIEW_DIR/${desi
 read_back power_netlist VIEW_CORNER=slow VIEW_NETLIST=$VIEW_DIR/${design}_power.v sta -no_init -no_splash -exit scripts/check_views_flat.tcl
 
 # Measure the sampled ports flat at each corner
+# Figures left from an earlier read-back are removed first, so that the comparison never uses them.
 for corner in slow fast; do
+  rm -f "$build/views_flat_$corner.txt"
   read_back flat_ports_$corner VIEW_CORNER=$corner VIEW_SPEF=1 VIEW_FIGURES=$build/views_flat_$corner.txt \
     sta -no_init -no_splash -exit scripts/check_views_flat.tcl
 done
