@@ -8,40 +8,43 @@ bootstrap cluster on the east and the host on the north edge. The ports and
 protocols are specified in :doc:`interface` and :doc:`spec`. This page gives
 what you need to place the macro, connect it and time it in its parent.
 
-The design is not signed off. Every layout figure on this page comes from
-run s1 (RTL of commit d86cb04), the only routed layout so far, which is not
-the frozen design. The hand-off views were built and read back on that
-layout to prove the flow. The closure run of the frozen RTL will replace
-these figures, and each place that it must fill is marked *release run*.
-Figures that rest on the kit's SRAM views, which have a typical corner only,
-are estimates.
+The design is not signed off. The layout figures on this page come from run
+s3 (RTL of commit de5a4ee), the current best routed database, unless they
+name run s1. The hand-off views were built from the final database of s3 in
+run v2 (runs/v2_views_s3.rst). That database has an open on a clock trunk
+net (see `Hand-off views`_), so its views serve to plan the integration and
+must not be taped out. The closure run will replace these figures, and each
+place that it must fill is marked *release run*. Figures that rest on the
+kit's SRAM views, which have a typical corner only, are estimates.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 239.760 x 334.800 um, fixed at RTL freeze, with
 its origin at the lower left corner and the core 4.32 um inside every edge.
-Run s1 predates the fixed outline and is 238.464 x 334.800 um, so its views
-must not be used to reserve the macro's area.
+The abstract of run s3 has exactly this outline. Run s1 predates the fixed
+outline and is 238.464 x 334.800 um, so its views must not be used to reserve
+the macro's area.
 
 Every signal pin is a 0.024 um wide stub on the macro edge, on M4 on the west
 and east edges and on M5 on the north and south edges. No pin lies above M7.
 The pins are placed by connectivity in each run, so their positions along an
-edge move between runs. Take them from the LEF of the release run. The pins of
-run s1 are:
+edge move between runs. Take them from the LEF of the release run. The pins
+in the abstract of run s3 are:
 
 .. csv-table::
-   :header: Edge, Layer, Pins, Ports, Span along the edge in s1 (um)
+   :header: Edge, Layer, Pins, Ports, Span along the edge in s3 (um)
    :widths: 10, 8, 8, 46, 28
 
-   West, M4, 527, "``hbm_*``", "y 87.8 to 327.4"
-   East, M4, 331, "``bsi_*``, north half", "y 167.4 to 311.2"
-   East, M4, 266, "``bsr_*``, south half", "y 112.4 to 167.3"
-   North, M5, 270, "``cmd_*``, ``s_axi_*``", "x 100.3 to 234.4"
-   South, M5, 37, "``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``", "x 4.0 to 206.8"
+   West, M4, 527, "``hbm_*``", "y 88.0 to 327.0"
+   East, M4, 331, "``bsi_*``, north half", "y 167.4 to 308.3"
+   East, M4, 266, "``bsr_*``, south half", "y 135.0 to 167.4"
+   North, M5, 270, "``cmd_*``, ``s_axi_*``", "x 107.6 to 235.7"
+   South, M5, 37, "``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``", "x 4.0 to 182.4"
+   *release run*, , , , *release run*
 
 ``clk`` and ``axi_clk`` stand within 10 um of the middle of the south edge
-(x 109.3 and 112.4 um in s1).
+(x 109.9 and 129.8 um in s3, 9.9 um either side of the middle).
 
 Blockages and supplies
 ----------------------
@@ -53,9 +56,9 @@ reach its pins only from outside its edges.
 The supplies ``VDD`` and ``VSS`` are pins on M9. Each rail is a set of
 vertical straps 1.6 um wide over the full height of the core. The grid of the
 frozen flow puts a strap of each rail every 10.8 um on M9 and M8, with M7,
-M6 and M5 straps below (see :doc:`spec`, Power grid). Run s1 was built with
-the first grid and has six straps of each rail, 43.2 um apart (VDD at
-x = 10.32 um and every 43.2 um after). Because M8 and M9 are blocked over the
+M6 and M5 straps below (see :doc:`spec`, Power grid). The abstract of run s3
+has 21 ``VDD`` straps from x = 9.52 um and 22 ``VSS`` straps from
+x = 7.52 um, each every 10.8 um. Because M8 and M9 are blocked over the
 macro, you connect to the M9 straps from above, through V9 from your Pad layer
 straps, at as many crossings as your grid allows. Your own drop to the M9
 pins adds to the macro's, so the static drop limit of 3% must be shared
@@ -73,35 +76,36 @@ the divider picks does not matter, since every crossing request is held for a
 whole ``axi_clk`` cycle. In shift mode your divider must be bypassed, so that
 ``axi_clk`` is the tester clock in phase with ``clk``.
 
-The insertion delay from each pin to the registers, as extracted in run s1,
-is given below against the specification's caps of 350 ps on ``clk`` and
-420 ps on ``axi_clk``. The s1 tree carried known faults (runs/s1_first_signoff.rst),
-and ``clk`` misses its cap by 176 ps at the mean. The current RTL, routed
-clean in run s3 and extracted before its repair stage, reads 368 ps mean and
-422 ps at the latest ``clk`` register at SS, still 72 ps over the cap at the
-latest register, and ``axi_clk`` 367 ps mean, within its cap.
+The insertion delay from each pin to the registers of run s3 is given below
+against the specification's caps of 350 ps on ``clk`` and 420 ps on
+``axi_clk``. The figures are those of the final stage's clock report on the
+extracted final database, each register's latency taken midway between its
+early and late arrival. ``axi_clk`` meets its cap, and ``clk`` misses it by
+87 ps at the latest register at SS. The registers below the tap buffer
+``clk_tap_9`` (1,267 clock pins when the tree was built) are timed across the
+open described under `Hand-off views`_, so their figures are not those of a
+connected tree.
 
 .. csv-table::
-   :header: Clock, Corner, Earliest (ps), Mean (ps), Latest (ps), Cap (ps), Run
-   :widths: 12, 10, 12, 12, 12, 10, 20
+   :header: Clock, Corner, Registers, Earliest (ps), Mean (ps), Latest (ps), Cap (ps), Run
+   :widths: 12, 8, 10, 11, 11, 11, 9, 18
 
-   ``clk``, SS, 361, 526, 649, 350, "s1, extracted"
-   ``clk``, FF, 278, 413, 534, 350, "s1, extracted"
-   ``axi_clk``, SS, 399, 408, 422, 420, "s1, extracted"
-   ``axi_clk``, FF, 273, 282, 297, 420, "s1, extracted"
-   ``clk``, SS, 310, 368, 422, 350, "s3, extracted before repair"
-   ``clk``, FF, 223, 262, 310, 350, "s3, extracted before repair"
-   ``axi_clk``, SS, 359, 367, 373, 420, "s3, extracted before repair"
-   ``axi_clk``, FF, 244, 250, 256, 420, "s3, extracted before repair"
-   ``clk``, SS, *release run*, *release run*, *release run*, 350, 
-   ``axi_clk``, SS, *release run*, *release run*, *release run*, 420, 
+   ``clk``, SS, "21,285", 322.2, 380.1, 437.4, 350, "s3, final"
+   ``clk``, FF, "21,285", 227.9, 267.3, 318.9, 350, "s3, final"
+   ``axi_clk``, SS, 190, 353.5, 361.2, 367.2, 420, "s3, final"
+   ``axi_clk``, FF, 190, 241.5, 248.1, 253.7, 420, "s3, final"
+   ``clk``, SS, , *release run*, *release run*, *release run*, 350, 
+   ``axi_clk``, SS, , *release run*, *release run*, *release run*, 420, 
 
 The timing models also state the tree on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For the rising edge in
-s1 these are 96 and 640 ps on ``clk`` and 373 and 411 ps on ``axi_clk`` at
-SS, and 71 and 534 ps and 261 and 294 ps at FF. The minimum on ``clk`` is an
-SRAM clock pin, which is clocked ahead of its registers (bank 0 of s1 hangs
-on the first spine buffer), and not a register.
+s3 these are 165.0 and 404.5 ps on ``clk`` and 330.9 and 356.7 ps on
+``axi_clk`` at SS, and 124.8 and 308.3 ps and 231.1 and 249.8 ps at FF. They
+do not bound the flat latencies of the same database. Timed flat from the
+views without derates, ``clk`` reaches the clock pin of bank 5's SRAM first
+(204.8 ps at SS, 141.7 ps at FF) and a register of bank 4 last (446.0 ps at
+SS, 325.8 ps at FF). The cause of the difference was not found, so take the
+tree from the table above and not from these attributes.
 
 Balance your tree to the mean insertion delay, not to these bounds. The port
 budgets refer to the mean clock arrival at the port registers, so your tree
@@ -110,7 +114,7 @@ macro by the macro's mean insertion delay at each corner. Your registers and
 the macro's port registers then see the same edge at the same time, and the
 arcs of the timing models, which carry the macro's tree, time the boundary
 directly. Skew among the port registers was 156 ps at SS in s1, against 50 ps,
-and is open.
+and is open. It has not been measured on s3.
 
 Resets and start-up
 -------------------
@@ -236,8 +240,9 @@ Scan
 
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south
 edge. Chain 15 holds the AXI domain on ``axi_clk``, and chains 0 to 14 the
-core domain on ``clk``, balanced in length. In run s1 the longest chain held
-1,401 flops. The chains are stitched after placement in placement order, so
+core domain on ``clk``, balanced in length. In run s3 chains 0 to 14 hold
+1,410 to 1,436 flops each and chain 15 holds 189. The chains are stitched
+after placement and again along the clock leaves after the clock tree, so
 their order and lengths change with every layout, and each scan flop feeds
 the next one from its inverting output (``QN``). The SRAMs are not scanned.
 
@@ -245,11 +250,12 @@ Shift mode holds ``scan_en`` at 1, which also enables every clock gate, and
 runs ``clk`` and ``axi_clk`` at 5.0 ns from the tester, in phase. In
 functional mode ``scan_en`` must be held at 0. The scan shift simulation
 (``make scan-shift``) shifts patterns through every chain of the final
-netlist. On run s1 all 16 chains shifted in order. Shift timing in the final
-report of s1 read 254.6 ps of setup slack at SS, and hold misses of 62.8 ps
-at SS and 83.7 ps at FF, which the release run must close. The shift views of
-s1 read -36.3 ps of hold at SS in a session with that corner alone, and the
-cause of the difference is not known.
+netlist. On run s1 all 16 chains shifted in order, and the simulation has
+not been run on the final netlist of s3. Shift timing in the final report of
+s3 reads 276.3 ps of setup slack and 29.4 ps of hold slack at SS, and a hold
+miss of 4.2 ps at FF, which the release run must close. Timed flat from the
+views of s3 in a separate OpenSTA session (run v2), the shift mode gives the
+same setup and hold at SS.
 
 Hand-off views
 --------------
@@ -265,81 +271,132 @@ of the views is committed.
 
    ``doradito_cps.gds``, layout, "KLayout, which finds every LEF pin as a labelled pin shape"
    ``doradito_cps.lef``, "abstract, pins on their edges and layers, every metal layer blocked", "OpenROAD, which checks each pin's edge and layer"
-   "``doradito_cps_slow.lib``, ``doradito_cps_fast.lib``", "timing models of the ``func`` mode at SS and FF", "OpenROAD, which checks each port's arcs and times a parent that holds the macro"
+   "``doradito_cps_slow.lib``, ``doradito_cps_fast.lib``", "timing models of the ``func`` mode at SS and FF, for late (max) analysis", "OpenROAD, which checks each port's arcs and times a parent that holds the macro"
+   "``doradito_cps_slow_early.lib``, ``doradito_cps_fast_early.lib``", "the same models with early clock-to-output tables, for early (min) analysis", "OpenROAD, as above"
    ``doradito_cps.v``, netlist without supplies, "OpenSTA, linked and timed flat"
    ``doradito_cps_power.v``, netlist with ``VDD`` and ``VSS``, OpenSTA
-   "``doradito_cps_slow.spef``, ``doradito_cps_fast.spef``", extracted parasitics, OpenSTA
+   "``doradito_cps_slow.spef``, ``doradito_cps_fast.spef``", extracted parasitics, "OpenSTA, which also refuses a loaded pin that the parasitics leave unannotated"
    "``doradito_cps_func.sdc``, ``doradito_cps_shift.sdc``", "constraints of each mode, resolved on the layout", OpenSTA
 
 The two SPEF files hold the same values, because the kit has one set of
 extraction rules, and the corners differ only in their Liberty. The SDC of
 each mode is the project's constraints as resolved on the layout, so the port
 budgets name the register nearest the mean clock arrival as their reference
-pin. Each timing model is written in an OpenROAD session that holds only its
-own corner, from the functional constraints without their driving cells. With
-both corners loaded, the fast model would take the slow clock-to-output times,
-and a driving cell on the clock port would be counted into every arc. A port
-on ``axi_clk`` has its arcs against ``axi_clk``.
+pin. The timing models of each corner are written in an OpenROAD session that
+holds only that corner, from the functional constraints without their driving
+cells. With both corners loaded, the fast model would take the slow
+clock-to-output times, and a driving cell on the clock port would be counted
+into every arc. A port on ``axi_clk`` has its arcs against ``axi_clk``.
+
+Open on the s3 database
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back of the s3 views fails. The extracted parasitics leave the input
+of the tap buffer ``clk_tap_9`` unconnected from the rest of the net
+``clk_quarter_2_out``, which the branch buffer ``clk_quarter_2`` drives to
+four tap buffers. The DEF of the final database shows the same open: the
+route of that branch ends on M6 at x 67.404 um, y 228.240 um, and the piece
+that climbs from the tap's input pin reaches M6 at x 77.724 um with no M6 wire
+between the two. The parasitics extracted from the routes before the repair
+stage have no such net, so the open arose after routing, in the repair stage,
+which routed 3,050 nets again, or in the final stage. Every other loaded net
+of the final SPEF is connected. The router counts spacing and width faults,
+not opens, and no layout of s3 has been through the sign-off LVS check.
+
+Timing tools still time the branch, so the flow's reports and the figures on
+this page that involve the registers below ``clk_tap_9`` are not those of a
+connected tree. Those registers include the select register
+``u_datapath.u_hbm.show_next`` behind every ``hbm_evict_data`` bit. The views
+of s3 must therefore not be taped out.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read both models of a corner, the late one for max and the early one for
+min analysis. In OpenSTA or OpenROAD::
+
+    define_corners slow fast
+    read_liberty -corner slow -max doradito_cps_slow.lib
+    read_liberty -corner slow -min doradito_cps_slow_early.lib
+    read_liberty -corner fast -max doradito_cps_fast.lib
+    read_liberty -corner fast -min doradito_cps_fast_early.lib
 
 The timing models contain setup and hold arcs for every input and a
 clock-to-output arc for every output, against the port's own clock, apart
 from the ports that the functional mode leaves without arcs: the clocks,
 ``scan_en`` (held at 0), the 89 reserved ``cmd_data`` bits, and the constant
 response bits ``cmd_rsp_data[15:9]``, ``s_axi_bresp`` and ``s_axi_rresp``.
-The reset pins have a setup arc only. Note the following when you use the
-models:
+The reset pins have a setup arc only. The early models hold the same arcs,
+and only their clock-to-output tables differ. Note the following when you use
+the models:
 
 * The models leave out on-chip variation and clock uncertainty, which your
   constraints apply at the boundary.
-* Each output has one clock-to-output table over its load, taken from the
-  latest arrival, so the model states the earliest arrival too late by the
-  spread shown below. Check hold into your registers with the flat netlist
-  and parasitics.
+* The clock-to-output tables are indexed by the output load alone, and the
+  setup and hold values are single numbers. The models take an ideal edge at
+  the clock pins, so a slow edge from your clock driver, which slows the
+  macro's first trunk buffer, is not in them.
+* A late model alone states the earliest output change too late, on s3 by
+  9.0 to 31.0 ps on most outputs and by up to 255.9 ps on
+  ``hbm_evict_data``. Use the early models for hold into your registers.
 * The models list ``VDD`` and ``VSS`` as input pins without arcs, not as
   supply pins. Leave them unconnected in a timing netlist.
 
-The read-back timed a few ports through each model and through the flat
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back times twelve ports through each model and through the flat
 netlist with its parasitics under the same conditions: only the clocks, an
 input edge at the clock edge with no driving cell, and the output loads of
-the constraints. The table gives model less flat in ps, on run s1.
+the constraints (2 fF, and 5 fF on ``hbm_*``). It fails when a figure differs
+by more than 2 ps. On s3 its flat step stopped at the open above, so the flat
+figures of run v2 were measured by the same procedures in a separate OpenSTA
+session that reads the same SPEF without that gate. The table gives model less
+flat in ps, by arc and corner, over the sampled ports.
 
 .. csv-table::
-   :header: Port, Arc, SS model, SS flat, SS model less flat, FF model, FF flat, FF model less flat
-   :widths: 16, 20, 9, 9, 10, 9, 9, 10
+   :header: Arc, "SS, late model only", "SS, with early model", "FF, late model only", "FF, with early model"
+   :widths: 28, 18, 18, 18, 18
 
-   ``cmd_valid``, "setup", -261.9, -261.9, 0.0, -269.8, -269.8, 0.0
-   ``cmd_valid``, "hold", 312.3, 312.3, 0.0, 300.0, 300.0, 0.0
-   ``hbm_fill_data[0]``, "setup", -433.0, -433.0, 0.0, -423.0, -423.0, 0.0
-   ``hbm_fill_data[0]``, "hold", 485.4, 485.4, 0.0, 456.5, 456.5, 0.0
-   ``bsi_credit``, "setup", -326.4, -326.4, 0.0, -294.0, -294.0, 0.0
-   ``bsi_credit``, "hold", 372.4, 372.4, 0.0, 324.0, 324.0, 0.0
-   ``bsr_valid``, "setup", -335.2, -335.2, 0.0, -297.5, -297.5, 0.0
-   ``bsr_valid``, "hold", 381.4, 381.4, 0.0, 325.5, 325.5, 0.0
-   ``s_axi_awvalid``, "setup", -199.4, -199.4, 0.0, -181.0, -181.0, 0.0
-   ``s_axi_awvalid``, "hold", 242.8, 242.8, 0.0, 209.1, 209.1, 0.0
-   ``s_axi_wdata[0]``, "setup", -235.8, -235.8, 0.0, -198.8, -198.8, 0.0
-   ``s_axi_wdata[0]``, "hold", 277.3, 277.3, 0.0, 224.4, 224.4, 0.0
-   ``cmd_rsp_valid``, "clock to output, latest", 697.3, 697.6, -0.3, 528.3, 528.5, -0.2
-   ``cmd_rsp_valid``, "clock to output, earliest", 693.7, 668.9, 24.8, 527.5, 510.9, 16.6
-   ``hbm_evict_data[0]``, "clock to output, latest", 704.0, 704.5, -0.5, 516.2, 516.6, -0.4
-   ``hbm_evict_data[0]``, "clock to output, earliest", 698.7, 674.5, 24.2, 515.7, 500.3, 15.4
-   ``bsi_valid``, "clock to output, latest", 634.0, 634.3, -0.3, 450.4, 450.6, -0.2
-   ``bsi_valid``, "clock to output, earliest", 632.4, 613.9, 18.5, 449.5, 437.4, 12.1
-   ``bsr_credit``, "clock to output, latest", 676.7, 677.1, -0.4, 473.1, 473.5, -0.4
-   ``bsr_credit``, "clock to output, earliest", 660.9, 642.9, 18.0, 471.5, 459.8, 11.7
-   ``s_axi_rvalid``, "clock to output, latest", 531.5, 531.8, -0.3, 346.5, 346.7, -0.2
-   ``s_axi_rvalid``, "clock to output, earliest", 530.8, 508.1, 22.7, 346.4, 334.6, 11.8
-   ``s_axi_rdata[0]``, "clock to output, latest", 532.1, 532.4, -0.3, 344.2, 344.4, -0.2
-   ``s_axi_rdata[0]``, "clock to output, earliest", 529.1, 507.7, 21.4, 343.9, 333.0, 10.9
+   Setup (6 inputs), 0.0, 0.0, 0.0, 0.0
+   Hold (6 inputs), 0.0, 0.0, 0.0, 0.0
+   "Clock to output, latest (6 outputs)", -0.6 to -0.1, -0.6 to -0.1, -0.6 to -0.2, -0.6 to -0.2
+   "Clock to output, earliest (5 outputs from one register)", +14.6 to +20.6, -0.6 to -0.2, +9.7 to +12.4, -0.6 to -0.1
+   "Clock to output, earliest (``hbm_evict_data[0]``)", +202.6, -0.3, +111.9, -0.3
 
-Setup and hold agree to 0.1 ps, and the latest clock to output is 0.2 to
-0.5 ps early in the model, which reads its table between load points. The
-earliest clock to output is 11 to 25 ps late in the model, as explained
-above. The hold arcs are large because they count from the ``clk`` pin while
-the input registers see the edge several hundred ps later (526 ps at the
-mean at SS in s1). A parent that
-balances its tree to the macro's mean insertion, as described under
-`Clocks`_, launches its data that much later and meets them.
+Setup and hold agree to 0.1 ps. The latest clock to output is up to 0.6 ps
+early in the model, which reads its table between load points. The earliest
+clock to output was late in the late model because ``write_timing_model``
+builds the clock-to-output tables from the late arrival only, and a parent's
+early analysis reads the smaller of the rise and fall tables. The flat early
+arrival comes sooner for two reasons, found in the timing reports of the flat
+netlist:
+
+* The kit's Liberty gives each input pin a capacitance range (1.80 to
+  2.35 fF on a ``BUFx24`` input at SS), and early analysis takes its low end.
+  On ``cmd_rsp_valid`` at SS this brings the clock to the launching register
+  12.4 ps sooner (312.6 against 325.0 ps) and the output 19.6 ps sooner in
+  all.
+* An output behind a select changes first from another register. The latest
+  change of ``hbm_evict_data[0]`` comes from the select register
+  ``show_next`` through its buffered select line (681.2 ps at SS), the
+  earliest from the data register of entry 0 (464.7 ps).
+
+The output loads, the clock's slew and the derates do not add to the
+difference, because the flat measurement and the models both use the
+constraints' loads, an ideal clock edge and no derates. The early models move
+every clock-to-output table of the late model by the early less the late
+arrival of its output and edge, measured in the model's own session without
+derates at the constraints' loads. On s3 the moves are -14.8 to -31.0 ps at SS
+and -9.0 to -19.0 ps at FF, and down to -255.9 and -155.5 ps on
+``hbm_evict_data``. ``make test-check-views`` shows the read-back refusing
+the late models read in place of the early ones
+(tests/cases/views_late_as_early.tcl).
+
+The hold arcs are large because they count from the ``clk`` pin while the
+input registers see the edge several hundred ps later (380 ps at the mean at
+SS in s3). A parent that balances its tree to the macro's mean insertion, as
+described under `Clocks`_, launches its data that much later and meets them.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -356,15 +413,15 @@ old, so that make does not try to rebuild them from the earlier stages::
     make views -o build/doradito_cps/final.odb -o build/doradito_cps/final.gds
 
 The target writes the SDC of each mode and the abstract and netlists in one
-session, each timing model in a session of its own, copies the GDS and SPEF,
-and runs ``scripts/check_views.sh``, which fails on a view that cannot be
-read, on a pin off its edge or layer, on a port without its arcs and on any
-warning that a correct view does not give. ``make test-check-views`` shows
-the read-back refusing an abstract with ``cmd_valid`` moved off its edge
-(tests/cases/views_pin_off_edge.tcl). On run s1 the views took about
-11 minutes and the read-back about 6 (runs/v1_views_s1.rst). The flat timing
-of the views under their own constraints gave the s1 sign-off figures,
-setup -444.2 ps and hold -266.0 ps at SS and hold -234.5 ps at FF.
+session, the two models of each corner in a session of their own, copies the
+GDS and SPEF, and runs ``scripts/check_views.sh``. The read-back fails on a
+view that cannot be read, on a loaded pin without parasitics, on a pin off
+its edge or layer, on a port without its arcs, on a sampled port more than
+2 ps from flat timing and on any warning that a correct view does not give.
+``make test-check-views`` shows it refusing an abstract with ``cmd_valid``
+moved off its edge (tests/cases/views_pin_off_edge.tcl) and the late models
+in place of the early ones. On s3 the sessions took about 12 minutes at four
+threads and the read-back about 5 (runs/v2_views_s3.rst).
 
 Open items
 ----------
@@ -372,20 +429,19 @@ Open items
 Every miss stands in ``signoff/pending`` with its figure. Those that concern
 integration are:
 
-* Setup and hold of the frozen RTL have no extracted figure yet. Run s1 read
-  -444 ps of setup and -266 ps of hold at SS, and its views carry those
-  paths.
-* The ``clk`` insertion delay is over its 350 ps cap (526 ps mean in s1,
-  367 ps at the latest register on the global routes of s2), and the skew at
-  the port registers is 156 ps against 50 ps.
+* The final database of s3 has an open on the clock trunk net
+  ``clk_quarter_2_out`` at the input of ``clk_tap_9``, and the read-back of
+  its views fails on it.
+* Setup misses by 34.5 ps at SS and hold by 9.8 ps at FF on the final
+  database of s3, in the flow's report and in flat timing of its views.
+* The ``clk`` insertion delay is over its 350 ps cap (437 ps at the latest
+  register at SS in s3), and the skew at the port registers was 156 ps
+  against 50 ps in s1 and has not been measured since.
 * The static drop is 4.82% against 3% in s1, and the denser grid is not yet
   judged.
-* The outline of run s1 is 238.464 um wide. The release views will have the
-  fixed 239.760 um.
-* Hold in shift mode misses by up to 83.7 ps in s1, and the views read the
-  SS miss as 36.3 ps against 62.8 ps in the final report, for a reason not
-  yet found.
-* The timing models state the earliest clock to output 11 to 25 ps late and
-  list ``VDD`` and ``VSS`` as input pins.
-* A whole sign-off run of the frozen RTL, and with it these views, is still
-  to come.
+* Hold in shift mode misses by 4.2 ps at FF in s3.
+* The timing models list ``VDD`` and ``VSS`` as input pins, and their
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` do not bound the flat
+  clock latencies.
+* A whole sign-off run of the frozen RTL, and with it views that read back in
+  full, is still to come.

@@ -23,7 +23,7 @@ be named.
    Verdict of that run, "s1 failed: the clocks and record checks failed, and the rtl, slack, electrical, ir and goals checks stood open on the pending list (runs/s1_first_signoff.rst).", *release run*
    ``signoff run signoff/doradito_cps.toml --release``, "Not run. A release run allows no open item, and signoff/pending lists seven, so it cannot pass on any layout built so far.", *release run*
    "Own checks (scan shift, clock, Vt, outline) and four-state simulation", "On s1: scan shift, check_vt and check_outline passed, check_clock was not valid (runs/s1_first_signoff.rst).", *release run*
-   Hand-off views, "Built by ``make views`` on the s1 layout (run v1, flow of commit 1f509a9) and read back, every view readable and every pin on its edge (runs/v1_views_s1.rst).", *release run*
+   Hand-off views, "Built by ``make views`` on the final database of s3 (run v2, flow of commit 3d12186). The read-back fails, since its flat timing steps stop at an open in the clock trunk net ``clk_quarter_2_out``, and the abstract, timing models, GDS and power netlist read back (runs/v2_views_s3.rst). The views of s1 read back in full (run v1).", *release run*
 
 Figures
 ~~~~~~~
@@ -52,16 +52,23 @@ current column names the run that measured each figure.
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The timing models leave out on-chip variation and clock uncertainty, and
-  state each output's earliest arrival from its latest one, 11 to 25 ps late
-  on the ports sampled on s1. Check hold into the parent with the flat
-  netlist and parasitics.
-* The timing models list ``VDD`` and ``VSS`` as input pins without arcs.
+* The timing models leave out on-chip variation and clock uncertainty. Each
+  corner has a late model for max and an early model for min analysis, and
+  a late model read alone states the earliest output change too late (by up
+  to 255.9 ps on ``hbm_evict_data`` at SS in s3).
+* The timing models list ``VDD`` and ``VSS`` as input pins without arcs, and
+  their clock tree path attributes do not bound the flat clock latencies.
 * Every figure that involves an SRAM pin rests on the kit's typical-only
   SRAM views and is an estimate.
-* The views of s1 have the outline of s1, not the fixed one.
-* Shift hold at SS reads -36.3 ps from the views and -62.8 ps in the final
-  report of s1, for a reason not yet found.
+* The views of s3 carry the open on ``clk_quarter_2_out`` and must not be
+  taped out. The views of s1 have the outline of s1, not the fixed one.
+* Functional hold at SS reads +0.9 ps in flat timing of the s3 views and
+  -14.8 ps in the final report of s3. The final stage reads the constraints
+  before the parasitics, so its port budgets refer to a register chosen on
+  unextracted latencies, while the views' SDC is resolved on the extracted
+  layout (runs/v2_views_s3.rst). The shift hold of s1 (-36.3 ps from the
+  views against -62.8 ps) probably differs for the same reason, which was
+  not checked.
 
 Open items
 ~~~~~~~~~~

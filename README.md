@@ -7,7 +7,10 @@ routed with no router violation in run s3 and repaired on its routed
 database, but its extracted timing and clock insertion miss their limits. The only whole sign-off run, on the earlier
 routed run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
 electrical limits, the IR drop, the workload goal and the RTL match. The
-hand-off views are built and read back on that s1 layout only.
+hand-off views of s3's final database were built in run v2, and their
+read-back fails: that database has an open on the clock trunk net
+`clk_quarter_2_out`, so neither it nor its views can be taped out. Only the
+views of s1 have read back in full.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -50,14 +53,15 @@ on the kit's typical-only SRAM views are estimates.
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline) | s1, d86cb04 |
 | Static IR drop | at most 3% per rail | 4.82% on VDD, 4.67% on VSS with the first grid (missed, estimate); the denser grid of s2 is estimated at 2.4% and not yet judged | s1, d86cb04; g1 |
 | Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,356 cells at synthesis, 121,021 placed, 129,327 after the tree and repair on the global routes | s3, RTL de5a4ee |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and read back; flat timing of the views equals sign-off (-444.2 ps setup, -266.0 ps hold at SS); Liberty arcs within 0.5 ps of flat timing on the sampled ports, earliest clock to output 11 to 25 ps late | v1 on s1, flow 1f509a9 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the fixed outline; the read-back fails, since every flat timing step stops at an open in the clock trunk net `clk_quarter_2_out`, while the abstract, the four timing models, the GDS and the power netlist read back; with the new early timing models every sampled arc is within 0.6 ps of flat timing measured in a separate session (the late models alone stated the earliest clock to output 9.7 to 20.6 ps late, 202.6 ps on `hbm_evict_data[0]`) | v2 on s3, flow 3d12186 |
+| Hand-off views of an earlier layout | as above | built and read back in full; flat timing of the views equals sign-off (-444.2 ps setup, -266.0 ps hold at SS) | v1 on s1, flow 1f509a9 |
 
 ## What is closed and what is open
 
 Closed: the function in every bench run (including the latency, stall and
 reset runs), the one-cycle tag to ready bit, coverage, the Vt mix, the pin
 edges and layers, the size (derived by unit in doc/spec.rst, Core area), and
-the read-back of every hand-off view.
+the read-back of every hand-off view of s1.
 
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
@@ -73,11 +77,14 @@ figure:
   layout of that RTL has been checked (runs/r1_constant_registers.rst);
 - the static IR drop of the denser grid, not yet judged;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
-- the timing models' earliest clock to output (11 to 25 ps late) and their
-  supply pins, listed as inputs;
+- an open on the clock trunk net `clk_quarter_2_out` in s3's final
+  database, between the branch buffer and the tap buffer `clk_tap_9`, which
+  arose after routing and fails the views' read-back (runs/v2_views_s3.rst);
+- the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree (5,922 in s3), most of them on input
   ports and functional paths;
-- a whole sign-off run of the current RTL, and its hand-off views;
+- a whole sign-off run of the current RTL, and hand-off views that read back
+  on it in full;
 - commands in flight (run w2), held on a branch since they gain only about
   two cycles a block on a sustained stream.
 
@@ -115,8 +122,8 @@ targets:
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
 | `make size` | cells and flops by unit, from a synthesis that keeps the hierarchy (the table in doc/spec.rst, Core area) |
 | `make cts`, `route`, `repair`, `final` | clock tree, routing, timing repair on the routed database, and the final database and GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
-| `make check-views`, `test-check-views` | the read-back alone, and its failing case |
+| `make views` | the hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
+| `make check-views`, `test-check-views` | the read-back alone, and its failing cases |
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
 | `make own-checks` | scan shift, clock tree, Vt mix and outline checks (set `CHECKS_DATABASE`) |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
