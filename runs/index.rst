@@ -31,3 +31,4 @@ until the stage that measures them has run.
    s3, :doc:`s3_closure`, "final database, extracted after the repair stage", -34.5, -1.06, "-14.8 (SS), -9.8 (FF)", 0, 0 (router), "1,149,302 with fillers", 
    s4, :doc:`s3_closure`, "clock tree (port windows of c56c447 on s3's placement)", -171.7, -17.6, +5.6 (FF), , , "129,041", "19,011"
    w2, :doc:`w2_commands_in_flight`, "bench only, on the branch inflight (not in main)", , , , , , "127,587 (synthesis)", 
+   v2, :doc:`v2_views_s3`, "hand-off views of s3, read-back failed on an open clock trunk net", -34.5, -1.06, "+0.9 (SS), -9.8 (FF)", , , "130,291 (netlist)", 
