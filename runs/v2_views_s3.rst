@@ -29,7 +29,12 @@ The read-back failed, and ``make views`` ended with::
 
 Every read-back that times the netlist with its SPEF stopped at the same
 check, and the comparison of the models with flat timing then had no flat
-figures. Every other view read back:
+figures. The flat figures measured for this record outside the read-back
+(below) would have been picked up by a later ``make check-views``, so the
+read-back now removes them before its flat step (commit fa73bfd). Run again
+with those files in place, it removed them and failed with
+``no flat figures in build/doradito_cps/views_flat_slow.txt`` (5 min 21 s).
+Every other view read back:
 
 .. csv-table::
    :header: View, Tool, Result
