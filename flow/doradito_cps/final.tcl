@@ -43,9 +43,14 @@ if {$mode eq "func"} {
 }
 
 # Annotate each corner with its own parasitics
+# The constraints are read again afterwards, as sign-off reads them, so that the port budgets count from the
+# register at the mean arrival of the extracted tree. Read before the parasitics in run s3, they took another
+# register, and hold at SS read -14.8 ps where the views read +0.9 ps.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final_$corner.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
 
 # Report timing by corner
 foreach corner {slow fast} {

@@ -12,6 +12,8 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route_$corner.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
 report_summary repair_before
 puts "worst hold slack at the fast corner [sta::worst_slack -corner fast -min]"
 
