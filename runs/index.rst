@@ -32,3 +32,6 @@ until the stage that measures them has run.
    s4, :doc:`s3_closure`, "clock tree (port windows of c56c447 on s3's placement)", -171.7, -17.6, +5.6 (FF), , , "129,041", "19,011"
    w2, :doc:`w2_commands_in_flight`, "bench only, on the branch inflight (not in main)", , , , , , "127,587 (synthesis)", 
    v2, :doc:`v2_views_s3`, "hand-off views of s3, read-back failed on an open clock trunk net", -34.5, -1.06, "+0.9 (SS), -9.8 (FF)", , , "130,291 (netlist)", 
+   c6, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
+   c7, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
+   c8, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 

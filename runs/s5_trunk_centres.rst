@@ -1,0 +1,99 @@
+Clock trunk from the extracted tree, s5
+=======================================
+
+Run s3 missed the insertion cap of ``clk`` by 87 ps (437 ps at the latest
+register at SS, extracted, against 350 ps). This record traces that figure
+stage by stage, tries three changes of the clock stage on s3's placement
+(trials c6 to c8), and then runs the best of them through the whole flow as
+run s5, together with the slew and hold changes that s3's final reports asked
+for.
+
+Where s3's insertion delay went
+-------------------------------
+
+The latest registers of s3 are bank 4's write data registers. Their clock
+path on the final database, extracted, at SS:
+
+.. csv-table::
+   :header: Stage, Cell, "Arrival at its output (ps)", "Wire to the next stage"
+   :widths: 28, 22, 18, 32
+
+   clk port to first spine buffer, BUFx2 driving cell of the SDC, "32.7 (at the buffer's input)", 32 um
+   clk_spine0, BUFx24, 66.6, "217 um, 38.4 ps"
+   clk_spine1 (root), BUFx24, 147.2, "86 um, 21.4 ps"
+   clk_quarter_0, BUFx24, 205.6, "94 um, 39.8 ps"
+   clk_tap_0, BUFx24, 281.0, 1.6 um
+   tree builder's root buffer, BUFx12, 309.9, 10 um
+   level 2, BUFx12, 344.7, 27 um
+   level 4, BUFx12, 378.0, "94 um, 21.0 ps"
+   leaf clock gate, ICGx3, 435.3, 8 um
+   register clock pin, , 437.4,
+
+Four causes stand out:
+
+* The SDC drove ``clk`` and ``axi_clk`` from a BUFx2, like every other input,
+  so the parent's last buffer was counted into the macro's insertion delay.
+* Extraction ignores the trunk's wide-wire rule. The kit's extraction rules
+  hold one width per layer, and both the flow's extraction and sign-off's give
+  the 175 um M7 segment of ``clk_spine0_out`` 2,187.7 ohm, the minimum-width
+  value of 12.5 ohm/um, although it is drawn 0.16 um wide. Global-route
+  estimates take the width into account, which is why s3's trunk reached the
+  taps at 188 ps on global routes and at 281 ps extracted.
+* The quarter buffers stood at the weighted centres of their registers, so
+  quarter 0 reached tap 0 over 94 um, and tap 0 stood 74 um from bank 4's
+  clock gates.
+* The tree builder put a root buffer beside every tap buffer, and a split
+  buffer for the registers that hang directly on the tap, each a stage of
+  about 30 ps that buys nothing.
+
+Trials on s3's placement
+------------------------
+
+Each trial runs the clock stage on s3's placement. The figures are placement
+estimates right after the tree is built, with the clock wires at M7's
+resistance and capacitance (``set_wire_rc -clock -layer M7``), which is close
+to what extraction gives the trunk. On s3's final database this estimate read
+382.9 ps at the latest register against 437.4 ps extracted, so it reads about
+55 ps low there and is used here only to compare trees.
+
+.. csv-table::
+   :header: Tree, Constraints, "Earliest (ps)", "Mean (ps)", "Latest (ps)"
+   :widths: 46, 18, 12, 12, 12
+
+   "s3 as built", BUFx2 on clk, 298.3, 348.1, 373.6
+   "s3 as built", 60 ps transition on clk, 279.9, 329.7, 355.3
+   "c6: taps and quarters at box centres, root at the centre of the quarters, tree builder's root buffers removed", BUFx2 on clk, 303.8, 363.2, 388.5
+   "c7: as c6 with at most one spine segment, buffers within 10 um of a tap removed", 60 ps transition on clk, 287.3, 325.2, 369.1
+   "c8: root at the core centre, taps and quarters at box centres, root and split buffers removed", 60 ps transition on clk, 266.3, 314.2, 337.8
+
+Giving the clock ports a transition of 60 ps, the clock pin slew that the
+parent must deliver, in place of the BUFx2 takes 18 ps off every register.
+c6 and c7 moved the root to the centre of the quarters' box, north of the core
+centre, which cost a third spine buffer in c6 and a 236 um spine and a
+156 um quarter branch in c7. Both were later than s3. c8 keeps the root at the
+core centre and moves only the quarters and taps. It removes 28 top buffers
+(16 roots and 12 split buffers), one stage from each branch, and gains 17.5 ps
+at the latest register and 15.5 ps on the mean over s3 under the same
+constraints. Its latest registers are now the HBM port registers at the west
+edge, where a level-4 buffer of tap 1 reaches its clock gate over 81 um.
+
+Changes in s5
+-------------
+
+* The clock stage of c8 (commit 37cfeb8).
+* The clock ports get ``set_input_transition 60`` and the other inputs keep
+  the BUFx2 driving cell (commit 659378f). The integration notes state the
+  transition that the parent must deliver.
+* Slew and capacitance are repaired on the global routes with a 20% margin
+  and the scan enable free (commit 659378f). s3 ended with 283 pins over
+  their slew limit at SS after routing, the worst on placement repeaters of
+  the bank write data (0.95 ns against 0.32 ns) and on the clock gates' test
+  enables. The repair stage could not fix them: run on s3's final database
+  with its SPEF, ``repair_design`` found 104 violations, inserted 2 buffers
+  and left 276 pins over their limit, since it has no estimates for the nets
+  it would build (EST-0027).
+* The repair stage's hold margin rises from 5 to 15 ps (commit 659378f), since
+  s3's repair estimated +5.1 ps at FF and the final extraction read -9.8 ps.
+* The repair and final stages read the constraints again after the extracted
+  parasitics, as sign-off does (commit 2a16293), so that the port budgets
+  count from the register at the extracted mean arrival.
