@@ -17,10 +17,7 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Drive the inputs
-# The clocks come from the parent's tree, whose last buffer belongs to the parent's insertion delay, so the clock
-# ports get only a transition, the clock pin slew that the parent must deliver.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_input_transition 60 [get_ports {clk axi_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 
 # Load the outputs
 # The HBM fabric sits across a channel, the other neighbours abut.
