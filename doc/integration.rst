@@ -76,12 +76,11 @@ the divider picks does not matter, since every crossing request is held for a
 whole ``axi_clk`` cycle. In shift mode your divider must be bypassed, so that
 ``axi_clk`` is the tester clock in phase with ``clk``.
 
-Drive both clock pins from your tree with a transition of at most 60 ps at
-SS. The constraints give the clock ports that transition and no driving cell,
-so the insertion delays below start at the pins and your last buffer belongs
-to your own tree. Up to run s3 the clock ports had the BUFx2 driving cell of
-the data inputs, and its delay is part of s3's figures (32.7 ps at SS up to
-the first buffer of the ``clk`` spine).
+The constraints drive every input, the clock pins included, from the
+specification's port driver (``BUFx2_ASAP7_75t_L``), so the insertion delays
+below start at that driver's input. Its delay is part of them (32.7 ps at SS
+in run s3 up to the first buffer of the ``clk`` spine, about 18 ps more than
+a 60 ps transition at the pin gives).
 
 The insertion delay from each pin to the registers of run s3 is given below
 against the specification's caps of 350 ps on ``clk`` and 420 ps on
