@@ -84,7 +84,10 @@ proc restitch_scan_chains {chains domains scan_in scan_out report} {
   set block [ord::get_db_block]
 
   # Trace each chain back from its scan output to find the net at its head and the load at its tail
-  # The tail load is the port or the port buffer's input that the last flop drives.
+  # The tail load is the port, or the input of the port buffer that the last flop drives. It stops at the first
+  # net that also has other loads, since a buffer above it can carry the last flop to functional logic. In run
+  # s3 the last flop of chain 1 reached its port through a buffer that also fed the write data of all eight banks,
+  # and moving that buffer's input to the new last flop broke bit 227 of every bank.
   set heads {}
   set tails {}
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -97,6 +100,9 @@ proc restitch_scan_chains {chains domains scan_in scan_out report} {
         if {[$bterm getName] eq "$scan_in\[$chain\]"} { set head $si_net }
       }
       if {$head ne ""} break
+      set loads [expr {[llength [$net getBTerms]] + [llength [lsearch -all -inline -not \
+        [lmap term [$net getITerms] { [$term getMTerm] getIoType }] OUTPUT]]}]
+      if {$tail eq "" && $loads > 1} { set tail $from }
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} { error "chain $chain: net [$net getName] has no driver" }
       set inst [$driver getInst]
