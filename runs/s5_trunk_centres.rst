@@ -104,3 +104,30 @@ Changes in s5
 * The repair and final stages read the constraints again after the extracted
   parasitics, as sign-off does (commit 2a16293), so that the port budgets
   count from the register at the extracted mean arrival.
+
+A broken bit in s3's clock stage
+--------------------------------
+
+Sign-off's power check on s3's final database could not give the workload's
+activity, because the workload failed on the final netlist from the first
+packed block::
+
+   error run: the workload test=workload fails on the final netlist: BENCH FAIL cycle 3299:
+   packed block 0 for handle 30 has phase ae8b5fa8, not a clean plaintext
+
+The same check pointed at s3's earlier databases failed on the routed and the
+clock-stage netlists and passed on the placed one (``BENCH PASS``,
+``FIGURE issue_cycles_per_block 132``). Sign-off's equiv check on the
+clock-stage netlist against the synthesized one then named the fault::
+
+   fail registers: 8 of 21475 registers' next states differ from the synthesised netlist:
+   u_datapath.g_bank[0].u_bank.u_memory.write_data[227], ...
+
+Scan chain 1 ended on ``u_datapath.fill_data[227]``. Placement had put a
+buffer on that flop's output that drove both the ``scan_out[1]`` port buffer
+and the write data of all eight banks. The restitch after the tree traced the
+chain back from its port and took the input of that shared buffer as the
+chain's tail, so it moved the banks' bit 227 onto the new last flop. The
+restitch now stops the tail at the first net that has other loads (commit
+693f511), and s5 was started again from the floorplan with it. Every database
+of s3 from the clock stage on, and the views of run v2, carry the fault.
