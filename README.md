@@ -9,8 +9,11 @@ routed run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
 electrical limits, the IR drop, the workload goal and the RTL match. The
 hand-off views of s3's final database were built in run v2, and their
 read-back fails: that database has an open on the clock trunk net
-`clk_quarter_2_out`, so neither it nor its views can be taped out. Only the
-views of s1 have read back in full.
+`clk_quarter_2_out`, so neither it nor its views can be taped out. Its
+netlist also differs from the synthesized one in bit 227 of every bank's
+write data, a fault of the scan restitch in the clock stage that sign-off's
+equiv check found and that is fixed for run s5
+(runs/s5_trunk_centres.rst). Only the views of s1 have read back in full.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
