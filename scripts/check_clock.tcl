@@ -376,7 +376,7 @@ foreach clock_port {clk axi_clk} {
     set offsets {}
     foreach start [get_fanin -to $inputs -flat -startpoints_only] {
       if {[$start is_top_level_port]} continue
-      set flop [get_full_name [$start instance]]
+      set flop [[sta::sta_to_db_inst [$start instance]] getName]
       if {[dict exists $arrival_of $flop]} { lappend offsets [expr {[dict get $arrival_of $flop] - $sram_arrival}] }
     }
     set name [regsub {(\.u_memory)?\.u_macro$} [$inst getName] ""]
