@@ -131,3 +131,17 @@ chain's tail, so it moved the banks' bit 227 onto the new last flop. The
 restitch now stops the tail at the first net that has other loads (commit
 693f511), and s5 was started again from the floorplan with it. Every database
 of s3 from the clock stage on, and the views of run v2, carry the fault.
+
+The open on s3's trunk
+----------------------
+
+The read-back of run v2 stopped at an open on ``clk_quarter_2_out`` in s3's
+final database. Its wire has 219 entries in the routed database and 258 in
+the repaired one, while the other trunk nets kept theirs exactly, and the net's
+five cells (``clk_quarter_2`` and taps 8 to 11) neither moved nor changed. So
+the repair stage did not drop that wire itself. The detailed router rewrote
+it while it routed the 3,050 changed nets, with zero violations reported, and
+the rewritten wire has a gap on M6 between x 67.4 um and 77.7 um. The router
+checks no connectivity that would show this. Until the cause is known, a
+repaired database is judged by sign-off's routing check, which traces every
+wire for opens, before any other figure is taken from it.
