@@ -145,3 +145,28 @@ the rewritten wire has a gap on M6 between x 67.4 um and 77.7 um. The router
 checks no connectivity that would show this. Until the cause is known, a
 repaired database is judged by sign-off's routing check, which traces every
 wire for opens, before any other figure is taken from it.
+
+Clock stage of s5
+-----------------
+
+s5 ran from the floorplan with the constraints of commit 5851197 and the
+restitch of commit 693f511 (make at 8 threads, placement 957 s, clock stage
+2,312 s). The placement matches s3's cell for cell (121,021 cells). Figures
+at placement estimates with the clock wires at M5's resistance, as the stage
+reports them:
+
+.. csv-table::
+   :header: Figure, s3, s5
+   :widths: 52, 24, 24
+
+   "clk right after the tree: earliest / mean / latest (ps, SS)", 359.1 / 413.5 / 449.9, 352.6 / 401.9 / 434.0
+   "clk at the end of the stage (ps, SS)", 370.7 / 424.5 / 461.9, 360.8 / 410.8 / 443.0
+   "axi_clk at the end of the stage, latest (ps, SS)", 439.7, 420.8
+   Hold buffers, "5,922", "6,258"
+   "Worst hold at FF after repair (ps)", , +5.8
+   "Worst setup at SS (ps)", "-171.7 (return FIFO gate enable)", "-124.6 (same endpoint)"
+   Cells at the end of the stage, "129,239", "129,549"
+
+Sign-off's equiv check on s5's clock-stage netlist against the synthesized
+one passes (6 of 6 items, compared with ``scan_en`` at 0), so the restitch
+fault of s3 is gone.
