@@ -163,7 +163,7 @@ reports them:
    "clk at the end of the stage (ps, SS)", 370.7 / 424.5 / 461.9, 360.8 / 410.8 / 443.0
    "axi_clk at the end of the stage, latest (ps, SS)", 439.7, 420.8
    Hold buffers, "5,922", "6,258"
-   "Worst hold at FF after repair (ps)", , +5.8
+   "Worst hold at FF after repair (ps)", +6.0, +5.8
    "Worst setup at SS (ps)", "-171.7 (return FIFO gate enable)", "-124.6 (same endpoint)"
    Cells at the end of the stage, "129,239", "129,549"
 
