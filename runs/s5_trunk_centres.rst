@@ -91,8 +91,11 @@ Changes in s5
   the clock ports again (commit 5851197), and every s5 figure below is
   measured with them. The tree's port windows and hold repair saw every clock
   arrival about 18 ps earlier, which moves the port budgets with them.
-* Slew and capacitance are repaired on the global routes with a 20% margin
-  and the scan enable free (commit 659378f). s3 ended with 283 pins over
+* Slew and capacitance are repaired with a 20% margin and the scan enable
+  free at placement estimates, just ahead of global routing (commit 691af3f).
+  The first try, the same repair on the global routes inside the incremental
+  routing (commit 659378f), had not finished its first 1,000 nets after 20
+  minutes, so the route stage was stopped and started again. s3 ended with 283 pins over
   their slew limit at SS after routing, the worst on placement repeaters of
   the bank write data (0.95 ns against 0.32 ns) and on the clock gates' test
   enables. The repair stage could not fix them: run on s3's final database
