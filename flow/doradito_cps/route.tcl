@@ -8,19 +8,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
-# Repair slew and capacitance with a margin ahead of global routing
-# Placement estimates miss the detours and thin layers of long nets, and repair after detailed routing has no
-# estimates to buffer with, so run s3 ended with 283 pins over their slew limit at SS (repeaters at 0.95 ns
-# against 0.32 ns, and the clock gates' test enables). The margin covers part of the step to extraction, and the
-# scan enable is left free so that its tree is repaired too. Run on the global routes inside the incremental
-# routing, the same repair had not finished its first 1,000 nets after 20 minutes in run s5.
-estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin 20 -cap_margin 20
-read_constraints
-detailed_placement
-global_connect
-
 # Route globally and stop on overflow
 # A congested result is kept for inspection, and detailed routing starts only from a clean one. The
 # resistance-aware layer assignment lifts the long clock trunk wires, 11 ps off the mean insertion in run c3.
@@ -34,6 +21,7 @@ report_summary global_route_before_repair
 # Repair setup and hold on the global routes
 # The worst path of each failing endpoint is repaired, mostly by Vt swaps, which took run c4's database from
 # -118 ps to -24 ps at SS in six minutes. Hold is repaired again with the scan enable free, as after the tree.
+global_route -start_incremental
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 10
