@@ -91,11 +91,8 @@ Changes in s5
   the clock ports again (commit 5851197), and every s5 figure below is
   measured with them. The tree's port windows and hold repair saw every clock
   arrival about 18 ps earlier, which moves the port budgets with them.
-* Slew and capacitance are repaired with a 20% margin and the scan enable
-  free at placement estimates, just ahead of global routing (commit 691af3f).
-  The first try, the same repair on the global routes inside the incremental
-  routing (commit 659378f), had not finished its first 1,000 nets after 20
-  minutes, so the route stage was stopped and started again. s3 ended with 283 pins over
+* Slew and capacitance were to be repaired with a 20% margin and the scan
+  enable free (see the route stage below). s3 ended with 283 pins over
   their slew limit at SS after routing, the worst on placement repeaters of
   the bank write data (0.95 ns against 0.32 ns) and on the clock gates' test
   enables. The repair stage could not fix them: run on s3's final database
@@ -173,3 +170,47 @@ reports them:
 Sign-off's equiv check on s5's clock-stage netlist against the synthesized
 one passes (6 of 6 items, compared with ``scan_en`` at 0), so the restitch
 fault of s3 is gone.
+
+Route stage of s5
+-----------------
+
+The route stage was started three times.
+
+#. With the slew repair on the global routes, inside the incremental routing
+   (commit 659378f). Global routing took 40 minutes with 14 extra iterations
+   and left no overflow, and setup read -86.4 ps at SS (TNS -10.75 ns) on the
+   global routes before repair, against -113.2 ps (TNS -14.5 ns) in s3. The
+   slew repair had not finished its first 1,000 nets after 20 minutes, and the
+   stage was stopped.
+#. With the same repair at placement estimates ahead of global routing
+   (commit 691af3f). It found 47 nets over a limit with the margin and
+   inserted 81 buffers, far fewer than the 283 pins that s3's extraction
+   showed, so the estimates themselves are the gap and a margin does not
+   close it. Global routing again left no overflow (2,051,543 um), setup read
+   -88.2 ps before repair (TNS -11.07 ns), the repair resized 640 cells (630
+   Vt swaps) on 494 failing endpoints and inserted 48 hold buffers, and then
+   ``global_route -end_incremental`` crashed::
+
+      Signal 11 received
+       2# odb::dbBlockCallBackObj::removeOwner() in /usr/local/bin/openroad.bin
+       3# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+
+#. With s3's route stage unchanged (commit 080599d). This run was still in
+   global routing when this record was written, and the stages after it
+   (detailed routing, extraction, repair, final) have not run on s5.
+
+Not done
+--------
+
+* No extracted figure of s5 exists yet, so the clock insertion, setup, hold
+  and slew of the new tree after routing are not known. By the calibration
+  of s3 (placement estimate with M7 clock wires 382.9 ps, extracted 437.4 ps
+  at the latest register) and c8's gain of 17.5 ps, the latest register is
+  expected near 420 ps at SS, still over the cap of 350 ps.
+* The slew misses after routing have no working fix yet. Repair after
+  detailed routing cannot buffer without estimates, repair on the global
+  routes stalls, and a margin at placement estimates finds few of the nets.
+* check_clock reads 30.0 ps less than the flow's final report at SS in the
+  functional mode on s3's final database (407.4 against 437.4 ps at the
+  latest register, 350.1 against 380.1 ps on the mean), and the same as the
+  report in shift mode and at FF. The cause was not found.
