@@ -13,7 +13,10 @@ read-back fails: that database has an open on the clock trunk net
 netlist also differs from the synthesized one in bit 227 of every bank's
 write data, a fault of the scan restitch in the clock stage that sign-off's
 equiv check found and that is fixed for run s5
-(runs/s5_trunk_centres.rst). Only the views of s1 have read back in full.
+(runs/s5_trunk_centres.rst). Run s5 rebuilds the current RTL with that fix
+and a clock trunk placed from the measured delays of s3's tree; its
+clock-stage netlist passes the equiv check, and it has no routed figure yet.
+Only the views of s1 have read back in full.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
