@@ -213,4 +213,6 @@ Not done
 * check_clock reads 30.0 ps less than the flow's final report at SS in the
   functional mode on s3's final database (407.4 against 437.4 ps at the
   latest register, 350.1 against 380.1 ps on the mean), and the same as the
-  report in shift mode and at FF. The cause was not found.
+  report in shift mode and at FF. Freeing the scan enable, as check_clock
+  does, leaves the report's figure for that register at 437.1 ps, so that is
+  not the cause, which was not found.
