@@ -167,6 +167,15 @@ reports them:
    "Worst setup at SS (ps)", "-171.7 (return FIFO gate enable)", "-124.6 (same endpoint)"
    Cells at the end of the stage, "129,239", "129,549"
 
+The clock nets of s5's clock-stage database and its tree by latency, at
+placement estimates at SS (``make images IMAGE_STAGE=cts``):
+
+.. image:: runs_s5_clock.png
+   :width: 320
+
+.. image:: runs_s5_clock_tree.png
+   :width: 640
+
 Sign-off's equiv check on s5's clock-stage netlist against the synthesized
 one passes (6 of 6 items, compared with ``scan_en`` at 0), so the restitch
 fault of s3 is gone.
