@@ -28,10 +28,50 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
 }
 
-# Repair slew and capacitance, setup and then hold between incremental routes
+# Nets over their slew limit
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set net [get_nets -quiet -of_objects [get_pins [lindex $line 0]]]
+    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+  }
+  return $nets
+}
+
+# Note the nets over their slew limit in the extracted parasitics
+set extracted_violators [slew_violator_nets]
+puts "Repair: [dict size $extracted_violators] nets over their slew limit in the extracted parasitics"
+
+# Repair slew and capacitance on the global routes
+# A buffer inserted on extracted parasitics leaves its new nets with no parasitics (EST-0027), so that repair
+# judged the long detoured nets of run s3 mended and left 283 pins over the limit. The global routes see the
+# same detours. repair_design stops at the first net whose global route misses a pin (RSZ-0074), so the nets
+# still over a limit after it are repaired one at a time, and the nets over a limit after extraction get a 20%
+# margin, since detailed routing detours further than the global routes on some of them.
 remove_fillers
 global_route -start_incremental
-repair_design
+estimate_parasitics -global_routing
+if {[catch {repair_design} message]} {
+  puts "Repair: repair_design stopped at $message"
+}
+dict for {name net} [dict merge $extracted_violators [slew_violator_nets]] {
+  set margin [expr {[dict exists $extracted_violators $name] ? 20 : 0}]
+  if {[catch {rsz::repair_net_cmd $net 0 $margin 0} message]} {
+    puts "Repair: net $name left as it is ($message)"
+  }
+}
+puts "Repair: [dict size [slew_violator_nets]] nets over their slew limit on the global routes"
+
+# Repair setup and then hold on the extracted parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route_$corner.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
 # The hold margin covers the step to the final extraction, which read run s3's +5.1 ps at FF as -9.8 ps once the
 # changed nets were routed again.
