@@ -204,9 +204,69 @@ The route stage was started three times.
        2# odb::dbBlockCallBackObj::removeOwner() in /usr/local/bin/openroad.bin
        3# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
 
-#. With s3's route stage unchanged (commit 080599d). This run was still in
-   global routing when this record was written, and the stages after it
-   (detailed routing, extraction, repair, final) have not run on s5.
+#. With s3's route stage unchanged (commit 080599d). This start was cut in
+   global routing (extra iteration 8) when its session ended.
+#. The same route stage again, from the clock-stage database. Global routing
+   left no overflow, and the repair on the global routes took setup from
+   -86.4 ps (TNS -10.75 ns) to -5.8 ps with 626 resized cells (620 Vt
+   swaps) and 14 buffers.
+
+Sign-off's power check on s5's clock-stage database ran the workload on its
+netlist to a pass (``FIGURE issue_cycles_per_block 132``, BENCH PASS), where
+s3's clock-stage netlist failed from the first packed block. The check then
+stopped, since it needs routed nets::
+
+   ERROR power        0 of 1 items passed, 594 s
+           error run: extraction found no routed net
+
+The scan shift simulation (``make scan-shift``) passed on all 16 chains of
+s5's clock-stage netlist.
+
+Slew after routing
+------------------
+
+The 283 pins over the 320 ps slew limit on s3's final database lie at the
+ends of long nets that detailed routing took around the central bank
+columns, where the tracks over the macros are full (runs_s3_congestion.png).
+Two examples from s3's final DEF:
+
+.. csv-table::
+   :header: Net, Driver, "Pin-to-pin box (um)", "Routed length (um)", Slew at the far pin (SS)
+   :widths: 14, 22, 18, 18, 28
+
+   net24925, "BUFx3 at (72.9, 91.8)", 113, "292 (115 on M3)", "597 ps, captured_word[199] of bank 2"
+   net32251, "BUFx3 at (137.5, 181.7)", 116, "297 (123 on M3)", "630 ps, _112301_/A"
+
+net24925 leaves its driver westwards to x = 22 um, climbs the west strip on
+M3 and M7 and returns eastwards above the banks' north edge.
+
+The repair stage found these nets on the extracted parasitics (343 nets),
+but every buffer it inserted left new nets with no parasitics::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0034] Found 343 slew violations.
+   [INFO RSZ-0038] Inserted 232 buffers in 343 nets.
+
+so it judged them mended while the new nets took the same detours. On s3's
+routed database, global routes started again for the repair see the same
+nets: 673 pins over the limit on the global routes against 1,139 on the
+extracted parasitics, 629 of them in common, and the worst pins agree
+within 15% (place27967/A 1,316 against 1,360 ps, place27922/A 1,006
+against 972 ps). The pins that only extraction flags are mild (median 337
+ps, worst 427 ps).
+
+The repair stage now repairs slew on the global routes (commit b5ac748).
+``repair_design`` there stops at the first net whose global route misses a
+pin::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_142930_/Y' and net '_089330_' at grid (155895, 255645): found route to 1 pins, expected 2
+
+so the nets still over a limit after it are repaired one net at a time, and
+the nets that extraction flags get a 20% slew margin. On s3's routed
+database this took the nets over the limit on the global routes from 230 to
+0, and to 0 again after the changed nets were routed globally (580 s). The
+143 nets whose global routes miss pins after the restart are mostly scan
+enable branches (864 of the first 1,000 warnings name an SE pin).
 
 Not done
 --------
@@ -216,9 +276,12 @@ Not done
   of s3 (placement estimate with M7 clock wires 382.9 ps, extracted 437.4 ps
   at the latest register) and c8's gain of 17.5 ps, the latest register is
   expected near 420 ps at SS, still over the cap of 350 ps.
-* The slew misses after routing have no working fix yet. Repair after
-  detailed routing cannot buffer without estimates, repair on the global
-  routes stalls, and a margin at placement estimates finds few of the nets.
+* The slew repair on the global routes of the repair stage has been tried on
+  s3's routed database up to the global routes only. Whether the detailed
+  routes of its new nets stay under the limit after extraction is shown
+  only by s5's final database. Inside the route stage, ahead of detailed
+  routing, the same ``repair_design`` stalled (first start above) for a
+  cause that was not found.
 * check_clock reads 30.0 ps less than the flow's final report at SS in the
   functional mode on s3's final database (407.4 against 437.4 ps at the
   latest register, 350.1 against 380.1 ps on the mean), and the same as the
