@@ -209,7 +209,49 @@ The route stage was started three times.
 #. The same route stage again, from the clock-stage database. Global routing
    left no overflow, and the repair on the global routes took setup from
    -86.4 ps (TNS -10.75 ns) to -5.8 ps with 626 resized cells (620 Vt
-   swaps) and 14 buffers.
+   swaps) and 14 buffers. Detailed routing ended with 0 violations after 15
+   iterations (61,051 after the first), and the stage took 11,969 s beside
+   another run.
+
+.. csv-table::
+   :header: Figure on the routed database, s3, s5
+   :widths: 52, 24, 24
+
+   "Setup at SS on the global routes after repair (ps)", "-29.5 (TNS -0.67 ns)", "-22.3 (TNS -0.19 ns)"
+   "Hold at FF on the global routes after repair (ps)", +1.2, +1.9
+   "Setup at SS, extracted, before the repair stage (ps)", "-116.5 (TNS -18.4 ns)", "-97.9 (TNS -11.95 ns)"
+   "Hold at FF, extracted, before the repair stage (ps)", -27.6, -18.9
+   "clk at SS, extracted: earliest / mean / latest (ps)", "322.2 / 380.1 / 437.4 (final)", 287.2 / 344.5 / 395.4
+   "clk at FF, extracted: earliest / mean / latest (ps)", "227.9 / 267.3 / 318.9 (final)", 211.2 / 249.2 / 289.7
+   "axi_clk at SS, extracted, latest (ps)", "367.2 (final)", 345.0
+   Detailed route violations, 0, 0
+
+The extracted figures of s5 are those of the routed database with the
+extraction of the flow's extract stage, before the repair stage. The latest
+register moved 42 ps earlier than on s3's final database, and stays 45 ps
+over the cap. Its clock path, extracted, at SS:
+
+.. csv-table::
+   :header: Stage, Cell, "Arrival at its output (ps)", "Wire to the next stage"
+   :widths: 28, 22, 18, 32
+
+   clk port to first spine buffer, BUFx2 driving cell of the SDC, "19.7 (at the buffer's input)",
+   clk_spine0, BUFx24, 49.2, "217 um, 39.1 ps"
+   clk_spine1 (root), BUFx24, 130.1, "103 um, 25.7 ps"
+   clk_quarter_0, BUFx24, 193.2, "107 um, 45.3 ps"
+   clk_tap_3, BUFx24, 277.7, 19 um
+   level 1, BUFx12, 310.2, 15 um
+   leaf buffer, BUFx8, 350.1, 10 um
+   leaf clock gate, ICGx3, 391.2, 14 um
+   register clock pin (bank 4 capture word), , 395.4,
+
+Quarter buffer 0 stands at the centre of its four taps' box, but that box
+is tall: taps 2 and 3 lie 101 and 107 um from it, and their outputs switch at
+279.3 and 277.7 ps against 227 to 252 ps at the other 14 taps. Their
+registers set the latest figure (395.4 ps for both). Below the other 14
+taps no register is later than 362.2 ps (tap 6), so the next tree should
+shorten the wires from quarter 0 to taps 2 and 3, and about 12 ps must
+still come off every subtree or the trunk.
 
 Sign-off's power check on s5's clock-stage database ran the workload on its
 netlist to a pass (``FIGURE issue_cycles_per_block 132``, BENCH PASS), where
