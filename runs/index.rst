@@ -35,4 +35,4 @@ until the stage that measures them has run.
    c6, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
    c7, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
    c8, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
-   s5, :doc:`s5_trunk_centres`, "clock stage of c8 with the restitch fix; route stage running at landing (global route of the second start: no overflow, -88.2 ps before repair)", -124.6 (clock stage), , +5.8 (FF), 0, , "129,549", "19,043"
+   s5, :doc:`s5_trunk_centres`, "detailed route, extracted before the repair stage (repair stage running at landing)", -97.9, -11.95, "-4.6 (SS), -18.9 (FF)", 0, 0 (router), "129,606", "19,047"

@@ -226,6 +226,13 @@ The route stage was started three times.
    "axi_clk at SS, extracted, latest (ps)", "367.2 (final)", 345.0
    Detailed route violations, 0, 0
 
+Sign-off's routing check passes on s5's routed database, so detailed routing
+left no open (s3's open arose later, in the repair stage)::
+
+   PASS  routing      6 of 6 items passed, 1675 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=1.7163e+06
+
 The extracted figures of s5 are those of the routed database with the
 extraction of the flow's extract stage, before the repair stage. The latest
 register moved 42 ps earlier than on s3's final database, and stays 45 ps
