@@ -2,21 +2,19 @@
 
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
-core clock at the SS corner. **It is not signed off.** The current RTL is
-routed with no router violation in run s3 and repaired on its routed
-database, but its extracted timing and clock insertion miss their limits. The only whole sign-off run, on the earlier
-routed run s1 (RTL of commit d86cb04), missed timing, the clock checks, the
-electrical limits, the IR drop, the workload goal and the RTL match. The
-hand-off views of s3's final database were built in run v2, and their
-read-back fails: that database has an open on the clock trunk net
-`clk_quarter_2_out`, so neither it nor its views can be taped out. Its
-netlist also differs from the synthesized one in bit 227 of every bank's
-write data, a fault of the scan restitch in the clock stage that sign-off's
-equiv check found and that is fixed for run s5
-(runs/s5_trunk_centres.rst). Run s5 rebuilds the current RTL with that fix
-and a clock trunk placed from the measured delays of s3's tree; its
-clock-stage netlist passes the equiv check, and it has no routed figure yet.
-Only the views of s1 have read back in full.
+core clock at the SS corner. **It is not signed off.** Run s5 builds the
+current RTL through detailed routing with no router violation, and sign-off's
+routing check passes on its routed database. Extracted there, setup reads
+-97.9 ps at SS before the repair stage and the clock insertion delay of
+`clk` reaches 395 ps at the latest register against 350 ps. The repair
+stage and the final database of s5 were still being built when this page was
+written (runs/s5_trunk_centres.rst). The only whole sign-off run, on the
+earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
+checks, the electrical limits, the IR drop, the workload goal and the RTL
+match. The hand-off views of the earlier run s3 were built in run v2 and
+fail their read-back on an open in a clock trunk net, and s3's netlist
+carries a scan restitch fault that is fixed in s5. Only the views of s1
+have read back in full.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -45,7 +43,7 @@ on the kit's typical-only SRAM views are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL after the repair stage on its routed database, extracted (flow's final report): setup -34.5 ps at SS (TNS -1.06 ns), hold -14.8 ps at SS and -9.8 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 380 ps mean, 437 ps at the latest register (missed); axi_clk 361 ps mean, 367 ps latest (met) | s3, RTL de5a4ee |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the routed database: clk 345 ps mean, 395 ps at the latest register (missed); axi_clk 339 ps mean, 345 ps latest (met); s3's final database read 437 ps latest | s5, RTL de5a4ee |
 | Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
 | SRAM clock lead (DR-7) | at least 50 ps at FF | 68.4 to 113.5 ps on all ten macros, extracted on the final database | s3, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
@@ -75,8 +73,9 @@ figure:
 - timing: run s3 routes clean and, after the repair stage on its routed
   database, reads -34.5 ps setup at SS and -9.8 ps hold at FF once
   extracted (runs/s3_closure.rst);
-- the clock insertion delay on `clk`, 437 ps at the latest register against
-  350 ps on s3's final database, and the skew at the port registers;
+- the clock insertion delay on `clk`, 395 ps at the latest register against
+  350 ps on s5's routed database, after three trunk designs, and the skew at
+  the port registers;
 - the workload figure, 132 cycles per block against 128;
 - the sign-off rtl check on a layout: the synthesized netlist of the RTL
   after run r1 passes it (2 of 69,540 points on random cycles), but no
@@ -87,8 +86,8 @@ figure:
   database, between the branch buffer and the tap buffer `clk_tap_9`, which
   arose after routing and fails the views' read-back (runs/v2_views_s3.rst);
 - the timing models' supply pins, listed as inputs;
-- the hold buffers after the tree (5,922 in s3), most of them on input
-  ports and functional paths;
+- the hold buffers after the tree (5,922 in s3, 6,258 in s5), most of them
+  on input ports and functional paths;
 - a whole sign-off run of the current RTL, and hand-off views that read back
   on it in full;
 - commands in flight (run w2), held on a branch since they gain only about
