@@ -82,15 +82,16 @@ below start at that driver's input. Its delay is part of them (32.7 ps at SS
 in run s3 up to the first buffer of the ``clk`` spine, about 18 ps more than
 a 60 ps transition at the pin gives).
 
-The insertion delay from each pin to the registers of run s3 is given below
-against the specification's caps of 350 ps on ``clk`` and 420 ps on
-``axi_clk``. The figures are those of the final stage's clock report on the
-extracted final database, each register's latency taken midway between its
-early and late arrival. ``axi_clk`` meets its cap, and ``clk`` misses it by
-87 ps at the latest register at SS. The registers below the tap buffer
-``clk_tap_9`` (1,267 clock pins when the tree was built) are timed across the
-open described under `Hand-off views`_, so their figures are not those of a
-connected tree.
+The insertion delay from each pin to the registers of runs s3 and s5 is
+given below against the specification's caps of 350 ps on ``clk`` and 420 ps
+on ``axi_clk``. Each register's latency is taken midway between its early
+and late arrival. The s3 rows come from the final stage's clock report on
+its extracted final database, and the s5 rows from the same report on s5's
+routed database, extracted before its repair stage. ``axi_clk`` meets its
+cap, and ``clk`` misses it at the latest register at SS, by 87 ps in s3 and
+45 ps in s5. In s3 the registers below the tap buffer ``clk_tap_9`` (1,267
+clock pins when the tree was built) are timed across the open described
+under `Hand-off views`_, so their figures are not those of a connected tree.
 
 .. csv-table::
    :header: Clock, Corner, Registers, Earliest (ps), Mean (ps), Latest (ps), Cap (ps), Run
@@ -100,6 +101,10 @@ connected tree.
    ``clk``, FF, "21,285", 227.9, 267.3, 318.9, 350, "s3, final"
    ``axi_clk``, SS, 190, 353.5, 361.2, 367.2, 420, "s3, final"
    ``axi_clk``, FF, 190, 241.5, 248.1, 253.7, 420, "s3, final"
+   ``clk``, SS, "21,285", 287.2, 344.5, 395.4, 350, "s5, routed"
+   ``clk``, FF, "21,285", 211.2, 249.2, 289.7, 350, "s5, routed"
+   ``axi_clk``, SS, 190, 331.1, 339.0, 345.0, 420, "s5, routed"
+   ``axi_clk``, FF, 190, 228.3, 235.2, 240.9, 420, "s5, routed"
    ``clk``, SS, , *release run*, *release run*, *release run*, 350, 
    ``axi_clk``, SS, , *release run*, *release run*, *release run*, 420, 
 
