@@ -320,11 +320,18 @@ enable branches (864 of the first 1,000 warnings name an SE pin).
 Not done
 --------
 
-* No extracted figure of s5 exists yet, so the clock insertion, setup, hold
-  and slew of the new tree after routing are not known. By the calibration
-  of s3 (placement estimate with M7 clock wires 382.9 ps, extracted 437.4 ps
-  at the latest register) and c8's gain of 17.5 ps, the latest register is
-  expected near 420 ps at SS, still over the cap of 350 ps.
+* s5's repair stage was still in detailed routing when this record was
+  written. It found 286 nets over their slew limit in the extracted
+  parasitics and left none on the global routes, repaired setup on 742
+  endpoints (806 Vt swaps, 1 buffer) and hold on 1,686 endpoints with a 15 ps
+  margin (633 hold buffers), and then had 9,584 nets to route again, three
+  times s3's 3,050. Its extracted timing, slew and clock figures after
+  repair, and sign-off on its final database, are not known yet.
+* A release run from a fresh clone of commit 83e6eb0, with an empty build
+  folder, ran synthesis, the floorplan, the grid, placement and the clock
+  stage (the same netlist, placement figures and clock report as s5). Its
+  route stage was not started, since its detailed routing would have run
+  beside s5's repair stage and two detailed routes do not fit in memory.
 * The slew repair on the global routes of the repair stage has been tried on
   s3's routed database up to the global routes only. Whether the detailed
   routes of its new nets stay under the limit after extraction is shown
