@@ -37,8 +37,8 @@ current column names the run that measured each figure.
 
    Setup WNS at SS, 0 ps, -444.2 ps, "s1, sign-off", *release run*
    Hold WNS at SS and FF, 0 ps, "-266.0 ps, -234.5 ps", "s1, sign-off", *release run*
-   ``clk`` insertion delay at SS (mean / latest), 350 ps, "526 / 649 ps", "s1, extracted", *release run*
-   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "408 / 422 ps", "s1, extracted", *release run*
+   ``clk`` insertion delay at SS (mean / latest), 350 ps, "344.5 / 395.4 ps", "s5, routed, extracted", *release run*
+   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "339.0 / 345.0 ps", "s5, routed, extracted", *release run*
    Skew at the port registers, 50 ps, 156 ps, "s1, sign-off", *release run*
    Static IR drop (VDD / VSS), 3%, "4.82% / 4.67% (estimate)", "s1, sign-off", *release run*
    Power on the workload, , 134.75 mW (estimate), "s1, sign-off", *release run*
