@@ -159,18 +159,22 @@ proc halve_sinks {sinks} {
   return [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
 }
 
-# Centre of the bounding box of a list of points
-# A buffer there has the shortest wire to its farthest load, and the farthest load sets the latest arrival.
-proc box_centre {points} {
-  set xs [lsort -real [lmap point $points { lindex $point 1 }]]
-  set ys [lsort -real [lmap point $points { lindex $point 2 }]]
-  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
+# Point with the shortest Manhattan distance to the farthest of a list of points
+# The farthest load sets the latest arrival. The centre of the points' box misses this point for Manhattan wires,
+# so the box is taken in coordinates turned by 45 degrees (x + y, x - y), where Manhattan distance is the larger
+# of the two offsets.
+proc manhattan_centre {points} {
+  set us [lsort -real [lmap point $points { expr {[lindex $point 1] + [lindex $point 2]} }]]
+  set vs [lsort -real [lmap point $points { expr {[lindex $point 1] - [lindex $point 2]} }]]
+  set u [expr {([lindex $us 0] + [lindex $us end]) / 2.0}]
+  set v [expr {([lindex $vs 0] + [lindex $vs end]) / 2.0}]
+  return [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
 }
 
 # Branch to four quarters and 16 taps of equal register counts
 # Geometric sixteenths left the taps over the banks with a handful of registers and the northern ones with up to
 # 2,700, so their subtrees differed by a level and the port registers near the banks ran 60 ps early. Each tap
-# stands at the centre of its registers' box and each quarter at the centre of its taps. On weighted centres the
+# stands at the Manhattan centre of its registers and each quarter at that of its taps. On weighted centres the
 # quarter over the south-west banks reached one of its taps over 94 um, 40 ps of extracted wire in run s3.
 set tap_nets {}
 set quarter_index 0
@@ -179,10 +183,10 @@ foreach half [halve_sinks $sinks] {
     set taps {}
     foreach eighth [halve_sinks $quarter] {
       foreach sixteenth [halve_sinks $eighth] {
-        lappend taps [list $sixteenth {*}[box_centre $sixteenth]]
+        lappend taps [list $sixteenth {*}[manhattan_centre $sixteenth]]
       }
     }
-    set quarter_net [add_clock_buffer $root_net $trunk_master clk_quarter_$quarter_index {*}[box_centre $taps]]
+    set quarter_net [add_clock_buffer $root_net $trunk_master clk_quarter_$quarter_index {*}[manhattan_centre $taps]]
     foreach tap $taps {
       lassign $tap sixteenth tap_x tap_y
       set tap_net [add_clock_buffer $quarter_net $trunk_master clk_tap_[llength $tap_nets] $tap_x $tap_y]
