@@ -97,6 +97,11 @@ foreach net [dict values $touched] {
 puts "Repair: [dict size $touched] nets to route again"
 global_route -end_incremental -resistance_aware
 
+# Keep the repaired database ahead of detailed routing
+# In run s5 detailed routing stopped in its third iteration (DRT-1231, a pin with no access point) after 2 h 47 min
+# of the stage, and nothing of the repair was left to inspect.
+write_db $build_dir/repair_global.odb
+
 # Route the changed nets and fill again
 set_thread_count $threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1
