@@ -317,16 +317,63 @@ database this took the nets over the limit on the global routes from 230 to
 143 nets whose global routes miss pins after the restart are mostly scan
 enable branches (864 of the first 1,000 warnings name an SE pin).
 
+Repair stage of s5
+------------------
+
+The repair stage ran for 2 h 47 min and stopped in detailed routing, so s5
+has no repaired or final database::
+
+   Repair: 286 nets over their slew limit in the extracted parasitics
+   Repair: repair_design stopped at RSZ-0074
+   Repair: 0 nets over their slew limit on the global routes
+   [INFO RSZ-0094] Found 742 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 808 instances: 2 up, 0 up match, 0 down, 806 VT
+   [INFO RSZ-0046] Found 1686 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 633 hold buffers.
+   Repair: 9584 nets to route again
+   [INFO DRT-0199]   Number of violations = 74262.
+   [INFO DRT-0199]   Number of violations = 12796.
+   [ERROR DRT-1231] Pin u_datapath.g_bank\[1\].u_bank.captured_word\[65\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin pool_handles\[19\]$_SDFFE_PP0P_/SE does not have access point
+
+The slew repair on the global routes did its part (286 nets over the limit
+after extraction, none on the global routes after it), but the stage then
+had 9,584 nets to route again against s3's 3,050: the new buffers, 633 hold
+buffers (15 ps margin, 1,686 failing endpoints against s3's 690) and the
+cells that detailed placement moved to make room for them (6,230 um in all,
+up to 34.9 um for one cell). Detailed routing started with 74,262
+violations against s3's 25,878, and in its third iteration found two pins
+with no access point. Pin access had completed without a warning, and the
+two cells, a bank capture register and a pool register, are not among the
+new ones. The stage kept no database ahead of detailed routing, so the
+cause could not be traced; it now writes ``repair_global.odb`` there
+(commit ddd7f53). Whether the slew repair holds after extraction is
+therefore still unknown.
+
+Trial c9: Manhattan centres
+---------------------------
+
+The taps and quarter buffers stood at the centres of their loads' boxes,
+which is the point nearest the farthest load only for diagonal distances.
+For Manhattan wires that point is the box centre in coordinates turned by 45
+degrees. Tree only, on s5's placement, with M7 clock wires at placement
+estimates, both trees built by the same script:
+
+.. csv-table::
+   :header: "clk at SS (ps)", Box centres, Manhattan centres
+   :widths: 40, 20, 20
+
+   Earliest register, 284.6, 278.3
+   Mean, 332.6, 326.1
+   Latest register, 356.1, 350.9
+   "Latest register at FF", 256.6, 249.7
+
+The change gains 5 to 7 ps and is in the clock stage from commit 894c30d. It
+has not been routed.
+
 Not done
 --------
 
-* s5's repair stage was still in detailed routing when this record was
-  written. It found 286 nets over their slew limit in the extracted
-  parasitics and left none on the global routes, repaired setup on 742
-  endpoints (806 Vt swaps, 1 buffer) and hold on 1,686 endpoints with a 15 ps
-  margin (633 hold buffers), and then had 9,584 nets to route again, three
-  times s3's 3,050. Its extracted timing, slew and clock figures after
-  repair, and sign-off on its final database, are not known yet.
 * A release run from a fresh clone of commit 83e6eb0, with an empty build
   folder, ran synthesis, the floorplan, the grid, placement and the clock
   stage (the same netlist, placement figures and clock report as s5). Its
