@@ -35,4 +35,5 @@ until the stage that measures them has run.
    c6, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
    c7, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
    c8, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
-   s5, :doc:`s5_trunk_centres`, "detailed route, extracted before the repair stage (repair stage running at landing)", -97.9, -11.95, "-4.6 (SS), -18.9 (FF)", 0, 0 (router), "129,606", "19,047"
+   s5, :doc:`s5_trunk_centres`, "detailed route, extracted; repair stage stopped in detailed routing (DRT-1231)", -97.9, -11.95, "-4.6 (SS), -18.9 (FF)", 0, 0 (router), "129,606", "19,047"
+   c9, :doc:`s5_trunk_centres`, "clock tree on s5's placement (trial, tree only)", , , , , , , 
