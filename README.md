@@ -7,8 +7,8 @@ current RTL through detailed routing with no router violation, and sign-off's
 routing check passes on its routed database. Extracted there, setup reads
 -97.9 ps at SS before the repair stage and the clock insertion delay of
 `clk` reaches 395 ps at the latest register against 350 ps. The repair
-stage and the final database of s5 were still being built when this page was
-written (runs/s5_trunk_centres.rst). The only whole sign-off run, on the
+stage of s5 stopped in detailed routing on a pin with no access point
+(DRT-1231), so s5 has no final database (runs/s5_trunk_centres.rst). The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
 checks, the electrical limits, the IR drop, the workload goal and the RTL
 match. The hand-off views of the earlier run s3 were built in run v2 and
