@@ -368,8 +368,22 @@ estimates, both trees built by the same script:
    Latest register, 356.1, 350.9
    "Latest register at FF", 256.6, 249.7
 
-The change gains 5 to 7 ps and is in the clock stage from commit 894c30d. It
-has not been routed.
+The change gains 5 to 7 ps and is in the clock stage from commit 894c30d.
+The release run's clock stage (commit 2a2831b, on the same placement as s5)
+ran with it. At the stage's own placement estimates (M5 clock wires):
+
+.. csv-table::
+   :header: Figure, s5, "Release run, clock stage"
+   :widths: 52, 24, 24
+
+   "clk right after the tree: earliest / mean / latest (ps, SS)", 352.6 / 401.9 / 434.0, 338.1 / 390.7 / 426.1
+   "clk at the end of the stage (ps, SS)", 360.8 / 410.8 / 443.0, 354.4 / 406.3 / 441.6
+   Hold buffers, "6,258", "5,529"
+   "Worst hold at FF after repair (ps)", +5.8, +1.4
+   "Worst setup at SS (ps)", -124.6, -116.8
+   Cells at the end of the stage, "129,549", "128,811"
+
+It has not been routed.
 
 Not done
 --------
