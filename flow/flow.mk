@@ -22,8 +22,10 @@ place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/
 cts_inputs := $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)
 route_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
-repair_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/corners.tcl \
-  $(FLOW_COMMON)
+repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
+  $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl flow/lib/route_attempts.sh \
+  $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 final_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)
@@ -34,6 +36,7 @@ $(FLOW_BUILD)/pdn.inputs: $(pdn_inputs) FORCE
 $(FLOW_BUILD)/place.inputs: $(place_inputs) FORCE
 $(FLOW_BUILD)/cts.inputs: $(cts_inputs) FORCE
 $(FLOW_BUILD)/route.inputs: $(route_inputs) FORCE
+$(FLOW_BUILD)/repair_global.inputs: $(repair_global_inputs) FORCE
 $(FLOW_BUILD)/repair.inputs: $(repair_inputs) FORCE
 $(FLOW_BUILD)/final.inputs: $(final_inputs) FORCE
 $(FLOW_BUILD)/views.inputs: $(views_inputs) FORCE
@@ -81,9 +84,13 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call run_stage,route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
 
 # Repair the last timing misses on the routed database from its extracted parasitics
-$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.inputs
+$(FLOW_BUILD)/repair_global.odb: $(FLOW_BUILD)/repair_global.inputs
 	$(call run_stage,extract,$(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl)
 	$(call run_stage,repair,$(OPENROAD) $(FLOW_SCRIPTS)/repair.tcl)
+
+# Route the changed nets in detail, with up to three seeds for the router's order of nets
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.inputs
+	$(call run_stage,reroute,bash flow/lib/route_attempts.sh env $(OPENROAD) $(FLOW_SCRIPTS)/reroute.tcl)
 
 # The shift session reads back the parasitics that the functional one extracted
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs

@@ -1,4 +1,4 @@
-# Doradito-CPS timing repair on the routed database
+# Doradito-CPS timing repair on the routed database, up to the global routes of the changed nets
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
@@ -97,17 +97,8 @@ foreach net [dict values $touched] {
 puts "Repair: [dict size $touched] nets to route again"
 global_route -end_incremental -resistance_aware
 
-# Keep the repaired database ahead of detailed routing
-# In run s5 detailed routing stopped in its third iteration (DRT-1231, a pin with no access point) after 2 h 47 min
-# of the stage, and nothing of the repair was left to inspect.
-write_db $build_dir/repair_global.odb
-
-# Route the changed nets and fill again
-set_thread_count $threads
-detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1
-filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-global_connect
-check_placement
-
-report_summary repair
-save_stage repair
+# Keep the repaired database for the detailed routing stage
+# Detailed routing runs in a stage of its own, so that a stop in the router repeats only the routing. In run s5
+# the router stopped after 2 h 47 min of this stage, and nothing of the repair was left to route again.
+report_summary repair_global
+save_stage repair_global
