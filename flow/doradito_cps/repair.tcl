@@ -72,7 +72,9 @@ foreach corner {slow fast} {
 }
 read_constraints
 set_propagated_clock [all_clocks]
-repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
+# Every failing endpoint is repaired: with the worst one alone (-repair_tns 0) run s5's 742 failing endpoints
+# went from -97.9 ps to -26.8 ps, and 107 were left failing, the worst at an endpoint that was never repaired.
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
 # The hold margin covers the step to the final extraction, which read run s3's +5.1 ps at FF as -9.8 ps once the
 # changed nets were routed again.
 unset_case_analysis [get_ports $scan_enable_port]
