@@ -21,7 +21,9 @@ pdn_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON)
 place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_COMMON)
 cts_inputs := $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)
-route_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+route_global_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+route_inputs := $(FLOW_BUILD)/route_global.odb $(FLOW_SCRIPTS)/route.tcl flow/lib/route_attempts.sh \
+  $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
   $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl flow/lib/route_attempts.sh \
@@ -35,6 +37,7 @@ $(FLOW_BUILD)/floorplan.inputs: $(floorplan_inputs) FORCE
 $(FLOW_BUILD)/pdn.inputs: $(pdn_inputs) FORCE
 $(FLOW_BUILD)/place.inputs: $(place_inputs) FORCE
 $(FLOW_BUILD)/cts.inputs: $(cts_inputs) FORCE
+$(FLOW_BUILD)/route_global.inputs: $(route_global_inputs) FORCE
 $(FLOW_BUILD)/route.inputs: $(route_inputs) FORCE
 $(FLOW_BUILD)/repair_global.inputs: $(repair_global_inputs) FORCE
 $(FLOW_BUILD)/repair.inputs: $(repair_inputs) FORCE
@@ -80,8 +83,12 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call run_stage,cts,$(OPENROAD) $(FLOW_SCRIPTS)/clock.tcl)
 
+$(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/route_global.inputs
+	$(call run_stage,route_global,$(OPENROAD) $(FLOW_SCRIPTS)/route_global.tcl)
+
+# Route in detail, with up to three seeds for the router's order of nets
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(call run_stage,route,$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
+	$(call run_stage,route,bash flow/lib/route_attempts.sh env $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
 
 # Repair the last timing misses on the routed database from its extracted parasitics
 $(FLOW_BUILD)/repair_global.odb: $(FLOW_BUILD)/repair_global.inputs
@@ -140,13 +147,14 @@ images:
 	  $(FLOW_SCRIPTS)/images.tcl
 
 # Stage targets
-.PHONY: synth size floorplan pdn place cts route repair final views images check-views test-check-views flow-checks check-flow \
+.PHONY: synth size floorplan pdn place cts route_global route repair final views images check-views test-check-views flow-checks check-flow \
   check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+route_global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
 repair: $(FLOW_BUILD)/repair.odb
 final: $(FLOW_BUILD)/final.gds

@@ -1,50 +1,19 @@
-# Doradito-CPS routing
+# Doradito-CPS detailed routing
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
 set ::clock_tree_built 1
-load_corners cts
+load_corners route_global
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-
-# Route globally and stop on overflow
-# A congested result is kept for inspection, and detailed routing starts only from a clean one. The
-# resistance-aware layer assignment lifts the long clock trunk wires, 11 ps off the mean insertion in run c3.
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -resistance_aware -verbose} message]} {
-  write_db $build_dir/route_congested.odb
-  error "global routing left overflow: $message"
-}
-estimate_parasitics -global_routing
-report_summary global_route_before_repair
-
-# Repair setup and hold on the global routes
-# The worst path of each failing endpoint is repaired, mostly by Vt swaps, which took run c4's database from
-# -118 ps to -24 ps at SS in six minutes. Hold is repaired again with the scan enable free, as after the tree.
-global_route -start_incremental
-repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
-unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin 10
-read_constraints
-detailed_placement
-global_route -end_incremental -resistance_aware
-global_connect
-write_db $build_dir/route_global.odb
-estimate_parasitics -global_routing
-report_summary global_route
-report_clock_tree $build_dir/route_clock.rpt
-report_sram_offsets $build_dir/route_sram.rpt
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $build_dir/route_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $build_dir/route_hold.rpt
-puts "worst hold slack at the fast corner [sta::worst_slack -corner fast -min]"
-
-# Check antennas
-# The kit's technology LEF has no antenna rules and its libraries no diode cell, so there is nothing to repair.
-check_antennas -report_file $build_dir/antennas.rpt
 
 # Route in detail
+# The router's order of nets comes from a seed that flow/lib/route_attempts.sh sets, and a stop on a pin with
+# no access point inside a worker's window (DRT-1231) is tried again with the next seed.
+set seed $::env(ROUTE_SEED)
+puts "Route: seed $seed for the order of nets"
 set_thread_count $threads
-detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1 -or_seed $seed
 write_db $build_dir/route_detailed.odb
 
 # Fill the rows
