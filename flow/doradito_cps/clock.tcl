@@ -313,6 +313,54 @@ foreach source_buffer [list $root_buffer [$block findInst clk_spine0]] {
   estimate_parasitics -placement
 }
 
+# Delay an SRAM clock that leads by far more than it needs
+# The step from one trunk twin to the next is about 140 ps at FF, and every ps of lead beyond the SRAM's own needs
+# is hold time on its read data. In the release run's clock stage, bank 0 went from 52 ps on the clk_spine1 twin
+# to 194 ps on the clk_spine0 twin, and 1,580 of the stage's 5,529 hold buffers went on that bank's read data.
+# Buffers in front of the SRAM's clock buffer bring the lead back under the ceiling, and the last one is taken
+# out again if it drops the lead below the floor.
+set sram_lead_ceiling 100
+set sram_delay_master BUFx2_ASAP7_75t_R
+foreach plan $sram_plans {
+  lassign $plan inst launch
+  set sram_pin [get_pins [$inst getName]/clk]
+  set lead [expr {[lindex [clock_latencies $launch fast] 0] - [lindex [clock_latencies $sram_pin fast] 0]}]
+  set sram_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  lassign [$sram_buffer getLocation] buffer_x buffer_y
+  set delays 0
+  while {$lead > $sram_lead_ceiling && $delays < 24} {
+    set input [$sram_buffer findITerm A]
+    set source_net [$input getNet]
+    $input disconnect
+    set delay_net [add_clock_buffer $source_net $sram_delay_master [$inst getName]_delay$delays \
+      [expr {$buffer_x - 2 * $dbu}] $buffer_y]
+    $input connect $delay_net
+    incr delays
+    estimate_parasitics -placement
+    set previous $lead
+    set lead [expr {[lindex [clock_latencies $launch fast] 0] - [lindex [clock_latencies $sram_pin fast] 0]}]
+    if {$lead < $sram_offset} {
+      set delay_buffer [[$input getNet] getFirstOutput]
+      set delay_inst [$delay_buffer getInst]
+      set delay_output [$delay_inst findITerm Y]
+      set output_net [$delay_output getNet]
+      $input disconnect
+      $input connect $source_net
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $output_net
+      incr delays -1
+      estimate_parasitics -placement
+      set lead $previous
+      break
+    }
+  }
+  if {$delays > 0} {
+    puts [format "%s delayed by %d buffers to a lead of %.0f ps at FF" [$inst getName] $delays $lead]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Report each SRAM's lead as built
 foreach plan $sram_plans {
   lassign $plan inst launch
