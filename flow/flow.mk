@@ -86,18 +86,20 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/route_global.inputs
 	$(call run_stage,route_global,$(OPENROAD) $(FLOW_SCRIPTS)/route_global.tcl)
 
-# Route in detail, with up to three seeds for the router's order of nets
+# Route in detail, in up to three attempts
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(call run_stage,route,bash flow/lib/route_attempts.sh env $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)
+	$(call run_stage,route,bash flow/lib/route_attempts.sh $(FLOW_BUILD)/route_nudges.txt env $(OPENROAD) \
+	  $(FLOW_SCRIPTS)/route.tcl)
 
 # Repair the last timing misses on the routed database from its extracted parasitics
 $(FLOW_BUILD)/repair_global.odb: $(FLOW_BUILD)/repair_global.inputs
 	$(call run_stage,extract,$(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl)
 	$(call run_stage,repair,$(OPENROAD) $(FLOW_SCRIPTS)/repair.tcl)
 
-# Route the changed nets in detail, with up to three seeds for the router's order of nets
+# Route the changed nets in detail, in up to three attempts
 $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.inputs
-	$(call run_stage,reroute,bash flow/lib/route_attempts.sh env $(OPENROAD) $(FLOW_SCRIPTS)/reroute.tcl)
+	$(call run_stage,reroute,bash flow/lib/route_attempts.sh $(FLOW_BUILD)/repair_nudges.txt env $(OPENROAD) \
+	  $(FLOW_SCRIPTS)/reroute.tcl)
 
 # The shift session reads back the parasitics that the functional one extracted
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs

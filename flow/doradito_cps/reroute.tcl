@@ -8,11 +8,12 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Route the changed nets and fill again
-# The router keeps the wires of the nets that the repair left alone and routes the others. Its order of nets
-# to repair comes from a seed, which flow/lib/route_attempts.sh sets for each attempt: in run s5 the router
-# stopped in its third iteration on a pin whose access points all lay outside one worker's window
-# ([ERROR DRT-1231] ... does not have access point), so a stop there is tried again with the next seed.
+# The router keeps the wires of the nets that the repair left alone and routes the others. After a stop on a pin
+# with no access point inside a worker's window (DRT-1231), flow/lib/route_attempts.sh runs this stage again
+# with the next seed and the stopping instances to move. Run s5 stopped in its third iteration on the same two
+# pins with no seed and with seed 1.
 set seed $::env(ROUTE_SEED)
+nudge_instances $::env(ROUTE_NUDGES)
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed

@@ -8,9 +8,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Route in detail
-# The router's order of nets comes from a seed that flow/lib/route_attempts.sh sets, and a stop on a pin with
-# no access point inside a worker's window (DRT-1231) is tried again with the next seed.
+# After a stop on a pin with no access point inside a worker's window (DRT-1231), flow/lib/route_attempts.sh
+# runs this stage again with the next seed and the stopping instances to move.
 set seed $::env(ROUTE_SEED)
+nudge_instances $::env(ROUTE_NUDGES)
 puts "Route: seed $seed for the order of nets"
 set_thread_count $threads
 detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1 -or_seed $seed
