@@ -2,6 +2,7 @@
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
+source flow/doradito_cps/nudge.tcl
 set ::clock_tree_built 1
 load_corners route_global
 set_propagated_clock [all_clocks]
