@@ -37,3 +37,4 @@ until the stage that measures them has run.
    c8, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
    s5, :doc:`s5_trunk_centres`, "detailed route, extracted; repair stage stopped in detailed routing (DRT-1231)", -97.9, -11.95, "-4.6 (SS), -18.9 (FF)", 0, 0 (router), "129,606", "19,047"
    c9, :doc:`s5_trunk_centres`, "clock tree on s5's placement (trial, tree only)", , , , , , , 
+   c10, :doc:`c10_sram_clock_delay`, "clock tree (release run, fresh clone of 7311b81)", -116.8, -12.51, +1.4 (FF), , , "127,212", "18,872"

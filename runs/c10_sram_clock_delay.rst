@@ -1,0 +1,87 @@
+Hold buffers after the clock tree, c10
+======================================
+
+The clock stage repairs hold at FF with a 10 ps margin, and that repair has
+put between 5,500 and 7,100 buffers into every run since s1. Run c10 is the
+release run's clock stage (a fresh clone, commit 7311b81, on the same
+placement as s5) after the change below. The figures before the change come
+from the same stage at commit 2a2831b.
+
+Where the buffers go
+--------------------
+
+Each hold buffer was traced back through its chain to the first cell that
+is not a hold buffer, on the clock stage's database at commit 2a2831b
+(5,529 buffers in 3,074 chains):
+
+.. csv-table::
+   :header: Chain starts at, Buffers, Share
+   :widths: 50, 12, 12
+
+   "Bank SRAM read data (``fakeram7_256x256``)", "2,657", 48%
+   "of which bank 0", "1,580", 29%
+   "Input ports (``hbm_fill_data`` 693, ``bsr_data`` 300, AXI 190, ``cmd_data`` 86, others)", "1,324", 24%
+   "Buffers of placement repair (``BUFx2``)", 742, 13%
+   "Register outputs to scan inputs (shift paths)", 397, 7%
+   "Other register outputs", 342, 6%
+   "Other logic", 67, 1%
+
+Scan shift paths take 7% of the buffers, not most of them, as run s1 did.
+The input ports get theirs from the port budgets, whose minimum input delay
+is 0 ps at the mean clock arrival, so every port register that is clocked
+later than the mean needs the difference as delay. That follows from the
+specification's budgets and is left as it is.
+
+Bank 0's read data took 1,580 buffers, 6 for every bit of its 256-bit word.
+Its SRAM clock led the registers that launch into it by only 52 ps at FF on
+the twin of ``clk_spine1``, short of the 55 ps that the clock stage asks
+for (50 ps in DR-7 and a 5 ps margin), so the stage moved it to the twin of
+``clk_spine0``, one step earlier on the trunk. There it led by 194 ps. The
+read data leaves the SRAM as early as its clock, while its capture
+registers are clocked from the taps, so lead beyond what the SRAM needs
+turns into hold delay on its 256 read paths. In s5's clock
+stage, with the box-centred taps, bank 0 had stayed on the ``clk_spine1``
+twin at 60 ps.
+
+Change
+------
+
+After the twin moves, an SRAM clock that leads by more than 100 ps at FF
+gets ``BUFx2_ASAP7_75t_R`` buffers ahead of its clock buffer, one at a time,
+until the lead is at most 100 ps; a buffer that would take the lead below
+55 ps is taken out again (commit 7311b81)::
+
+   u_datapath.g_bank\[0\].u_bank.u_memory.u_macro delayed by 8 buffers to a lead of 98 ps at FF
+   u_datapath.g_bank\[0\].u_bank.u_memory.u_macro leads its launching registers by 95 ps at FF
+
+Result
+------
+
+.. csv-table::
+   :header: "Clock stage, release run", "2a2831b", "7311b81 (c10)"
+   :widths: 50, 20, 20
+
+   Bank 0 SRAM lead at FF (ps), 194, 95
+   Hold buffers, "5,529", "3,922"
+   Endpoints failing hold before the repair, "2,648", "2,185"
+   Cells at the end of the stage, "128,811", "127,212"
+   "Worst setup at SS (ps)", -116.8, -116.8
+   "Worst hold at FF after repair (ps)", +1.4, +1.4
+   "clk earliest / mean / latest at SS (ps)", 354.4 / 406.3 / 441.6, 354.4 / 406.3 / 441.6
+
+.. image:: runs_c10_clock_tree.png
+   :width: 600
+   :alt: Clock latencies of clk at the slow corner after c10's clock stage
+
+The change takes 1,607 hold buffers (29%) out of the stage and leaves the
+core tree, setup and hold as they were. It gives 2,335 fewer hold buffers
+than s5's clock stage (6,258).
+
+Not done
+--------
+
+* The bank read data of banks 4 to 7 still take 129 to 327 buffers each at
+  leads of 58 to 87 ps. Their capture registers' clock arrivals were not
+  traced, so the cause of that spread is not known.
+* Figures are at the clock stage's placement estimates. The routed and
+  extracted result comes with the release run's later stages.
