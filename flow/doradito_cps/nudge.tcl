@@ -1,9 +1,9 @@
 # Doradito-CPS moves for the detailed router
 
 # Move each instance that the detailed router stopped on by one site, and drop the wires of its nets
-# The router stops with DRT-1231 when a pin shape reaches a few nm into a worker's window that holds none of its
-# access points. In run s5 two scan flops crossed a window edge by 4 and 11 nm with their M2 pin bars, and a
-# move of one site takes the bar across.
+# The router stops with DRT-1231 when none of a pin's access points lies inside the window of one of its workers.
+# In run s5 both stopping pins were M2 bars of scan flops that would reach 4 and 11 nm across a window edge, and a
+# move of one site takes such a bar across.
 proc nudge_instances {file} {
   if {![file readable $file]} return
   set block [ord::get_db_block]

@@ -1,0 +1,84 @@
+Repair stage of s5, second start
+================================
+
+Run s5's first repair stage stopped in detailed routing on DRT-1231 after
+2 h 47 min and left nothing to inspect (:doc:`s5_trunk_centres`). The
+second start ran on the same routed database (flow of commit 4e8ccd7 for
+the repair, 2e0b437 for the routing), with the repair and the detailed
+routing in two stages.
+
+Repair
+------
+
+With every failing endpoint repaired (``-repair_tns 100``, commit 4e8ccd7)
+in place of the worst alone, the setup repair on the extracted parasitics
+left one endpoint failing, at -4.1 ps, where the first start had left 107
+at -26.8 ps::
+
+   [INFO RSZ-0094] Found 742 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 742 out of 742 (100.00%) violating endpoints...
+       final |       3 |     151 |       24 |      0 |     5 |    +0.0% |   -4.098 |   -72847.6 |       -4.1 |      1 | u_sched.dependency.grant_q\[25\]$_SDFF_PP0_/D
+   [INFO RSZ-0046] Found 1686 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 632 hold buffers.
+   Repair: 9761 nets to route again
+
+.. csv-table::
+   :header: Repair stage of s5, First start, Second start
+   :widths: 44, 18, 18
+
+   "Setup at SS after the setup repair (ps)", -26.8, -4.1
+   Endpoints still failing setup, 107, 1
+   "Cells resized (of them Vt swaps)", 808 (806), 151 (121)
+   Buffers inserted by the setup repair, 1, 24
+   Hold buffers (15 ps margin at FF), 633, 632
+   Nets to route again, "9,584", "9,761"
+   Stage time up to the global routes, about 1 h 45 min, 2 h 23 min
+
+Slew repair on the global routes behaved as in the first start (286 nets
+over the limit after extraction, none on the global routes after it). The
+new buffers' nets have no extracted parasitics at this point, so the setup
+figure is the repair's own estimate. The global routing of the changed
+nets took about 1 h 30 min of the stage, all of it in the maze routing of
+``global_route -end_incremental``.
+
+Why the router stopped
+----------------------
+
+The first attempt of the routing stage (seed 1) stopped in the third
+iteration on the same two pins as the first start, which had no seed::
+
+   [INFO DRT-0199]   Number of violations = 57485.
+   [ERROR DRT-1231] Pin u_datapath.g_bank\[1\].u_bank.captured_word\[65\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin pool_handles\[19\]$_SDFFE_PP0P_/SE does not have access point
+
+The detailed router raises DRT-1231 while it sets up the nets of one
+worker, when none of a pin's access points lies inside the worker's routing
+box (OpenROAD detailed router, ``FlexDRWorker::initNet_term_helper``). Both
+pins are M2 bars of ``SDFHx1`` scan flops. The D bar spans x = 64.976 to
+65.128 um and the SE bar starts at x = 144.769 um. Windows of 7 global
+routing cells (0.57 um each) shifted by 5 cells have edges at x = 64.980 and
+144.780 um, so each bar would reach 4 and 11 nm into the window on its left.
+The router's own window settings for that iteration were not read, so this
+is the likely mechanism, not a traced one. Neither the seed nor the repair
+changed the stop, so a retry with another seed alone would meet it again.
+
+Changes
+-------
+
+* The repair stage ends at the global routes of the changed nets and saves
+  ``repair_global.odb`` (commit 707af35). Detailed routing of the changed
+  nets and the fill run in a stage of their own (``reroute.tcl``) through
+  ``flow/lib/route_attempts.sh``, which runs it with seed 1 and, only after
+  a DRT-1231 stop, with seeds 2 and 3. The route stage is split the same way
+  (commit 06fdafd).
+* Before each later attempt, the instances of the stopping pins move by one
+  site (0.054 um) to a free site beside them, and their nets lose their
+  wires (commit 2e0b437, ``flow/doradito_cps/nudge.tcl`` from e68821b).
+  The move takes both bars across the window edge::
+
+     Nudge: moved pool_handles\[19\]$_SDFFE_PP0P_ by 0.054 um
+     Nudge: moved u_datapath.g_bank\[1\].u_bank.captured_word\[65\]$_DFF_P_ by 0.054 um
+
+  The second attempt (seed 2, these two moves) was started by hand with the
+  stage's own command and settings, since the first had already run under
+  make. A run from a clean build repeats the first attempt first.
