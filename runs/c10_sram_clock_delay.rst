@@ -77,8 +77,39 @@ The change takes 1,607 hold buffers (29%) out of the stage and leaves the
 core tree, setup and hold as they were. It gives 2,335 fewer hold buffers
 than s5's clock stage (6,258).
 
+Global routes
+-------------
+
+The release run's global routing stage (commit e68821b, 2,678 s) on c10's
+clock tree left no overflow and repaired setup from -82.6 to -16.1 ps (TNS
+-0.10 ns) and hold to -1.2 ps at FF, with 325 hold buffers against s5's 43.
+Its clock report at the global routes reads ``clk`` 251.0 / 303.2 / 333.0
+ps at SS (s5 243.4 / 297.4 / 335.0). Bank 0's SRAM lead came out far below
+the clock stage's figure::
+
+   sram                                                slow_ps  fast_ps lead_slow lead_fast hold_fast
+   u_datapath.g_bank\[0\].u_bank.u_memory.u_macro        307.2    163.6    -54.2      2.5      9.2
+   u_datapath.g_bank\[1\].u_bank.u_memory.u_macro        180.5    115.2     72.7     51.0     46.8
+
+From the clock stage to the global routes every register's latency at FF
+fell by about 100 ps, since the clock stage estimates clock wires with
+M5's resistance and the resistance-aware global routes put the trunk higher, while bank 0's SRAM clock, which
+runs through cells near the clock pin, fell by 13 ps. The lead of 90 ps at
+the end of the clock stage therefore became 2.5 ps, short of DR-7's 50 ps,
+and the hold repair on the global routes covered bank 0's SRAM inputs
+instead (hold slack +9.2 ps there). In all, 4,247 hold buffers were
+inserted up to the global routes, against 5,529 in the clock stage alone
+before the change, whose global routes were not run.
+
 Not done
 --------
+
+* The ceiling of 100 ps is set at the clock stage's estimates, which the
+  global routes move by about 90 ps for bank 0, and extraction moves the
+  register latencies back by about 50 ps (s5: 249.2 ps mean at FF
+  extracted against 195.7 ps on the global routes). A ceiling that gives
+  DR-7's 50 ps after extraction has to be set from an extracted lead, which
+  this run does not have yet.
 
 * The bank read data of banks 4 to 7 still take 129 to 327 buffers each at
   leads of 58 to 87 ps. Their capture registers' clock arrivals were not

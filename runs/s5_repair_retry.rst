@@ -82,3 +82,42 @@ Changes
   The second attempt (seed 2, these two moves) was started by hand with the
   stage's own command and settings, since the first had already run under
   make. A run from a clean build repeats the first attempt first.
+
+Second and third attempts
+-------------------------
+
+The second attempt (seed 2, the two instances moved) passed those pins and
+stopped in the same iteration on two others::
+
+   [INFO DRT-0199]   Number of violations = 57435.
+   [ERROR DRT-1231] Pin u_datapath.fill_data\[113\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_datapath.g_bank\[4\].u_bank.skid_word\[156\]$_DFF_P_/SI does not have access point
+
+These are the SI bars of two more ``SDFHx1`` flops, spanning x = 8.999 to
+9.122 um and 152.639 to 152.762 um, which would reach 2 nm past the edges at
+9.120 and 152.760 um of the same window grid, into the window on their
+right. Moving the stopping instances one attempt at a time would take about
+50 minutes for every pair of pins, so the routing stage now moves every
+instance with an M2 pin shape less than 20 nm across an edge of that grid
+before it routes, by one to four sites to free sites away from the edges
+(commit b65cc98). On s5's repaired database the scan finds 616 such
+instances, all four stopping ones among them, and moves 558; 58 have no
+free site within four sites and stay in place::
+
+   Nudge: 616 instances with a pin near a window edge, 558 moved in all
+
+The third attempt (seed 3, these moves) was still routing when this record
+was written, so the repaired and final databases of s5, their extracted
+timing and their sign-off are not yet known.
+
+Not done
+--------
+
+* The window grid is inferred from the four stopping pins. The router's
+  own window settings were not read, and the later iterations use other
+  offsets, so a stop there is still possible; the stage then tries again
+  with the stopping instances moved.
+* The moves drop the wires of about 2,800 more nets, clock leaf nets among
+  them, so the third attempt reroutes more than the repair itself changed.
+* The global routing of the changed nets took about 1 h 30 min of the
+  repair stage, and was not looked into.

@@ -8,7 +8,11 @@ routing check passes on its routed database. Extracted there, setup reads
 -97.9 ps at SS before the repair stage and the clock insertion delay of
 `clk` reaches 395 ps at the latest register against 350 ps. The repair
 stage of s5 stopped in detailed routing on a pin with no access point
-(DRT-1231), so s5 has no final database (runs/s5_trunk_centres.rst). The only whole sign-off run, on the
+(DRT-1231). Started again, it repaired setup to -4.1 ps on its own estimate,
+and its detailed routing, now a stage of its own, stopped twice more on
+flop pin bars at a router window edge; a third attempt, with every such
+instance moved, was still routing when this was written, so s5 has no
+final database yet (runs/s5_repair_retry.rst). The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
 checks, the electrical limits, the IR drop, the workload goal and the RTL
 match. The hand-off views of the earlier run s3 were built in run v2 and
@@ -86,8 +90,13 @@ figure:
   database, between the branch buffer and the tap buffer `clk_tap_9`, which
   arose after routing and fails the views' read-back (runs/v2_views_s3.rst);
 - the timing models' supply pins, listed as inputs;
-- the hold buffers after the tree (5,922 in s3, 6,258 in s5), most of them
-  on input ports and functional paths;
+- the hold buffers after the tree: 5,922 in s3 and 6,258 in s5, and 3,922
+  in the release run's clock stage (run c10) once bank 0's SRAM clock no
+  longer leads by 194 ps; half of the rest sit on bank read data and a
+  quarter on input ports (runs/c10_sram_clock_delay.rst);
+- bank 0's SRAM clock lead in the release run: 2.5 ps at FF on the global
+  routes against DR-7's 50 ps, since the delay that c10 adds is set at the
+  clock stage's estimates;
 - a whole sign-off run of the current RTL, and hand-off views that read back
   on it in full;
 - commands in flight (run w2), held on a branch since they gain only about
