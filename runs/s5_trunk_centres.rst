@@ -167,8 +167,10 @@ reports them:
    "Worst setup at SS (ps)", "-171.7 (return FIFO gate enable)", "-124.6 (same endpoint)"
    Cells at the end of the stage, "129,239", "129,549"
 
-The clock nets of s5's clock-stage database and its tree by latency, at
-placement estimates at SS (``make images IMAGE_STAGE=cts``):
+The clock nets of s5's routed database (``make images IMAGE_STAGE=route``;
+the clock stage's own picture showed no unrouted clock net and was
+replaced), and the clock-stage tree by latency at placement estimates at SS
+(``make images IMAGE_STAGE=cts``):
 
 .. image:: runs_s5_clock.png
    :width: 320
