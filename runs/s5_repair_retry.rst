@@ -106,12 +106,61 @@ free site within four sites and stay in place::
 
    Nudge: 616 instances with a pin near a window edge, 558 moved in all
 
-The third attempt (seed 3, these moves) was still routing when this record
-was written, so the repaired and final databases of s5, their extracted
-timing and their sign-off are not yet known.
+The third attempt (seed 3, these moves) passed the third iteration and
+ended with no violation after 34 iterations (4,092 s for the stage)::
+
+   [INFO DRT-0199]   Number of violations = 70872.
+   [INFO DRT-0199]   Number of violations = 7958.
+   [INFO DRT-0199]   Number of violations = 4826.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Stage repair written to build/doradito_cps/repair.odb after 4092 s
+
+The first start's third iteration had begun at 12,796 violations, this one
+at 7,958, in spite of the 558 moved instances. Two M6 spacing violations
+held for four iterations near the end, and the last one went in the 34th.
+
+Final database
+--------------
+
+The final stage (``make final`` with the earlier databases marked as old,
+324 s for the functional session) extracted the repaired layout. The flow's
+final report at SS and FF in the functional mode:
+
+.. csv-table::
+   :header: "s5, functional mode", "Routed, before repair", "Final, after repair"
+   :widths: 44, 18, 18
+
+   "Setup at SS (ps)", -97.9, -110.4
+   "Setup TNS at SS (ns)", -11.95, -4.93
+   "Hold at SS / FF (ps)", -4.6 / -18.9, -30.7 / -15.1
+   "clk at SS: earliest / mean / latest (ps)", 287.2 / 344.5 / 395.4, 298.8 / 363.7 / 434.7
+   "clk at FF: latest (ps)", 289.7, 323.3
+   "axi_clk at SS: latest (ps)", 345.0, 356.3
+   "SRAM leads at FF (ps)", , 56.6 to 113.0
+   "Pins over their slew limit at SS / FF", , 227 / 109
+
+The repair took TNS from -11.95 to -4.93 ns, but the worst setup slack,
+hold and the clock all came out worse once the changed nets were routed
+and extracted. The latest register of ``clk`` moved from 395.4 to 434.7 ps
+and the skew from 108 to 136 ps. The moves ahead of routing took the wires
+off the clock leaf nets of 558 flops, which were routed again among the
+repair's 9,761 nets, and the worst setup endpoints (bank 4's capture
+register at -110.4 ps, the grant registers of the dependency engine at -89
+to -100 ps) and the worst hold endpoints (bank scan inputs and capture
+registers at -12 to -15 ps at FF) were not traced further in this stop.
+Every SRAM leads its launching registers by at least 50 ps at FF (DR-7).
+The flow's report lists 227 pins over their slew limit at SS (worst 521
+ps against 320 ps), where the repair on the global routes had left none.
 
 Not done
 --------
+
+* The causes of the final database's setup, hold and clock figures above
+  have not been traced, and no path was read. Sign-off's checks were
+  started on this database at the end of the stop, and their results are
+  not in this record.
 
 * The window grid is inferred from the four stopping pins. The router's
   own window settings were not read, and the later iterations use other

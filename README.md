@@ -10,9 +10,11 @@ routing check passes on its routed database. Extracted there, setup reads
 stage of s5 stopped in detailed routing on a pin with no access point
 (DRT-1231). Started again, it repaired setup to -4.1 ps on its own estimate,
 and its detailed routing, now a stage of its own, stopped twice more on
-flop pin bars at a router window edge; a third attempt, with every such
-instance moved, was still routing when this was written, so s5 has no
-final database yet (runs/s5_repair_retry.rst). The only whole sign-off run, on the
+flop pin bars at a router window edge and passed on the third attempt with
+every such instance moved. Extracted, s5's final database reads setup
+-110.4 ps at SS (TNS -4.93 ns), hold -15.1 ps at FF and 434.7 ps at the
+latest `clk` register, all worse than before the repair, and 227 pins over
+their slew limit (runs/s5_repair_retry.rst). Sign-off has not yet judged it. The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
 checks, the electrical limits, the IR drop, the workload goal and the RTL
 match. The hand-off views of the earlier run s3 were built in run v2 and
