@@ -125,7 +125,8 @@ Final database
 --------------
 
 The final stage (``make final`` with the earlier databases marked as old,
-324 s for the functional session) extracted the repaired layout. The flow's
+324 s for the functional session) extracted the repaired layout, and
+``make images`` drew it. The flow's
 final report at SS and FF in the functional mode:
 
 .. csv-table::
@@ -140,6 +141,10 @@ final report at SS and FF in the functional mode:
    "axi_clk at SS: latest (ps)", 345.0, 356.3
    "SRAM leads at FF (ps)", , 56.6 to 113.0
    "Pins over their slew limit at SS / FF", , 227 / 109
+
+.. image:: runs_s5_final.png
+   :width: 320
+   :alt: Final layout of run s5
 
 The repair took TNS from -11.95 to -4.93 ns, but the worst setup slack,
 hold and the clock all came out worse once the changed nets were routed
