@@ -27,7 +27,7 @@ route_inputs := $(FLOW_BUILD)/route_global.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_
 repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
   $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SCRIPTS)/nudge.tcl \
-  flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+  $(FLOW_SCRIPTS)/wire_types.tcl flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 final_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)

@@ -17,16 +17,78 @@ set_propagated_clock [all_clocks]
 report_summary repair_before
 puts "worst hold slack at the fast corner [sta::worst_slack -corner fast -min]"
 
-# Note each cell's footprint and place
-# A swap to another Vt keeps the footprint and the pins, so it needs no new wires.
+# Note each cell's footprint, place and connections
+# A swap to another Vt keeps the footprint and the pins, so it needs no new wires. A pin swap or a buffer keeps
+# the footprint of the cells on the net but changes their connections.
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
   return [list $cell {*}[$inst getLocation] [$inst getOrient]]
 }
+proc connections {inst} {
+  set pairs {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend pairs [[$term getMTerm] getName] [$net getName] }
+  }
+  return $pairs
+}
 set before [dict create]
+set connected [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
+  dict set connected [$inst getName] [connections $inst]
 }
+
+# Plan which SRAM clock delay buffers to take out
+# The clock stage delays an SRAM clock that leads its launching registers by more than 100 ps at FF on the
+# placement estimates. Those estimates put the registers later than the routes do: in run c10, bank 0 led by 95 ps
+# at FF after the clock stage and by 2.5 ps on the global routes, against DR-7's 50 ps. On the extracted routes,
+# the last delay buffers in front of an SRAM that leads by less than the target come out until their delays at FF
+# make up the shortfall.
+set sram_lead_target 60
+proc sram_delay_removals {target} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
+    set lead [expr {[lindex [clock_latencies [launch_clock_pins $inputs] fast] 0]
+      - [lindex [clock_latencies [get_pins $name/clk] fast] 0]}]
+    if {$lead >= $target} continue
+    set delays {}
+    for {set index 0} {[$block findInst ${name}_delay$index] ne "NULL"} {incr index} {
+      set delays [linsert $delays 0 ${name}_delay$index]
+    }
+    set gained 0
+    set count 0
+    foreach delay $delays {
+      if {$lead + $gained >= $target} break
+      set step [expr {[lindex [clock_latencies [get_pins $delay/Y] fast] 0] - [lindex [clock_latencies [get_pins $delay/A] fast] 0]}]
+      set gained [expr {$gained + $step}]
+      lappend names $delay
+      incr count
+    }
+    puts [format "Repair: %s leads by %.1f ps at FF, %d of its %d delay buffers to take out (%.1f ps)" $name $lead \
+      $count [llength $delays] $gained]
+  }
+  return $names
+}
+
+# Take a buffer out of a clock net, its loads moving to its input net
+proc remove_clock_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+set sram_delays [sram_delay_removals $sram_lead_target]
 
 # Nets over their slew limit
 proc slew_violator_nets {} {
@@ -54,6 +116,8 @@ puts "Repair: [dict size $extracted_violators] nets over their slew limit in the
 # margin, since detailed routing detours further than the global routes on some of them.
 remove_fillers
 global_route -start_incremental
+foreach name $sram_delays { remove_clock_buffer $name }
+puts "Repair: [llength $sram_delays] SRAM clock delay buffers taken out"
 estimate_parasitics -global_routing
 if {[catch {repair_design} message]} {
   puts "Repair: repair_design stopped at $message"
@@ -80,13 +144,33 @@ repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 15
 read_constraints
-detailed_placement
 
-# Drop the wires of every net on a new, resized or moved cell
+# Legalise the new and resized cells around the others
+# The cells whose footprint and place are unchanged are locked, so that no routed cell moves only to make room
+# (run s6: 2,357 cells legalised, none by more than 35.9 um).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "Repair: [llength $locked] cells locked for legalisation"
+if {[catch {detailed_placement} message]} {
+  puts "Repair: legalisation around the locked cells failed ($message), so every cell is legalised"
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Drop the wires of every net on a new, resized, moved or rewired cell
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]
+      && [dict get $connected $name] eq [connections $inst]} continue
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }

@@ -3,6 +3,7 @@ source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
 source flow/doradito_cps/nudge.tcl
+source flow/doradito_cps/wire_types.tcl
 set ::clock_tree_built 1
 load_corners repair_global
 set_propagated_clock [all_clocks]
@@ -15,9 +16,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # pins with no seed and with seed 1.
 set seed $::env(ROUTE_SEED)
 nudge_instances $::env(ROUTE_NUDGES)
+
+# Keep the clock wires as they are
+# In runs s3 and s5 the router rewrote a clock trunk net that the repair had not touched, with zero violations,
+# and left a gap in it (clk_quarter_2_out on M6, clk_tap_11_out on M7). Every clock net that keeps its wire is
+# marked fixed while the router runs, so that it routes the other nets around it, and routed again afterwards.
+set fixed_clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [set_wire_type $net FIXED]} { lappend fixed_clock_nets $net }
+}
+puts "Reroute: [llength $fixed_clock_nets] clock nets fixed"
+
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed
+foreach net $fixed_clock_nets { set_wire_type $net ROUTED }
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement
