@@ -165,16 +165,28 @@ if {[catch {detailed_placement} message]} {
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Drop the wires of every net on a new, resized, moved or rewired cell
-set touched [dict create]
+# Drop the wires of every net on a new, resized or moved cell, and of the nets that a kept cell's pin left or joined
+# A kept cell keeps the wires of its other nets: dropping every net of a cell with one new connection (a flop
+# behind a new hold buffer) left 894 of run s6's 2,117 clock nets without a wire in a first trial.
+set touched_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]
-      && [dict get $connected $name] eq [connections $inst]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  set now [connections $inst]
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    lappend touched_names {*}[dict values $now]
+    continue
   }
+  set old [dict get $connected $name]
+  foreach pin [lsort -unique [concat [dict keys $old] [dict keys $now]]] {
+    set old_net [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+    set new_net [expr {[dict exists $now $pin] ? [dict get $now $pin] : ""}]
+    if {$old_net ne $new_net} { lappend touched_names $old_net $new_net }
+  }
+}
+set touched [dict create]
+foreach name [lsort -unique $touched_names] {
+  set net [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
