@@ -159,13 +159,32 @@ Every SRAM leads its launching registers by at least 50 ps at FF (DR-7).
 The flow's report lists 227 pins over their slew limit at SS (worst 521
 ps against 320 ps), where the repair on the global routes had left none.
 
+Sign-off on the final database
+------------------------------
+
+Sign-off's groups were started on this database at the end of the run that
+made it, and only the lvs check ended before that run's session did. The
+power and ir checks ran again in the next one, in a work tree of commit
+b65cc98 (``signoff run signoff/doradito_cps.toml --only power,ir``). The
+timing, layout, drc and logic groups have not run on it.
+
+.. csv-table::
+   :header: Check, Verdict, Figure
+   :widths: 14, 14, 72
+
+   lvs, fail, "6 of 7 items; one open among 134,800 nets, in the clock trunk net ``clk_tap_11_out`` (the branch to ``clkbuf_3_0__f_clk_tap_11_out``), 356 s"
+   power, "pass but for the row", "136.2 mW at TT on the workload, every pin annotated (451 s); fails only on the pending power row, under which nothing fails any more"
+   ir, "pass but for the row", "static drop 2.64% on VDD and 2.56% on VSS against 3%, worst at the payload SRAM (99.5, 319.7 um), 864 s; fails only on the pending ir row"
+
+Power and IR drop are estimates, since the SRAMs' power is only what
+their Liberty and the specification's per-macro figure state. The open and
+the other figures of this database are traced in :doc:`s6_fixed_clock_reroute`.
+
 Not done
 --------
 
-* The causes of the final database's setup, hold and clock figures above
-  have not been traced, and no path was read. Sign-off's checks were
-  started on this database at the end of the stop, and their results are
-  not in this record.
+* Sign-off's timing, layout, drc and logic groups have not run on this
+  database.
 
 * The window grid is inferred from the four stopping pins. The router's
   own window settings were not read, and the later iterations use other

@@ -14,7 +14,9 @@ flop pin bars at a router window edge and passed on the third attempt with
 every such instance moved. Extracted, s5's final database reads setup
 -110.4 ps at SS (TNS -4.93 ns), hold -15.1 ps at FF and 434.7 ps at the
 latest `clk` register, all worse than before the repair, and 227 pins over
-their slew limit (runs/s5_repair_retry.rst). Sign-off has not yet judged it. The only whole sign-off run, on the
+their slew limit (runs/s5_repair_retry.rst). Sign-off's power and ir checks
+pass on it (2.64% drop on VDD), and its lvs check finds one open, in a
+clock trunk net that the repair stage's router rewrote (runs/s6_fixed_clock_reroute.rst). The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
 checks, the electrical limits, the IR drop, the workload goal and the RTL
 match. The hand-off views of the earlier run s3 were built in run v2 and
@@ -61,7 +63,8 @@ on the kit's typical-only SRAM views are estimates.
 | Outline | 1.4 times as tall as wide, 53% utilization | fixed at 239.760 x 334.800 um (1.396) at RTL freeze; s1 was 238.464 x 334.800 um, 52.85% at the floorplan | cf50604; s1, d86cb04 |
 | Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan, and every pin of the s1 abstract on its edge (view read-back) | CI, 6d44e1a; s1, d86cb04 |
 | Layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline) | s1, d86cb04 |
-| Static IR drop | at most 3% per rail | 4.82% on VDD, 4.67% on VSS with the first grid (missed, estimate); the denser grid of s2 is estimated at 2.4% and not yet judged | s1, d86cb04; g1 |
+| Static IR drop | at most 3% per rail | 2.64% on VDD, 2.56% on VSS with the denser grid, worst at the payload SRAM (sign-off ir check on the final database; estimate, since the SRAM power is the specification's per-macro figure); 4.82% and 4.67% with the first grid of s1 | s5, flow b65cc98 |
+| Power | reported | 136.2 mW at TT on the workload, every pin annotated (sign-off power check; estimate) | s5, flow b65cc98 |
 | Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,356 cells at synthesis, 121,021 placed, 129,327 after the tree and repair on the global routes | s3, RTL de5a4ee |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the fixed outline; the read-back fails, since every flat timing step stops at an open in the clock trunk net `clk_quarter_2_out`, while the abstract, the four timing models, the GDS and the power netlist read back; with the new early timing models every sampled arc is within 0.6 ps of flat timing measured in a separate session (the late models alone stated the earliest clock to output 9.7 to 20.6 ps late, 202.6 ps on `hbm_evict_data[0]`) | v2 on s3, flow 3d12186 |
 | Hand-off views of an earlier layout | as above | built and read back in full; flat timing of the views equals sign-off (-444.2 ps setup, -266.0 ps hold at SS) | v1 on s1, flow 1f509a9 |
@@ -70,8 +73,9 @@ on the kit's typical-only SRAM views are estimates.
 
 Closed: the function in every bench run (including the latency, stall and
 reset runs), the one-cycle tag to ready bit, coverage, the Vt mix, the pin
-edges and layers, the size (derived by unit in doc/spec.rst, Core area), and
-the read-back of every hand-off view of s1.
+edges and layers, the size (derived by unit in doc/spec.rst, Core area),
+the static IR drop of the denser grid (sign-off ir on s5's final database,
+an estimate), and the read-back of every hand-off view of s1.
 
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
@@ -86,7 +90,6 @@ figure:
 - the sign-off rtl check on a layout: the synthesized netlist of the RTL
   after run r1 passes it (2 of 69,540 points on random cycles), but no
   layout of that RTL has been checked (runs/r1_constant_registers.rst);
-- the static IR drop of the denser grid, not yet judged;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - an open on the clock trunk net `clk_quarter_2_out` in s3's final
   database, between the branch buffer and the tap buffer `clk_tap_9`, which
