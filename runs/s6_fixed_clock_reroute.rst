@@ -1,0 +1,122 @@
+Repair with the clock wires held, s6
+=====================================
+
+Run s6 repeats the repair stage and its detailed routing on run s5's routed
+database, with the flow of commit 17ea370, to find out whether the damage
+that s5's repair did to the clock tree, the worst slack and hold, and the
+open in a clock trunk net came from the router rewriting nets that the
+repair never touched.
+
+What s5's repair did to the clock
+---------------------------------
+
+Run s5's final database reads the latest ``clk`` register at 434.7 ps at SS,
+against 395.4 ps on the routed database before the repair
+(:doc:`s5_repair_retry`). A session with the SS views alone and each
+database's own extracted parasitics gives the arrival at every one of the
+21,295 ``clk`` register clock pins. Every one of them arrives later on the
+final database, by 6.8 to 39.8 ps (19.2 ps on average), and the trunk shows
+where:
+
+.. csv-table::
+   :header: "Pin (SS, func)", "Routed (ps)", "Final (ps)", "Later by (ps)"
+   :widths: 34, 14, 14, 14
+
+   clk_spine0/A, 19.7, 23.8, 4.1
+   clk_spine1/Y, 130.1, 135.3, 5.2
+   clk_quarter_0/Y, 193.2, 202.2, 9.0
+   clk_quarter_2/Y, 207.8, 229.4, 21.6
+   clk_tap_2/Y, 279.3, 308.2, 28.9
+   clk_tap_3/Y, 277.7, 311.9, 34.3
+   clk_tap_11/Y, 248.0, 271.4, 23.4
+
+None of these buffers moved or changed. Yet 599 of the 2,117 clock nets
+have another wire in the repaired database than in the routed one. The
+repair stage itself dropped 36 of them. Its routing stage dropped the wires
+of 460 more, the leaf nets of the 558 flops that it moved off router window
+edges before routing (:doc:`s5_repair_retry`), and routed them again. The
+other 103 were rewritten by the detailed router without any change on their
+pins, the trunk net ``clk_quarter_0_out`` among them (263.4 um of wire
+before, 277.3 um after). The router rips up and routes again the nets
+around each violation it works on, clock nets included, and has no timing
+view of what it rewrites.
+
+The worst setup path of the final database (-110.4 ps, into bank 4's
+``captured_word[61]`` from ``skid_full``) reads -58.4 ps on the routed
+database: its launching clock arrives 37.8 ps later (``clk_tap_3/Y`` 90.1 to
+117.0 ps), the data 32.6 ps later, the capturing clock 17.5 ps later. The
+worst hold misses at SS (-30.7 ps) are bank read data into
+``captured_word``, whose clock came later while the SRAM clock stayed put.
+
+The open in ``clk_tap_11_out``
+------------------------------
+
+Sign-off's lvs check on s5's final database, started at the end of the last
+run and read in this one, finds one open among 134,800 nets::
+
+   FAIL  lvs          6 of 7 items passed, 356 s
+           fail opens: 1 of 134800 nets open: clk_tap_11_out (clkbuf_3_0__f_clk_tap_11_out/A on M1 at 63.648 263.754 um does not reach clk_tap_11/Y)
+
+The DEF of the final database shows the branch to
+``clkbuf_3_0__f_clk_tap_11_out`` climbing from its pin to M6 and through a
+via to M7 at (63.696, 266.128) um, where the M7 wire has no length, while
+the trunk's M7 wire that it should meet starts at (63.696, 269.456) um. The
+routed and the repaired-but-not-yet-routed databases have that branch on
+another path. The open on ``clk_quarter_2_out`` in s3's final database
+(:doc:`v2_views_s3`) arose the same way. The router reported no violation
+either time, since it checks no connectivity.
+
+Changes
+-------
+
+* While the repair stage's detailed router runs, every clock net that keeps
+  its wire is held fixed (``flow/doradito_cps/wire_types.tcl``, commit
+  17ea370). The router treats a net whose wire starts with a FIXED path as
+  fixed (OpenROAD detailed router, ``io::Parser::setNets``) and neither rips
+  it up nor writes it back, so it routes the changed nets around the tree.
+  Each wire is encoded again with the same shapes and only the wire type
+  changed, and routed again after the router ends; on s5's repaired database,
+  a round trip of every tenth of its 124,304 wired nets gives back the same
+  encoding for all 12,430. Clock nets whose wires the stage dropped (leaf nets
+  of flops moved off a window edge) are routed as before.
+* An instance near a router window edge whose nets all keep their wires is
+  held in place with those nets fixed, in place of being moved (commit
+  ddb7ac8). All four pins that stopped s5's routing attempts were on nets
+  that still had their wires and that the router had ripped up, and a fixed
+  net is neither ripped up nor routed. Instances with a net to route move as
+  before, as do those that stop an attempt.
+* The repair stage locks every cell whose footprint and place did not change
+  while it legalises, so that only new and resized cells move (commit
+  17ea370). It also drops the wires of the nets that a kept cell's pin left
+  or joined (a pin swap, the loads of a removed buffer), which a comparison
+  of footprints alone missed. A first trial dropped every net of such a cell
+  and so took the clock net off each flop behind a new hold buffer: 894 clock
+  nets had no wire after it, against 36 in s5. Commit ddb7ac8 drops only the
+  nets whose pins changed, and the trial's databases were thrown away.
+* The repair stage takes out SRAM clock delay buffers where the extracted
+  lead at FF falls short of 60 ps (see below).
+
+SRAM clock delay on the extracted routes
+----------------------------------------
+
+The clock stage of commit 7311b81 puts delay buffers in front of an SRAM
+clock that leads its launching registers by more than 100 ps at FF on the
+placement estimates. In the release run (c10g, :doc:`c10_sram_clock_delay`)
+bank 0 then led by 2.5 ps at FF on the global routes, since those estimates
+put the registers later than the routes do. The repair stage now measures
+each SRAM's lead on the extracted routes and takes out the delay buffers
+nearest the SRAM until their delays at FF make up the shortfall to 60 ps.
+Tried in a session of its own on the release run's global routes (with
+their estimates in place of extraction), it plans to take out five of bank
+0's eight delay buffers, ``u_macro_delay7`` down to ``u_macro_delay3``, for
+62.4 ps at FF. The count in that session's message read 0, through a
+bracket in the name used as a pattern, and is counted directly since. The same session finds the payload SRAM at 46.3 ps and bank 1 at 51.0 ps
+there, with no delay buffer to take out. s5's clock stage predates the delay
+buffers, so s6 exercises only the measurement.
+
+Repair stage of s6
+------------------
+
+The second trial ran the repair stage of commit ddb7ac8 on s5's routed
+database; its result and the detailed routing follow in the next sections
+once they have run.
