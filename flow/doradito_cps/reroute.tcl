@@ -17,56 +17,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set seed $::env(ROUTE_SEED)
 set block [ord::get_db_block]
 
-# Hold the routed nets at window edges, and move the instances whose unrouted nets reach one
-# All four pins that stopped run s5's attempts were on nets that still had their wires, which the router had
-# ripped up. A fixed net is neither ripped up nor routed, so an instance near a window edge whose nets all keep
-# their wires stays in place with those nets fixed. The others, and the instances of pins that stopped an earlier
-# attempt, move as the route stage's do. In s5, moving all 558 instances dropped the wires of 460 clock leaf nets.
-set fixed_nets {}
-set held {}
-set grid [[$block getGCellGrid] getGridX]
-set gcell [expr {[lindex $grid 1] - [lindex $grid 0]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {![near_window_edge $inst 0 [expr {7 * $gcell}] [expr {[lindex $grid 0] + 2 * $gcell}] 20]} continue
-  set nets {}
-  set unrouted 0
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    lappend nets $net
-    if {[$net getWire] eq "NULL"} { set unrouted 1 }
-  }
-  if {$unrouted} continue
-  foreach net $nets {
-    if {[set_wire_type $net FIXED]} { lappend fixed_nets $net }
-  }
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-puts "Reroute: [llength $held] instances near a window edge held in place, [llength $fixed_nets] nets fixed"
+# Move the instances whose pins could stop the router off the window edges
+# Holding such an instance in place with all its nets fixed, in place of moving it, did not help: in run s6 the
+# router stopped on DRT-1231 at the D pin of a held flop.
 nudge_instances $::env(ROUTE_NUDGES)
-foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Keep the clock wires as they are
 # In runs s3 and s5 the router rewrote a clock trunk net that the repair had not touched, with zero violations,
 # and left a gap in it (clk_quarter_2_out on M6, clk_tap_11_out on M7). Every clock net that keeps its wire is
 # fixed while the router runs, so that it routes the other nets around the tree.
-set clock_nets 0
+set fixed_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [set_wire_type $net FIXED]} {
-    lappend fixed_nets $net
-    incr clock_nets
-  }
+  if {[$net getSigType] eq "CLOCK" && [set_wire_type $net FIXED]} { lappend fixed_nets $net }
 }
-puts "Reroute: $clock_nets clock nets fixed"
+puts "Reroute: [llength $fixed_nets] clock nets fixed"
 
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed
-foreach net [lsort -unique $fixed_nets] {
-  if {[$net getWire] ne "NULL"} { set_wire_type $net ROUTED }
-}
+foreach net $fixed_nets { set_wire_type $net ROUTED }
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement
