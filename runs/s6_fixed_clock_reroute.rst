@@ -79,12 +79,21 @@ Changes
   a round trip of every tenth of its 124,304 wired nets gives back the same
   encoding for all 12,430. Clock nets whose wires the stage dropped (leaf nets
   of flops moved off a window edge) are routed as before.
-* An instance near a router window edge whose nets all keep their wires is
-  held in place with those nets fixed, in place of being moved (commit
-  ddb7ac8). All four pins that stopped s5's routing attempts were on nets
-  that still had their wires and that the router had ripped up, and a fixed
-  net is neither ripped up nor routed. Instances with a net to route move as
-  before, as do those that stop an attempt.
+* Tried and taken back: an instance near a router window edge whose nets
+  all kept their wires was held in place with those nets fixed, in place of
+  being moved (commit ddb7ac8), since all four pins that stopped s5's
+  routing attempts were on nets that still had their wires. On s6 that held
+  543 instances (2,706 nets fixed) and moved 66, where s5 moved 558. The
+  first attempt passed iteration 0 with 28,162 violations and iteration 1
+  with 2,841, and stopped in the next on the same pin as s5's first::
+
+     [ERROR DRT-1231] Pin u_datapath.g_bank\[1\].u_bank.captured_word\[65\]$_DFF_P_/D does not have access point
+
+  That flop was one of the held ones, so a fixed net does not spare its pins
+  the router's access check. The second attempt then stopped at once, since
+  the held flop could not be moved while locked (ODB-0359). Commit 09600d2
+  moves every such instance again, as s5's third attempt did, and keeps only
+  the clock nets fixed.
 * The repair stage locks every cell whose footprint and place did not change
   while it legalises, so that only new and resized cells move (commit
   17ea370). It also drops the wires of the nets that a kept cell's pin left
@@ -118,5 +127,26 @@ Repair stage of s6
 ------------------
 
 The second trial ran the repair stage of commit ddb7ac8 on s5's routed
-database; its result and the detailed routing follow in the next sections
-once they have run.
+database (make at 8 threads, 1,625 s for the stage with 93 s of extraction,
+against 8,578 s for s5's). The repair's own figures equal s5's to the
+digit, as they should on the same database: setup -97.9 ps to -4.1 ps
+(151 cells resized, 24 buffers, 5 pin swaps), 632 hold buffers for 1,686
+endpoints at FF. What changed is what it hands to the router::
+
+   Repair: 129563 cells locked for legalisation
+   Repair: 4422 nets to route again
+
+.. csv-table::
+   :header: Repair stage on s5's routed database, s5 (second start), s6
+   :widths: 50, 18, 18
+
+   Cells legalised, all, "2,357 (at most 35.9 um)"
+   Nets to route again, "9,761", "4,422"
+   Clock nets without a wire after the stage, 36, 0
+   "Stage time, extraction included", "8,578 s", "1,625 s"
+
+About 1 h 30 min of s5's stage went into ``global_route -end_incremental``.
+The first trial, with the cells locked as well but 10,059 nets to route
+again, took 1,610 s, so the lock and not the number of nets made the
+difference. Why cells shifted by the free legalisation slowed the global
+router down was not traced, and the step's own time was not logged.
