@@ -150,3 +150,23 @@ The first trial, with the cells locked as well but 10,059 nets to route
 again, took 1,610 s, so the lock and not the number of nets made the
 difference. Why cells shifted by the free legalisation slowed the global
 router down was not traced, and the step's own time was not logged.
+
+Detailed routing of s6
+----------------------
+
+The routing stage of commit 09600d2 (every instance within 20 nm of a
+window edge moved, then every clock net that keeps its wire fixed) moved
+555 of 616 such instances and fixed 1,654 clock nets. Its first attempt
+(seed 1) started from 40,510 violations, came to 4,426 after the first
+iteration, and stopped in the next::
+
+   [ERROR DRT-1231] Pin u_datapath.g_bank\[3\].u_bank.skid_word\[187\]$_DFF_P_/D does not have access point
+
+That flop's D bar spans x = 84.902 to 85.054 um, across the window edge at
+84.930 um, 28 nm on one side: outside the 20 nm that the scan looks for. The
+stage's second attempt (seed 2, that flop moved as well) went on. The stage
+now moves the instances within 40 nm of an edge first (commit 8b2a308):
+1,202 on s6's repaired database, of which 1,081 find a free site. An attempt
+after a stop reads the stage's script again, so a third attempt of s6 would
+run with that scan.
+
