@@ -199,8 +199,9 @@ of which 54 mW are the SRAMs at the specification's 6 mW per slot bank and
 3 mW per smaller macro. The figure is an estimate, since the SRAMs have no
 power model of their own. The static drop on that layout was 4.82% on VDD
 and 4.67% on VSS against 3%, worst at the payload SRAM on the north edge,
-with the first grid. The denser grid of the frozen flow is estimated at 2.4%
-(run g1) and not yet judged.
+with the first grid. On run s5's final database, with the denser grid of the
+current flow and the current RTL, sign-off reads 136.2 mW and a static drop
+of 2.64% on VDD and 2.56% on VSS, again worst at the payload SRAM.
 
 .. csv-table::
    :header: Figure, Value, Run
@@ -208,8 +209,9 @@ with the first grid. The denser grid of the frozen flow is estimated at 2.4%
 
    Power on the workload, 134.75 mW (estimate), "s1, sign-off power"
    Static drop VDD / VSS, 4.82% / 4.67% (estimate), "s1, sign-off ir"
-   Static drop with the current grid, 2.4% (estimate), g1
-   Power and drop of the frozen RTL, *release run*, 
+   Power on the workload, current RTL, 136.2 mW (estimate), "s5 final database, sign-off power"
+   Static drop VDD / VSS, current grid, 2.64% / 2.56% (estimate), "s5 final database, sign-off ir"
+   Power and drop of the whole run, *release run*, 
 
 Every flop is LVT, and SLVT serves the clock buffers and the data paths that
 need it. At most 25% of the cells may be SLVT.
@@ -313,6 +315,14 @@ stage have no such net, so the open arose after routing, in the repair stage,
 which routed 3,050 nets again, or in the final stage. Every other loaded net
 of the final SPEF is connected. The router counts spacing and width faults,
 not opens, and no layout of s3 has been through the sign-off LVS check.
+
+Run s5's final database has an open of the same kind, found by sign-off's lvs
+check: a branch of the trunk net ``clk_tap_11_out`` ends in an M7 via with no
+M7 wire to the trunk. The detailed router of the repair stage rewrote that
+net, and 102 other clock nets, although nothing on their pins had changed
+(runs/s6_fixed_clock_reroute.rst). That router now holds every clock net that
+keeps its wire fixed while it runs (commit 17ea370), so that it routes the
+changed nets around the tree.
 
 Timing tools still time the branch, so the flow's reports and the figures on
 this page that involve the registers below ``clk_tap_9`` are not those of a
@@ -448,8 +458,10 @@ integration are:
 * The ``clk`` insertion delay is over its 350 ps cap (437 ps at the latest
   register at SS in s3), and the skew at the port registers was 156 ps
   against 50 ps in s1 and has not been measured since.
-* The static drop is 4.82% against 3% in s1, and the denser grid is not yet
-  judged.
+* The static drop of the denser grid is 2.64% on VDD and 2.56% on VSS
+  against 3% on s5's final database (sign-off ir check), an estimate, since
+  the SRAMs' power is the specification's per-macro figure; s1's first grid
+  dropped 4.82%.
 * Hold in shift mode misses by 4.2 ps at FF in s3.
 * The timing models list ``VDD`` and ``VSS`` as input pins, and their
   ``min_clock_tree_path`` and ``max_clock_tree_path`` do not bound the flat
