@@ -101,9 +101,40 @@ instead (hold slack +9.2 ps there). In all, 4,247 hold buffers were
 inserted up to the global routes, against 5,529 in the clock stage alone
 before the change, whose global routes were not run.
 
+Detailed routing, stopped
+-------------------------
+
+The release run's routing stage (``make route`` in the clone, flow of commit
+ab9e0ad, 8 threads) moved 566 of 617 instances off router window edges and
+routed in detail. It came down as s5's did for ten iterations and then
+stalled, while each iteration took 17 to 20 minutes:
+
+.. csv-table::
+   :header: Iteration, 0, 3, 6, 9, 12, 13, 14, 15, 16, 17, 18, 19
+   :widths: 16, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7
+
+   Release run, "61,065", "3,661", 550, 268, 205, 187, 175, 173, 173, 173, 163, 163
+   s5, "61,051", "3,215", 194, 63, 22, 1, 1, 1, 0, , ,
+
+The stage was stopped by hand in iteration 20, after 3 h 50 min, since it no
+longer converged and no database of it could be finished in the session. At
+iteration 10, 187 of its 226 markers lay in one patch of about 10 x 20 um (x
+65 to 75 um, y 225 to 245 um): metal spacing on M1 to M3, shorts and
+end-of-line keep-outs on M2 to M5. That patch holds 934 cells at about 49% of
+its area in s5 and in this run alike, so the placement there did not change.
+The global routes ended with no overflow. The congestion report that the
+global router wrote before its extra iterations removed the overflow lists
+12 gcells over by one or two tracks, 10 of them on the trunk net
+``clk_spine1_out``: three at x 61 to 71 um, y 254 um, just north of the
+patch, and seven at x 113 to 121 um, y 250 to 254 um. Whether the trunk's
+wires, placed by the clock stage of commit 894c30d and not as in s5, crowd
+the patch was not traced.
+
 Not done
 --------
 
+* The release run's detailed routing did not converge (above); its cause
+  was not traced past the patch and the overflow beside it.
 * The ceiling of 100 ps is set at the clock stage's estimates, which the
   global routes move by about 90 ps for bank 0, and extraction moves the
   register latencies back by about 50 ps (s5: 249.2 ps mean at FF
