@@ -37,6 +37,8 @@ until the stage that measures them has run.
    c8, :doc:`s5_trunk_centres`, "clock tree on s3's placement (trial, tree only)", , , , , , , 
    s5, :doc:`s5_trunk_centres`, "detailed route, extracted; repair stage stopped in detailed routing (DRT-1231)", -97.9, -11.95, "-4.6 (SS), -18.9 (FF)", 0, 0 (router), "129,606", "19,047"
    s5r, :doc:`s5_repair_retry`, "final database, extracted after the second repair stage (third routing attempt)", -110.4, -4.93, "-30.7 (SS), -15.1 (FF)", 0, 0 (router), "1,144,566 with fillers", 
+   s6, :doc:`s6_fixed_clock_reroute`, "final database, extracted, after the repair with the clock wires held (on s5's routed database)", -88.8, -2.76, "-8.0 (SS), -16.8 (FF)", 0, 2 (router), "1,144,557 with fillers", 
    c9, :doc:`s5_trunk_centres`, "clock tree on s5's placement (trial, tree only)", , , , , , , 
    c10, :doc:`c10_sram_clock_delay`, "clock tree (release run, fresh clone of 7311b81)", -116.8, -12.51, +1.4 (FF), , , "127,212", "18,872"
    c10g, :doc:`c10_sram_clock_delay`, "global route after repair (release run, e68821b)", -16.1, -0.10, -1.2 (FF), 0, , "127,551", "18,898"
+   c10r, :doc:`c10_sram_clock_delay`, "detailed route (release run, ab9e0ad), stopped by hand in iteration 20", , , , , 163 (router), , 

@@ -176,6 +176,22 @@ timing, layout, drc and logic groups have not run on it.
    power, "pass but for the row", "136.2 mW at TT on the workload, every pin annotated (451 s); fails only on the pending power row, under which nothing fails any more"
    ir, "pass but for the row", "static drop 2.64% on VDD and 2.56% on VSS against 3%, worst at the payload SRAM (99.5, 319.7 um), 864 s; fails only on the pending ir row"
 
+Sign-off's timing group ran in the same later session (``--only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``).
+Its first four checks to end agree with the flow's report:
+
+.. csv-table::
+   :header: Check, Verdict, Figure
+   :widths: 14, 14, 72
+
+   corners, pass, 11 of 11
+   parasitics, fail, "one of 134,675 loaded nets has partial parasitics at every corner: ``clk_tap_11_out``, the open above"
+   slack, "open (listed)", "setup -110.4 ps at SS in func (319 endpoints, 4.93 ns); hold -30.7 ps at SS (205 endpoints, bank 5 read data into ``captured_word``) and -15.1 ps at FF (86 endpoints); 29 of 36 items"
+   electrical, "open (listed)", "227 pins over their slew limit at SS, 106 at TT, 109 at FF in each mode, worst 0.521 ns against 0.32 ns"
+
+The clocks, sdc, constrained and exceptions checks had not ended when this
+record was written.
+
 Power and IR drop are estimates, since the SRAMs' power is only what
 their Liberty and the specification's per-macro figure state. The open and
 the other figures of this database are traced in :doc:`s6_fixed_clock_reroute`.
@@ -183,8 +199,8 @@ the other figures of this database are traced in :doc:`s6_fixed_clock_reroute`.
 Not done
 --------
 
-* Sign-off's timing, layout, drc and logic groups have not run on this
-  database.
+* Sign-off's layout, drc and logic groups have not run on this database,
+  and its timing group only in part (above).
 
 * The window grid is inferred from the four stopping pins. The router's
   own window settings were not read, and the later iterations use other

@@ -164,9 +164,59 @@ iteration, and stopped in the next::
 
 That flop's D bar spans x = 84.902 to 85.054 um, across the window edge at
 84.930 um, 28 nm on one side: outside the 20 nm that the scan looks for. The
-stage's second attempt (seed 2, that flop moved as well) went on. The stage
-now moves the instances within 40 nm of an edge first (commit 8b2a308):
-1,202 on s6's repaired database, of which 1,081 find a free site. An attempt
-after a stop reads the stage's script again, so a third attempt of s6 would
+stage now moves the instances within 40 nm of an edge first (commit 8b2a308):
+1,202 on s6's repaired database, of which 1,081 find a free site. s6 did not
 run with that scan.
+
+The second attempt (seed 2, that flop moved as well, 556 instances moved,
+1,653 clock nets fixed) passed the iteration where the first had stopped and
+came down to 2 violations after its eleventh iteration::
+
+   [INFO DRT-0199]   Number of violations = 40527.
+   [INFO DRT-0199]   Number of violations = 4450.
+   [INFO DRT-0199]   Number of violations = 2471.
+   ...
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 2.
+
+Those two held to the router's last iteration. Both are M2 spacing between
+an input pin of bank 5's SRAM and the repaired net ``net42463``, at x =
+147.94 um and y = 154.16 and 159.56 um, so the routed database carries two
+router violations. The stage took 5,676 s for both attempts. It saved
+``repair.odb`` and then exited with an error (``can't read "moved"``): the
+40 nm scan had been written into its script while the attempt ran, and the
+error names a variable that only the new text has, so OpenROAD went on
+reading the edited file past the end of the text it had started with.
+Nothing was run on the database after the save, and the final stage ran on
+it with make told to take it as built.
+
+Final database of s6
+--------------------
+
+The final stage (flow of commit 09600d2 in the s6 work tree, 447 s for the
+functional session) extracted the routed database. The flow's final report
+against s5's, both from the same routed database of s5 (func mode):
+
+.. csv-table::
+   :header: "func mode", "s5 routed, before repair", "s5 final", "s6 final"
+   :widths: 40, 20, 20, 20
+
+   "Setup at SS (ps)", -97.9, -110.4, -88.8
+   "Setup TNS at SS (ns)", -11.95, -4.93, -2.76
+   "Hold at SS / FF (ps)", -4.6 / -18.9, -30.7 / -15.1, -8.0 / -16.8
+   "clk at SS: earliest / mean / latest (ps)", 287.2 / 344.5 / 395.4, 298.8 / 363.7 / 434.7, 292.1 / 350.9 / 406.5
+   "clk at FF: latest (ps)", 289.7, 323.3, 299.8
+   "axi_clk at SS: latest (ps)", 345.0, 356.3, 353.8
+   "SRAM leads at FF (ps)", , 56.6 to 113.0, 56.4 to 115.4
+   "Pins over their slew limit at SS", , 227, 188
+   Router violations, 0, 0, 2
+
+Holding the clock wires took back 28 of the 39 ps that s5's repair had added
+at the latest ``clk`` register, and the worst setup slack is now better than
+before the repair. The 11.1 ps still added there were not traced; the
+leaf nets that the moves off window edges drop and route again (about 460)
+and the coupling of the new wires are the candidates. The hold misses left
+are one scan input (bank 5's ``write_data[4]`` SI, -8.0 ps at SS and
+-16.8 ps at FF) and one more at FF (-3.3 ps); the worst setup endpoints are
+the dependency engine's ``grant_q`` registers (-88.8 ps).
 
