@@ -6,17 +6,20 @@ core clock at the SS corner. **It is not signed off.** Run s5 builds the
 current RTL through detailed routing with no router violation, and sign-off's
 routing check passes on its routed database. Extracted there, setup reads
 -97.9 ps at SS before the repair stage and the clock insertion delay of
-`clk` reaches 395 ps at the latest register against 350 ps. The repair
-stage of s5 stopped in detailed routing on a pin with no access point
-(DRT-1231). Started again, it repaired setup to -4.1 ps on its own estimate,
-and its detailed routing, now a stage of its own, stopped twice more on
-flop pin bars at a router window edge and passed on the third attempt with
-every such instance moved. Extracted, s5's final database reads setup
--110.4 ps at SS (TNS -4.93 ns), hold -15.1 ps at FF and 434.7 ps at the
-latest `clk` register, all worse than before the repair, and 227 pins over
-their slew limit (runs/s5_repair_retry.rst). Sign-off's power and ir checks
-pass on it (2.64% drop on VDD), and its lvs check finds one open, in a
-clock trunk net that the repair stage's router rewrote (runs/s6_fixed_clock_reroute.rst). The only whole sign-off run, on the
+`clk` reaches 395 ps at the latest register against 350 ps. s5's repair
+stage made the clock and the worst slack worse once its changed nets were
+routed (final database: setup -110.4 ps at SS, 434.7 ps at the latest `clk`
+register), and its router left an open in a clock trunk net that sign-off's
+lvs check finds (runs/s5_repair_retry.rst). Run s6 repeats the repair on the
+same routed database with the clock wires held fixed while the router runs
+and only new and resized cells legalised: extracted, its final database
+reads setup -88.8 ps at SS (TNS -2.76 ns), hold -8.0 ps at SS and -16.8 ps
+at FF, and 406.5 ps at the latest `clk` register, with two router
+violations left at bank 5's SRAM pins (runs/s6_fixed_clock_reroute.rst).
+Sign-off's power and ir checks pass on s5's final database (2.64% drop on
+VDD). The release run, from a fresh clone, reached the global routes, and
+its detailed routing stalled at 163 violations and was stopped
+(runs/c10_sram_clock_delay.rst). The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
 checks, the electrical limits, the IR drop, the workload goal and the RTL
 match. The hand-off views of the earlier run s3 were built in run v2 and
@@ -51,9 +54,9 @@ on the kit's typical-only SRAM views are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL after the repair stage on its routed database, extracted (flow's final report): setup -34.5 ps at SS (TNS -1.06 ns), hold -14.8 ps at SS and -9.8 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the routed database: clk 345 ps mean, 395 ps at the latest register (missed); axi_clk 339 ps mean, 345 ps latest (met); s3's final database read 437 ps latest | s5, RTL de5a4ee |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the routed database: clk 345 ps mean, 395 ps at the latest register (missed); axi_clk 339 ps mean, 345 ps latest (met); after the repair stage s5's final database read 434.7 ps latest and s6's, with the clock wires held, 406.5 ps (flow's final report) | s5, s6, RTL de5a4ee |
 | Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 68.4 to 113.5 ps on all ten macros, extracted on the final database | s3, RTL de5a4ee |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 56.4 to 115.4 ps on all ten macros, extracted on the final database | s6, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
@@ -91,9 +94,14 @@ figure:
   after run r1 passes it (2 of 69,540 points on random cycles), but no
   layout of that RTL has been checked (runs/r1_constant_registers.rst);
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
-- an open on the clock trunk net `clk_quarter_2_out` in s3's final
-  database, between the branch buffer and the tap buffer `clk_tap_9`, which
-  arose after routing and fails the views' read-back (runs/v2_views_s3.rst);
+- opens in clock trunk nets that the repair stage's router rewrote:
+  `clk_quarter_2_out` in s3's final database, which fails the views'
+  read-back (runs/v2_views_s3.rst), and `clk_tap_11_out` in s5's; that
+  router now holds the clock wires fixed (s6), and no sign-off lvs check
+  has yet run on a database routed that way;
+- two router violations in s6's final database (M2 spacing at bank 5's SRAM
+  pins), and the release run's detailed routing, which stalled at 163
+  violations in one 10 x 20 um patch;
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree: 5,922 in s3 and 6,258 in s5, and 3,922
   in the release run's clock stage (run c10) once bank 0's SRAM clock no
@@ -101,7 +109,9 @@ figure:
   quarter on input ports (runs/c10_sram_clock_delay.rst);
 - bank 0's SRAM clock lead in the release run: 2.5 ps at FF on the global
   routes against DR-7's 50 ps, since the delay that c10 adds is set at the
-  clock stage's estimates;
+  clock stage's estimates; the repair stage now takes delay buffers out on
+  the extracted lead (commit 17ea370), which no routed database has
+  exercised yet;
 - a whole sign-off run of the current RTL, and hand-off views that read back
   on it in full;
 - commands in flight (run w2), held on a branch since they gain only about
