@@ -220,3 +220,40 @@ are one scan input (bank 5's ``write_data[4]`` SI, -8.0 ps at SS and
 -16.8 ps at FF) and one more at FF (-3.3 ps); the worst setup endpoints are
 the dependency engine's ``grant_q`` registers (-88.8 ps).
 
+Sign-off's lvs check on the final database (``signoff run
+signoff/doradito_cps.toml --only lvs`` in the s6 work tree) finds no open,
+and two shorts, each between a signal net and a clock net that the router
+held fixed::
+
+   FAIL  lvs          6 of 7 items passed, 312 s
+           fail shorts: 2 shorts: _104780_ to clk_quarter_2_out, clknet_leaf_15_clk_tap_10_out_regs to net34159
+
+The router reported neither; its two violations are elsewhere. The router
+counts only violations that it could mend by moving a routed shape, and a
+fixed wire is not one. The likely cause, not yet traced on the layout, is
+an instance that the routing stage moved off a window edge onto a fixed
+clock wire's via or pin-level shape, since the moves do not look at the
+wires above the new site. Until that is settled, holding the clock wires
+fixed trades the router's opens for shorts that only sign-off sees.
+
+.. image:: runs_s6_final.png
+   :width: 320
+   :alt: Final layout of run s6
+
+.. image:: runs_s6_clock.png
+   :width: 320
+   :alt: Clock nets of run s6's final database
+
+Not done
+--------
+
+* The two shorts above: where they lie, and whether a moved instance made
+  them, was not traced. A move that avoids fixed wires, or routing again the
+  clock nets beside each moved instance, are the next things to try.
+* The two router violations at bank 5's SRAM pins were not mended.
+* Sign-off's routing, timing, power and ir checks were started on s6's final
+  database at the end of the run and are not in this record.
+* The SRAM delay-buffer step has only measured leads; no routed database
+  with delay buffers has been through it.
+* The 40 nm scan of commit 8b2a308 has not run in a routing stage.
+
