@@ -228,9 +228,8 @@ held fixed::
    FAIL  lvs          6 of 7 items passed, 312 s
            fail shorts: 2 shorts: _104780_ to clk_quarter_2_out, clknet_leaf_15_clk_tap_10_out_regs to net34159
 
-The router reported neither; its two violations are elsewhere. The router
-counts only violations that it could mend by moving a routed shape, and a
-fixed wire is not one. The likely cause, not yet traced on the layout, is
+The router reported neither; its two violations are elsewhere. Why it did
+not was not traced. The likely cause, not yet traced on the layout either, is
 an instance that the routing stage moved off a window edge onto a fixed
 clock wire's via or pin-level shape, since the moves do not look at the
 wires above the new site. Until that is settled, holding the clock wires

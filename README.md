@@ -15,7 +15,8 @@ same routed database with the clock wires held fixed while the router runs
 and only new and resized cells legalised: extracted, its final database
 reads setup -88.8 ps at SS (TNS -2.76 ns), hold -8.0 ps at SS and -16.8 ps
 at FF, and 406.5 ps at the latest `clk` register, with two router
-violations left at bank 5's SRAM pins (runs/s6_fixed_clock_reroute.rst).
+violations left at bank 5's SRAM pins and two shorts that sign-off's lvs
+check finds against held clock nets (runs/s6_fixed_clock_reroute.rst).
 Sign-off's power and ir checks pass on s5's final database (2.64% drop on
 VDD). The release run, from a fresh clone, reached the global routes, and
 its detailed routing stalled at 163 violations and was stopped
@@ -97,8 +98,9 @@ figure:
 - opens in clock trunk nets that the repair stage's router rewrote:
   `clk_quarter_2_out` in s3's final database, which fails the views'
   read-back (runs/v2_views_s3.rst), and `clk_tap_11_out` in s5's; that
-  router now holds the clock wires fixed (s6), and no sign-off lvs check
-  has yet run on a database routed that way;
+  router now holds the clock wires fixed, and on s6's final database
+  sign-off's lvs check finds no open but two shorts between signal nets
+  and held clock nets, which the router did not report;
 - two router violations in s6's final database (M2 spacing at bank 5's SRAM
   pins), and the release run's detailed routing, which stalled at 163
   violations in one 10 x 20 um patch;
