@@ -85,16 +85,15 @@ proc move_instance {inst steps index_name window first_edge limit} {
 # The router stops with DRT-1231 when none of a pin's access points lies inside the window of one of its workers.
 # In run s5 all four stopping pins were flop pin bars that reached 2 to 11 nm across an edge of the third
 # iteration's windows (7 global routing cells, edges 2 cells past each multiple of 7), so every instance with a
-# pin shape on M2 less than 20 nm across such an edge moves by up to four sites first. The instances of pins that
-# stopped an earlier attempt, listed in the file, move as well.
-proc nudge_instances {file} {
+# pin shape on M2 less than the limit across such an edge moves by up to four sites first. The instances of pins
+# that stopped an earlier attempt, listed in the file, move as well.
+proc nudge_instances {file {limit 20}} {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set grid [[$block getGCellGrid] getGridX]
   set cell [expr {[lindex $grid 1] - [lindex $grid 0]}]
   set window [expr {7 * $cell}]
   set first_edge [expr {[lindex $grid 0] + 2 * $cell}]
-  set limit 20
   set steps {}
   foreach count {1 2 3 4} { lappend steps [expr {$count * $site}] [expr {-$count * $site}] }
   set index [row_index]
@@ -123,5 +122,5 @@ proc nudge_instances {file} {
     }
     incr moved
   }
-  puts "Nudge: $edge_count instances with a pin near a window edge, $moved moved in all"
+  puts "Nudge: $edge_count instances with a pin less than $limit nm across a window edge, $moved moved in all"
 }

@@ -19,27 +19,10 @@ set block [ord::get_db_block]
 
 # Move the instances whose pins could stop the router off the window edges
 # The route stage moves those with a pin shape less than 20 nm across an edge. Run s6's first attempt here stopped
-# on DRT-1231 at a D bar 28 nm across one, so this stage moves those within 40 nm first (1,202 instances on s6's
+# on DRT-1231 at a D bar 28 nm across one, so this stage moves those within 40 nm (1,202 instances on s6's
 # repaired database, against 616 within 20 nm). Holding such an instance in place with all its nets fixed, in
 # place of moving it, did not help: s6 stopped on DRT-1231 at the D pin of a held flop.
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set grid [[$block getGCellGrid] getGridX]
-set gcell [expr {[lindex $grid 1] - [lindex $grid 0]}]
-set window [expr {7 * $gcell}]
-set first_edge [expr {[lindex $grid 0] + 2 * $gcell}]
-set steps {}
-foreach count {1 2 3 4} { lappend steps [expr {$count * $site}] [expr {-$count * $site}] }
-set index [row_index]
-set near 0
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-  if {![near_window_edge $inst 0 $window $first_edge 40]} continue
-  incr near
-  if {[move_instance $inst $steps index $window $first_edge 40] ne ""} { incr moved }
-}
-puts "Reroute: $near instances with a pin less than 40 nm across a window edge, $moved moved"
-nudge_instances $::env(ROUTE_NUDGES)
+nudge_instances $::env(ROUTE_NUDGES) 40
 
 # Keep the clock wires as they are
 # In runs s3 and s5 the router rewrote a clock trunk net that the repair had not touched, with zero violations,
