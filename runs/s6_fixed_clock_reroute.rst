@@ -2,7 +2,8 @@ Repair with the clock wires held, s6
 =====================================
 
 Run s6 repeats the repair stage and its detailed routing on run s5's routed
-database, with the flow of commit 17ea370, to find out whether the damage
+database, with the repair stage of commit ddb7ac8 and the routing of commit
+09600d2, to find out whether the damage
 that s5's repair did to the clock tree, the worst slack and hold, and the
 open in a clock trunk net came from the router rewriting nets that the
 repair never touched.
@@ -164,7 +165,8 @@ iteration, and stopped in the next::
 
 That flop's D bar spans x = 84.902 to 85.054 um, across the window edge at
 84.930 um, 28 nm on one side: outside the 20 nm that the scan looks for. The
-stage now moves the instances within 40 nm of an edge first (commit 8b2a308):
+stage now moves the instances within 40 nm of an edge (commit 8b2a308, in
+its present form ffd7d60):
 1,202 on s6's repaired database, of which 1,081 find a free site. s6 did not
 run with that scan.
 
@@ -254,5 +256,5 @@ Not done
   database at the end of the run and are not in this record.
 * The SRAM delay-buffer step has only measured leads; no routed database
   with delay buffers has been through it.
-* The 40 nm scan of commit 8b2a308 has not run in a routing stage.
+* The 40 nm scan (commits 8b2a308, ffd7d60) has not run in a routing stage.
 
