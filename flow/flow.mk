@@ -21,12 +21,13 @@ pdn_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON)
 place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_COMMON)
 cts_inputs := $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)
-route_global_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
-route_inputs := $(FLOW_BUILD)/route_global.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/nudge.tcl flow/lib/route_attempts.sh \
+route_global_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/route_layers.tcl \
   $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
-repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
+route_inputs := $(FLOW_BUILD)/route_global.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/nudge.tcl \
+  flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/route_layers.tcl \
   $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
-repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SCRIPTS)/nudge.tcl \
+repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/nudge.tcl \
   $(FLOW_SCRIPTS)/wire_types.tcl flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 final_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/corners.tcl \

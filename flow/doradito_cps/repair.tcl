@@ -5,7 +5,7 @@ source flow/doradito_cps/corners.tcl
 set ::clock_tree_built 1
 load_corners route
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/doradito_cps/route_layers.tcl
 set block [ord::get_db_block]
 
 # Annotate both corners with the routed parasitics

@@ -7,7 +7,7 @@ source flow/doradito_cps/wire_types.tcl
 set ::clock_tree_built 1
 load_corners repair_global
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/doradito_cps/route_layers.tcl
 
 # Route the changed nets and fill again
 # The router keeps the wires of the nets that the repair left alone and routes the others. After a stop on a pin

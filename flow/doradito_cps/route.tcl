@@ -6,7 +6,7 @@ source flow/doradito_cps/nudge.tcl
 set ::clock_tree_built 1
 load_corners route_global
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/doradito_cps/route_layers.tcl
 
 # Route in detail
 # After a stop on a pin with no access point inside a worker's window (DRT-1231), flow/lib/route_attempts.sh

@@ -5,7 +5,7 @@ source flow/doradito_cps/corners.tcl
 set ::clock_tree_built 1
 load_corners cts
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/doradito_cps/route_layers.tcl
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Route globally and stop on overflow
@@ -18,10 +18,15 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $buil
 estimate_parasitics -global_routing
 report_summary global_route_before_repair
 
-# Repair setup and hold on the global routes
+# Repair slew, setup and hold on the global routes
 # The worst path of each failing endpoint is repaired, mostly by Vt swaps, which took run c4's database from
 # -118 ps to -24 ps at SS in six minutes. Hold is repaired again with the scan enable free, as after the tree.
 global_route -start_incremental
+# Slew is repaired first with a margin, since detailed routing detours some nets beyond their global routes: s5's
+# and s6's final databases had 227 and 188 pins over their slew limit at SS, and their global routes none.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  puts "Global route: repair_design stopped at $message"
+}
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 10
