@@ -17,27 +17,39 @@ source flow/doradito_cps/route_layers.tcl
 set seed $::env(ROUTE_SEED)
 set block [ord::get_db_block]
 
+# Hold the clock trunk as it is
+# In runs s3 and s5 the router rewrote a trunk net that the repair had not touched, with zero violations, and
+# left a gap in it (clk_quarter_2_out on M6, clk_tap_11_out on M7), so every trunk net on the wide-wire rule
+# that keeps its wire is fixed while the router runs. Run s6 fixed every clock net, and sign-off's lvs then
+# found two shorts that the router did not report: a moved flop's pin on a fixed leaf wire, and a via beside a
+# wide trunk wire. The leaf nets stay routed here, so the router sees them beside the moved pins, and the trunk
+# gets the obstructions and the locks of wire_types.tcl.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+set locked [lock_beside_wires $trunk_nets {M1 M2 M3} 4 100]
+puts "Reroute: [llength $trunk_nets] trunk nets held, [dict size $locked] instances beside their cell-layer shapes locked"
+
 # Move the instances whose pins could stop the router off the window edges
 # The route stage moves those with a pin shape less than 20 nm across an edge. Run s6's first attempt here stopped
 # on DRT-1231 at a D bar 28 nm across one, so this stage moves those within 40 nm (1,202 instances on s6's
 # repaired database, against 616 within 20 nm). Holding such an instance in place with all its nets fixed, in
 # place of moving it, did not help: s6 stopped on DRT-1231 at the D pin of a held flop.
 nudge_instances $::env(ROUTE_NUDGES) 40
+dict for {inst status} $locked { $inst setPlacementStatus $status }
 
-# Keep the clock wires as they are
-# In runs s3 and s5 the router rewrote a clock trunk net that the repair had not touched, with zero violations,
-# and left a gap in it (clk_quarter_2_out on M6, clk_tap_11_out on M7). Every clock net that keeps its wire is
-# fixed while the router runs, so that it routes the other nets around the tree.
-set fixed_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [set_wire_type $net FIXED]} { lappend fixed_nets $net }
-}
-puts "Reroute: [llength $fixed_nets] clock nets fixed"
+foreach net $trunk_nets { set_wire_type $net FIXED }
+set obstructions [obstruct_wide_wires $trunk_nets {M6 M7}]
+puts "Reroute: [llength $obstructions] obstructions over the trunk's wide wires"
 
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed
-foreach net $fixed_nets { set_wire_type $net ROUTED }
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+foreach net $trunk_nets { set_wire_type $net ROUTED }
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement

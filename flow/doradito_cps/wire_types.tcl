@@ -68,3 +68,82 @@ proc set_wire_type {net type} {
   $encoder end
   return 1
 }
+
+# Shapes of a net's wire as {layer xMin yMin xMax yMax}, a via as its box on its bottom and top layers
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $shapes }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] { lappend shapes [list [$layer getName] {*}$box] }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Keep the other nets off the wide wires of the held trunk nets
+# The router sees a fixed wire of the trunk's wide-wire rule at the minimum width: run s6's routing put a via of
+# _104780_ 21 nm from clk_quarter_2_out's 0.16 um M7 wire, which sign-off's lvs found as a short and the router
+# did not report. An obstruction over each wide shape, grown by the layer's spacing, holds the other nets at
+# twice the spacing from it. The obstructions are returned, to be taken out after routing.
+proc obstruct_wide_wires {nets layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set obstructions {}
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape name x0 y0 x1 y1
+      if {$name ni $layers} continue
+      set layer [$tech findLayer $name]
+      set grow [$layer getSpacing]
+      lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+        [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    }
+  }
+  return $obstructions
+}
+
+# Lock every instance that a move of up to steps sites could bring within margin of a held net's shape on the
+# cell layers, so that no moved pin lands on a fixed wire
+# Run s6 moved a flop by one site onto a fixed clock wire, and its SE pin bar on M2 overlapped the wire by 5 nm:
+# a short that the router did not report, since both shapes were fixed. The locked instances are returned with
+# their former placement status.
+proc lock_beside_wires {nets layers steps margin} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set reach [expr {$steps * $site + $margin}]
+  set index [row_index]
+  set locked [dict create]
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape name x0 y0 x1 y1
+      if {$name ni $layers} continue
+      set row_low [expr {(($y0 - $margin) / 270) * 270}]
+      for {set row $row_low} {$row < $y1 + $margin} {incr row 270} {
+        if {![dict exists $index $row]} continue
+        foreach entry [dict get $index $row] {
+          lassign $entry low high inst
+          if {$high + $reach <= $x0 || $low - $reach >= $x1} continue
+          set box [$inst getBBox]
+          if {[$box yMax] + $margin <= $y0 || [$box yMin] - $margin >= $y1} continue
+          if {[dict exists $locked $inst] || [[$inst getMaster] isBlock]} continue
+          dict set locked $inst [$inst getPlacementStatus]
+          $inst setPlacementStatus LOCKED
+        }
+      }
+    }
+  }
+  return $locked
+}
