@@ -230,12 +230,33 @@ held fixed::
    FAIL  lvs          6 of 7 items passed, 312 s
            fail shorts: 2 shorts: _104780_ to clk_quarter_2_out, clknet_leaf_15_clk_tap_10_out_regs to net34159
 
-The router reported neither; its two violations are elsewhere. Why it did
-not was not traced. The likely cause, not yet traced on the layout either, is
-an instance that the routing stage moved off a window edge onto a fixed
-clock wire's via or pin-level shape, since the moves do not look at the
-wires above the new site. Until that is settled, holding the clock wires
-fixed trades the router's opens for shorts that only sign-off sees.
+The router reported neither; its two violations are elsewhere. A later
+session traced both on the layout (:doc:`s7_trunk_layers`): a flop moved by
+one site off a window edge put its SE pin bar 5 nm over the end of a fixed
+leaf wire, and a via of ``_104780_`` stands 21 nm from the 0.16 um M7 wire
+of the fixed trunk net, which the router treated as if it had the minimum
+width. Holding every clock wire fixed therefore traded the router's opens
+for shorts that only sign-off sees.
+
+Sign-off's slack and electrical checks on the final database (``signoff run
+signoff/doradito_cps.toml --only clocks,slack,electrical`` in the s6 work
+tree, a later session) agree with the flow's report::
+
+   OPEN  electrical   7 of 13 items passed, 2154 s
+           fail slew/func/SS: 188 pins over; worst _165696_/A2 0.5511 ns (at most 0.32), _162624_/A2 0.5509 ns (at most 0.32)
+           fail slew/func/TT: 71 pins over; worst _165696_/A2 0.548 ns (at most 0.32), _162624_/A2 0.5478 ns (at most 0.32)
+           fail slew/func/FF: 69 pins over; worst _165696_/A2 0.5559 ns (at most 0.32), _162624_/A2 0.5557 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 2156 s
+           fail setup/func/SS: -0.088844 ns (at least 0), u_sched.dependency.grant_normal_q$_SDFF_PP0_/QN to u_sched.dependency.grant_q[10]$_SDFF_PP0_/D; 186 of 46427 endpoints miss, by 2.762 ns in all
+           fail hold/func/SS: -0.007985 ns (at least 0), u_datapath.g_bank[7].u_bank.captured_word[63]$_DFF_P_/QN to u_datapath.g_bank[5].u_bank.u_memory.write_data[4]$_DFF_P_/SI; 1 of 46425 endpoints miss
+           fail hold/func/FF: -0.016837 ns (at least 0), (same path); 2 of 46425 endpoints miss, by 0.02013 ns in all
+
+(the shift mode reads the same; the pending reasons that sign-off appends
+are left out). The worst setup path spends 279 ps from the 32-load
+repeater ``place23663`` at (53.5, 252.7) um through the wire to
+``place23661`` (BUFx2) 36 um to the north and that buffer's nine loads
+(21.4 fF): the select fan-out of the dependency engine's grant logic, whose
+AO221 and OR4 cells stand at x 69 um, y 288 to 292 um.
 
 .. image:: runs_s6_final.png
    :width: 320
@@ -248,12 +269,13 @@ fixed trades the router's opens for shorts that only sign-off sees.
 Not done
 --------
 
-* The two shorts above: where they lie, and whether a moved instance made
-  them, was not traced. A move that avoids fixed wires, or routing again the
-  clock nets beside each moved instance, are the next things to try.
+* The two shorts above are traced in :doc:`s7_trunk_layers`, whose repair
+  stage holds only the trunk, under obstructions; that stage had not run on
+  a database when this record was last changed.
 * The two router violations at bank 5's SRAM pins were not mended.
-* Sign-off's routing, timing, power and ir checks were started on s6's final
-  database at the end of the run and are not in this record.
+* Sign-off's routing, power and ir checks on s6's final database were
+  stopped by the end of the session that started them, and were not run
+  again.
 * The SRAM delay-buffer step has only measured leads; no routed database
   with delay buffers has been through it.
 * The 40 nm scan (commits 8b2a308, ffd7d60) has not run in a routing stage.

@@ -8,7 +8,7 @@ if {![info exists ::env(ECO_SCRIPT)]} {
 set ::clock_tree_built 1
 load_corners route
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/doradito_cps/route_layers.tcl
 
 # Annotate both corners with the routed parasitics
 foreach corner {slow fast} {
