@@ -252,7 +252,16 @@ tree, a later session) agree with the flow's report::
            fail hold/func/FF: -0.016837 ns (at least 0), (same path); 2 of 46425 endpoints miss, by 0.02013 ns in all
 
 (the shift mode reads the same; the pending reasons that sign-off appends
-are left out). The worst setup path spends 279 ps from the 32-load
+are left out). The clocks check of the same run, the first on a layout since
+s1, passes 15 of its 16 items::
+
+   OPEN  clocks       15 of 16 items passed, 6114 s
+           fail port_skew/func/SS/clk: 0.05883 ns (at most 0.05), u_datapath.u_return.capture_data[11]$_DFF_P_/CLK at 0.2921, mean 0.3509; 13 of 1478 port registers over
+
+Port skew on ``clk`` is 46.3 ps at TT and 40.6 ps at FF, and 7.9 ps on
+``axi_clk`` at SS; the clock pin slew is 51.4 ps at TT against 60 ps (s1:
+156 ps of port skew and 72 ps of slew). The 13 registers over the bar are
+early ones of the return FIFO's ``capture_data``. The worst setup path spends 279 ps from the 32-load
 repeater ``place23663`` at (53.5, 252.7) um through the wire to
 ``place23661`` (BUFx2) 36 um to the north and that buffer's nine loads
 (21.4 fF): the select fan-out of the dependency engine's grant logic, whose

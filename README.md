@@ -56,7 +56,7 @@ on the kit's typical-only SRAM views are estimates.
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL after the repair stage on its routed database, extracted (flow's final report): setup -34.5 ps at SS (TNS -1.06 ns), hold -14.8 ps at SS and -9.8 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
 | Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the routed database: clk 345 ps mean, 395 ps at the latest register (missed); axi_clk 339 ps mean, 345 ps latest (met); after the repair stage s5's final database read 434.7 ps latest and s6's, with the clock wires held, 406.5 ps (flow's final report) | s5, s6, RTL de5a4ee |
-| Skew at the port registers | within 50 ps of the mean arrival | 156 ps at SS (sign-off clocks check) | s1, d86cb04 |
+| Skew at the port registers | within 50 ps of the mean arrival | 58.8 ps at SS on `clk` (13 of 1,478 port registers over, the return FIFO's `capture_data` early), 46.3 ps at TT, 40.6 ps at FF, 7.9 ps on `axi_clk`; clock pin slew 51.4 ps at TT against 60 ps (sign-off clocks check on the final database) | s6, RTL de5a4ee |
 | SRAM clock lead (DR-7) | at least 50 ps at FF | 56.4 to 115.4 ps on all ten macros, extracted on the final database | s6, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
