@@ -8,6 +8,21 @@ set_propagated_clock [all_clocks]
 source flow/doradito_cps/route_layers.tcl
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
+# Route the trunk without its wide-wire rule
+# With the rule on, the global router needed 30 extra iterations to remove overflow and still ran 33.6 um of
+# clk_spine1_out on M4 at the minimum width, outside the clock layers (run s7's first global routes, 41.6 min).
+# Without it, a trial on the same clock stage needed 12 iterations and 18.7 min and kept every trunk net on M6
+# and M7. The rule goes back on before the stage is saved, and the detailed router draws the wide wires inside
+# the trunk's guides.
+set trunk_rules {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set trunk_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Global route: [dict size $trunk_rules] trunk nets routed without their wide-wire rule"
+
 # Route globally and stop on overflow
 # A congested result is kept for inspection, and detailed routing starts only from a clean one. The
 # resistance-aware layer assignment lifts the long clock trunk wires, 11 ps off the mean insertion in run c3.
@@ -45,5 +60,18 @@ puts "worst hold slack at the fast corner [sta::worst_slack -corner fast -min]"
 # Check antennas
 # The kit's technology LEF has no antenna rules and its libraries no diode cell, so there is nothing to repair.
 check_antennas -report_file $build_dir/antennas.rpt
+
+# Put the rule back, and report any trunk guide below M6 longer than a routing cell
+set gcell_size [expr {[lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1] - [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 0]}]
+set low_trunk 0
+dict for {net rule} $trunk_rules {
+  $net setNonDefaultRule $rule
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {max([$box dx], [$box dy])}]
+    if {[[$guide getLayer] getRoutingLevel] < 6 && $length > $gcell_size} { incr low_trunk $length }
+  }
+}
+puts [format "Global route: %.1f um of trunk guides below M6 beyond one routing cell" [expr {$low_trunk / 1000.0}]]
 
 save_stage route_global
