@@ -124,8 +124,13 @@ should reach the ``clk`` pin earlier than your own registers that talk to the
 macro by the macro's mean insertion delay at each corner. Your registers and
 the macro's port registers then see the same edge at the same time, and the
 arcs of the timing models, which carry the macro's tree, time the boundary
-directly. Skew among the port registers was 156 ps at SS in s1, against 50 ps,
-and is open. It has not been measured on s3.
+directly. Sign-off's clocks check on run s6's final database (RTL de5a4ee)
+reads the skew at the port registers of ``clk`` as 58.8 ps at SS against 50
+ps (13 of 1,478 port registers over, the earliest the return FIFO's
+``capture_data`` registers at 292.1 ps against a mean of 350.9 ps), 46.3 ps
+at TT and 40.6 ps at FF, and on ``axi_clk`` 7.9 ps at SS; the clock pin slew
+is 51.4 ps at TT against 60 ps. So a port register of ``clk`` may see its
+edge up to 59 ps before the mean at SS; this is open (s1 read 156 ps).
 
 Resets and start-up
 -------------------
@@ -456,8 +461,8 @@ integration are:
 * Setup misses by 34.5 ps at SS and hold by 9.8 ps at FF on the final
   database of s3, in the flow's report and in flat timing of its views.
 * The ``clk`` insertion delay is over its 350 ps cap (437 ps at the latest
-  register at SS in s3), and the skew at the port registers was 156 ps
-  against 50 ps in s1 and has not been measured since.
+  register at SS in s3), and the skew at the port registers is 58.8 ps
+  against 50 ps at SS on s6's final database (sign-off clocks check).
 * The static drop of the denser grid is 2.64% on VDD and 2.56% on VSS
   against 3% on s5's final database (sign-off ir check), an estimate, since
   the SRAMs' power is the specification's per-macro figure; s1's first grid
