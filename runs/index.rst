@@ -42,3 +42,4 @@ until the stage that measures them has run.
    c10, :doc:`c10_sram_clock_delay`, "clock tree (release run, fresh clone of 7311b81)", -116.8, -12.51, +1.4 (FF), , , "127,212", "18,872"
    c10g, :doc:`c10_sram_clock_delay`, "global route after repair (release run, e68821b)", -16.1, -0.10, -1.2 (FF), 0, , "127,551", "18,898"
    c10r, :doc:`c10_sram_clock_delay`, "detailed route (release run, ab9e0ad), stopped by hand in iteration 20", , , , , 163 (router), , 
+   s7a, :doc:`s7_trunk_layers`, "global route after repair (release run, 9aff63d); detailed route stopped by hand in iteration 1", -30.0, -0.15, -2.1 (FF), 0, , "129,283", "19,266"
