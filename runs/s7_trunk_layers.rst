@@ -116,6 +116,39 @@ every net that has one while the global routing stage runs, puts it back
 before the stage is saved, and reports the trunk guides below M6 beyond one
 routing cell; the detailed router draws the wide wires inside the guides.
 
+Second global routes, s7b
+-------------------------
+
+The global routing stage of commit d854936 took 5,686 s. With the rule off,
+its first global route needed 12 extra iterations and 17.5 minutes and left
+no overflow, as in the trial. Repair on the global routes inserted 1,275
+buffers in 672 nets for slew and took setup from -87.0 to -4.7 ps, and after
+hold repair the stage ended at -21.5 ps (TNS -0.34 ns) and -6.0 ps of hold at
+FF. It reports 89.5 um of trunk guides below M6 beyond one routing cell,
+against 124.3 um in s7a: the trunk stayed on M6 and M7 in the first global
+route, and the incremental route after the repair took short steps on M4
+again, 13.7 um of them on ``clk_spine1_out`` at y 253.7 um (x 54 to 79 um)
+and 21.7 um on ``clk_spine1_sram_out``. Why the incremental route touched
+the trunk nets, whose buffers did not move, was not traced.
+
+The clock reads later than in s7a, since the flow's estimate now times the
+trunk at the minimum width while the rule is off:
+
+.. csv-table::
+   :header: "Global routes", "clk at SS: earliest / mean / latest (ps)", "axi_clk at SS, latest (ps)", "bank 0 SRAM lead at FF (ps)"
+   :widths: 18, 34, 22, 22
+
+   s7a (rule on), 252.8 / 302.8 / 329.4, 294.9, 5.1
+   s7b (rule off), 312.8 / 370.8 / 395.3, 357.5, 53.6
+
+Sign-off's extraction gives the wide trunk wires the minimum-width
+resistance (pending ``clock_insertion`` row), so s7b's estimate is the one
+nearer to what extraction will read: s5's routed database read 395.4 ps at
+the latest register extracted against 335.0 ps on its global routes. The
+repair on s7b's global routes therefore worked against a clock close to the
+extracted one. Detailed routing of s7b started at 03:38 and was running at
+this record.
+
 The two shorts of s6
 --------------------
 
@@ -143,5 +176,6 @@ within 100 nm of their shapes on M1 to M3 before it moves instances off the
 window edges. The leaf nets stay routed, so that the router sees them beside
 the moved pins. On s6's repaired database this holds 26 nets, locks 403
 instances, places 929 obstructions and moves 1,076 of the 1,197 instances
-within 40 nm of an edge (1,081 before). The routing itself with these holds
-had not run when this record was written.
+within 40 nm of an edge (1,081 before). Run s8 then routed s6's repaired
+database with these holds: no router violation, and sign-off's lvs check
+passes (:doc:`s8_trunk_obstructions`).

@@ -1,0 +1,97 @@
+Repair routing with the trunk under obstructions, s8
+====================================================
+
+Run s8 routes run s6's repaired database (``repair_global.odb`` of s6, RTL
+de5a4ee, repair of commit ddb7ac8) again with the routing stage of commit
+1ecd1c7, which holds only the 26 trunk nets on the wide-wire rule, puts an
+obstruction over each of their M6 and M7 shapes grown by the layer's spacing,
+locks the instances beside their cell-layer shapes against the moves off
+window edges, and leaves the leaf nets routed (:doc:`s7_trunk_layers`). It
+tests whether that removes the two shorts that sign-off's lvs check found on
+s6 (:doc:`s6_fixed_clock_reroute`). It ran the stage's script directly
+(seed 1, 6 threads requested, the script's 8 used), then ``make final`` and
+sign-off's lvs check in a separate work tree of commit 164aad8 whose build
+folder held only the two databases.
+
+Routing
+-------
+
+The stage held 26 trunk nets, locked 403 instances, placed 929 obstructions
+and moved 1,076 of the 1,197 instances within 40 nm of a window edge. The
+detailed router started from more violations than s6's (the obstructions
+cover signal wires that stood at the plain spacing from the trunk) and ended
+with none, in 4,142 s:
+
+.. csv-table::
+   :header: Iteration, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14
+   :widths: 12, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6
+
+   s8, "50,823", "7,277", "4,979", "1,424", 508, 177, 88, 21, 11, 11, 9, 9, 1, 1, 0
+   s6 (second attempt), "40,527", "4,450", "2,471", 548, 199, 84, 35, 31, 31, 2, 2, 2, 2, 2, 12
+
+Sign-off's lvs check on the final database passes::
+
+   PASS  lvs          7 of 7 items passed, 368 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_256x256, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+So the trunk is held without an open and the moved pins and the vias beside
+the wide wires no longer short: this is the first final database of the
+current RTL with no router violation, no open and no short.
+
+Timing
+------
+
+The final stage's report (extracted, both modes):
+
+.. csv-table::
+   :header: "Figure", "s6 final", "s8 final"
+   :widths: 40, 20, 20
+
+   "setup at SS, func (ps)", -88.8, -92.4
+   "TNS at SS, func (ns)", -2.76, -2.54
+   "hold at SS / FF, func (ps)", "-8.0 / -16.8", "-4.2 / -12.9"
+   "shift: setup SS, hold SS / FF (ps)", , "+260.5, +31.1 / +9.5"
+   "clk at SS, earliest / mean / latest (ps)", "292.1 / 350.9 / 406.5", "281.3 / 338.3 / 389.9"
+   "axi_clk at SS, latest (ps)", 353.8, 350.4
+   "SRAM lead at FF, least to most (ps)", "56.4 to 115.4", "51.4 to 108.1"
+   "pins over the slew limit, SS / FF", "188 / 69 (sign-off)", "198 / 79 (flow)"
+
+With the leaf nets routed instead of fixed, the latest ``clk`` register is
+16.6 ps earlier than in s6 and 5.5 ps earlier than on s5's routed database
+before any repair (395.4 ps), still 39.9 ps over the 350 ps cap. Every SRAM
+leads its launching registers by at least DR-7's 50 ps at FF.
+
+Nine of the ten worst setup endpoints are the dependency engine's
+``grant_q`` registers (-92.4 to -48.8 ps), all behind the same select
+fan-out; the tenth is bank 4's ``captured_word[61]`` (-55.6 ps).
+The repair stage's own view of ``grant_q[10]`` (its repaired database with
+the routed parasitics that it read, timed again here) was -16.4 ps. Two
+repeater stages account for the loss:
+
+.. csv-table::
+   :header: "Stage (SS)", "Repair view (ps)", "s8 final (ps)", "Wire before / after repair (um)"
+   :widths: 36, 14, 14, 24
+
+   "place31274 (BUFx3, 25 loads, net31273)", 60.1, 89.7, "33.0 / 33.4"
+   "place23663 to place23661 (BUFx10, 32 loads, net23663)", 226.4, 275.4, "232.7 / 248.2"
+
+Both nets were routed again by the repair's routing, though none of their
+loads moved; which changed pin made the repair drop their wires, and why the
+first stage lost 30 ps on a wire of the same length, were not traced. The
+fan-out net ``net23663`` spans 36 um with 32 loads on 248 um of wire, and the
+repair does not split it.
+
+.. image:: runs_s8_final.png
+   :width: 320
+   :alt: Final layout of run s8
+
+Not done
+--------
+
+* Sign-off's routing check on the final database was started and had not
+  ended at this record; its timing, power and ir checks were not run.
+* The grant_q paths above: why the repair's view missed the routed result
+  by 76 ps there.
+* s8 is not the release run: it starts from s6's repaired database, whose
+  clock stage and global routes predate the release run's.
