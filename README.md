@@ -2,31 +2,26 @@
 
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
-core clock at the SS corner. **It is not signed off.** Run s5 builds the
-current RTL through detailed routing with no router violation, and sign-off's
-routing check passes on its routed database. Extracted there, setup reads
--97.9 ps at SS before the repair stage and the clock insertion delay of
-`clk` reaches 395 ps at the latest register against 350 ps. s5's repair
-stage made the clock and the worst slack worse once its changed nets were
-routed (final database: setup -110.4 ps at SS, 434.7 ps at the latest `clk`
-register), and its router left an open in a clock trunk net that sign-off's
-lvs check finds (runs/s5_repair_retry.rst). Run s6 repeats the repair on the
-same routed database with the clock wires held fixed while the router runs
-and only new and resized cells legalised: extracted, its final database
-reads setup -88.8 ps at SS (TNS -2.76 ns), hold -8.0 ps at SS and -16.8 ps
-at FF, and 406.5 ps at the latest `clk` register, with two router
-violations left at bank 5's SRAM pins and two shorts that sign-off's lvs
-check finds against held clock nets (runs/s6_fixed_clock_reroute.rst).
-Sign-off's power and ir checks pass on s5's final database (2.64% drop on
-VDD). The release run, from a fresh clone, reached the global routes, and
-its detailed routing stalled at 163 violations and was stopped
-(runs/c10_sram_clock_delay.rst). The only whole sign-off run, on the
+core clock at the SS corner. **It is not signed off.** No whole sign-off run
+of the current RTL exists yet. Run s8 (runs/s8_trunk_obstructions.rst) gives
+the first final database of the current RTL with no router violation and a
+passing sign-off lvs check: it routes run s6's repaired database again with
+the clock trunk held under obstructions. Extracted, it reads setup -92.4 ps
+at SS (TNS -2.54 ns, the dependency engine's `grant_q` fan-out), hold
+-12.9 ps at FF, and 389.9 ps at the latest `clk` register against the 350
+ps cap; every SRAM clock leads its launching registers by at least 51.4 ps
+at FF. Sign-off's checks on s6's final database read port skew 58.8 ps
+against 50 ps at SS, 188 pins over their slew limit, and pass the clock
+pin slew. The best setup of the current RTL after the repair stage is
+still s3's -34.5 ps (runs/s3_closure.rst). The release run, from a fresh
+clone, stalled in detailed routing once beside a clock trunk arm that the
+global router had put on M4; it now routes the trunk globally without its
+wide-wire rule and was in detailed routing at this commit
+(runs/s7_trunk_layers.rst). Sign-off's power and ir checks pass on s5's
+final database (2.64% drop on VDD). The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
 checks, the electrical limits, the IR drop, the workload goal and the RTL
-match. The hand-off views of the earlier run s3 were built in run v2 and
-fail their read-back on an open in a clock trunk net, and s3's netlist
-carries a scan restitch fault that is fixed in s5. Only the views of s1
-have read back in full.
+match. Only the hand-off views of s1 have read back in full.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -37,7 +32,7 @@ sixteen ciphertext slots held in eight 256 x 256 SRAM banks, and ciphertexts
 move to and from HBM over 256-bit streams. Host access is an AXI4-Lite slave
 at half the core clock.
 
-<img src="runs/runs_s3_final.png" width="240" alt="Final layout of run s3">
+<img src="runs/runs_s8_final.png" width="240" alt="Final layout of run s8">
 
 The RTL is frozen at the RTL of commit e5910a0, and after the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -55,9 +50,9 @@ on the kit's typical-only SRAM views are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL after the repair stage on its routed database, extracted (flow's final report): setup -34.5 ps at SS (TNS -1.06 ns), hold -14.8 ps at SS and -9.8 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the routed database: clk 345 ps mean, 395 ps at the latest register (missed); axi_clk 339 ps mean, 345 ps latest (met); after the repair stage s5's final database read 434.7 ps latest and s6's, with the clock wires held, 406.5 ps (flow's final report) | s5, s6, RTL de5a4ee |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 281.3 ps earliest, 338.3 ps mean, 389.9 ps at the latest register (missed); axi_clk 350.4 ps latest (met); s5's routed database read 395.4 ps, s5's and s6's final databases 434.7 and 406.5 ps (flow's final report) | s8, RTL de5a4ee |
 | Skew at the port registers | within 50 ps of the mean arrival | 58.8 ps at SS on `clk` (13 of 1,478 port registers over, the return FIFO's `capture_data` early), 46.3 ps at TT, 40.6 ps at FF, 7.9 ps on `axi_clk`; clock pin slew 51.4 ps at TT against 60 ps (sign-off clocks check on the final database) | s6, RTL de5a4ee |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 56.4 to 115.4 ps on all ten macros, extracted on the final database | s6, RTL de5a4ee |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 51.4 to 108.1 ps on all ten macros, extracted on the final database | s8, RTL de5a4ee |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
@@ -86,34 +81,38 @@ figure:
 
 - timing: run s3 routes clean and, after the repair stage on its routed
   database, reads -34.5 ps setup at SS and -9.8 ps hold at FF once
-  extracted (runs/s3_closure.rst);
-- the clock insertion delay on `clk`, 395 ps at the latest register against
-  350 ps on s5's routed database, after three trunk designs, and the skew at
-  the port registers;
+  extracted (runs/s3_closure.rst); s8 reads -92.4 ps and -12.9 ps, where
+  the repair stage's own view of the worst path was -16.4 ps and two
+  repeater stages of the `grant_q` fan-out, routed again by the repair,
+  lost 79 ps (runs/s8_trunk_obstructions.rst);
+- the clock insertion delay on `clk`, 389.9 ps at the latest register
+  against 350 ps on s8's final database, after three trunk designs, and
+  the skew at the port registers (58.8 ps against 50 ps at SS on s6's);
 - the workload figure, 132 cycles per block against 128;
 - the sign-off rtl check on a layout: the synthesized netlist of the RTL
   after run r1 passes it (2 of 69,540 points on random cycles), but no
   layout of that RTL has been checked (runs/r1_constant_registers.rst);
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
-- opens in clock trunk nets that the repair stage's router rewrote:
-  `clk_quarter_2_out` in s3's final database, which fails the views'
-  read-back (runs/v2_views_s3.rst), and `clk_tap_11_out` in s5's; that
-  router now holds the clock wires fixed, and on s6's final database
-  sign-off's lvs check finds no open but two shorts between signal nets
-  and held clock nets, which the router did not report;
-- two router violations in s6's final database (M2 spacing at bank 5's SRAM
-  pins), and the release run's detailed routing, which stalled at 163
-  violations in one 10 x 20 um patch;
+- opens in clock trunk nets that the repair stage's router rewrote
+  (`clk_quarter_2_out` in s3's final database, which fails the views'
+  read-back, runs/v2_views_s3.rst, and `clk_tap_11_out` in s5's) and the
+  shorts against held clock wires in s6's: the repair's routing now holds
+  only the trunk, under obstructions over its wide wires, and on s8 it
+  leaves no router violation and sign-off's lvs check passes; the release
+  run has not yet reached that stage;
+- the release run's detailed routing, which stalled at 163 violations in
+  one 10 x 20 um patch beside a trunk arm on M4 and is running again with
+  the trunk routed globally without its wide-wire rule;
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree: 5,922 in s3 and 6,258 in s5, and 3,922
   in the release run's clock stage (run c10) once bank 0's SRAM clock no
   longer leads by 194 ps; half of the rest sit on bank read data and a
   quarter on input ports (runs/c10_sram_clock_delay.rst);
-- bank 0's SRAM clock lead in the release run: 2.5 ps at FF on the global
-  routes against DR-7's 50 ps, since the delay that c10 adds is set at the
-  clock stage's estimates; the repair stage now takes delay buffers out on
-  the extracted lead (commit 17ea370), which no routed database has
-  exercised yet;
+- bank 0's SRAM clock lead in the release run: 2.5 ps at FF on the first
+  global routes against DR-7's 50 ps, and 53.6 ps on the second, whose
+  estimate times the trunk at its extracted resistance; the repair stage
+  takes delay buffers out on the extracted lead (commit 17ea370), which no
+  routed database has exercised yet;
 - a whole sign-off run of the current RTL, and hand-off views that read back
   on it in full;
 - commands in flight (run w2), held on a branch since they gain only about
