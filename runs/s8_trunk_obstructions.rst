@@ -57,6 +57,11 @@ The final stage's report (extracted, both modes):
    "SRAM lead at FF, least to most (ps)", "56.4 to 115.4", "51.4 to 108.1"
    "pins over the slew limit, SS / FF", "188 / 69 (sign-off)", "198 / 79 (flow)"
 
+The hold misses are two scan inputs: bank 5's ``write_data[4]`` SI from bank
+7's ``captured_word[63]`` (-12.9 ps at FF, -4.2 ps at SS, behind 45.1 ps of
+clock skew between the two registers at FF) and bank 4's ``address[5]`` SI
+(-3.1 ps at FF). Shift mode meets hold.
+
 With the leaf nets routed instead of fixed, the latest ``clk`` register is
 16.6 ps earlier than in s6 and 5.5 ps earlier than on s5's routed database
 before any repair (395.4 ps), still 39.9 ps over the 350 ps cap. Every SRAM
@@ -76,9 +81,12 @@ repeater stages account for the loss:
    "place31274 (BUFx3, 25 loads, net31273)", 60.1, 89.7, "33.0 / 33.4"
    "place23663 to place23661 (BUFx10, 32 loads, net23663)", 226.4, 275.4, "232.7 / 248.2"
 
-Both nets were routed again by the repair's routing, though none of their
-loads moved; which changed pin made the repair drop their wires, and why the
-first stage lost 30 ps on a wire of the same length, were not traced. The
+Both nets have new wires after the repair's routing, though none of their
+loads moved and their only change is a Vt swap of one cell on each (from the
+L to the SL flavour), which the repair stage keeps wired. So the detailed
+router ripped them up and routed them again while it mended the violations
+around the changed nets; why the first stage lost 30 ps on a wire of about
+the same length was not traced. The
 fan-out net ``net23663`` spans 36 um with 32 loads on 248 um of wire, and the
 repair does not split it.
 
@@ -91,7 +99,11 @@ Not done
 
 * Sign-off's routing check on the final database was started and had not
   ended at this record; its timing, power and ir checks were not run.
-* The grant_q paths above: why the repair's view missed the routed result
-  by 76 ps there.
+* The grant_q paths above: the router rewrote untouched critical nets. Not
+  tried: holding the nets on paths near failing (that the repair left
+  alone) fixed while the repair's changed nets are routed, or repairing with
+  a setup margin that covers the step.
+* The two hold misses: no scripted hold ECO after the repair's routing
+  exists yet.
 * s8 is not the release run: it starts from s6's repaired database, whose
   clock stage and global routes predate the release run's.
