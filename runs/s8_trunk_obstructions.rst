@@ -100,9 +100,9 @@ Not done
 * Sign-off's routing check on the final database was started and had not
   ended at this record; its timing, power and ir checks were not run.
 * The grant_q paths above: the router rewrote untouched critical nets. Not
-  tried: holding the nets on paths near failing (that the repair left
-  alone) fixed while the repair's changed nets are routed, or repairing with
-  a setup margin that covers the step.
+  tried: holding fixed the nets of near-failing paths that the repair left
+  alone while its changed nets are routed, or repairing with a setup margin
+  that covers the step.
 * The two hold misses: no scripted hold ECO after the repair's routing
   exists yet.
 * s8 is not the release run: it starts from s6's repaired database, whose
