@@ -21,7 +21,7 @@ be named.
 
    Commit whose ``make signoff`` gave the figures, "None. The last whole sign-off run is that of run s1, on the RTL and flow of commit d86cb04, with the sign-off configuration of commit 28cdf1d.", *release run*
    Verdict of that run, "s1 failed: the clocks and record checks failed, and the rtl, slack, electrical, ir and goals checks stood open on the pending list (runs/s1_first_signoff.rst).", *release run*
-   ``signoff run signoff/doradito_cps.toml --release``, "Not run. A release run allows no open item, and signoff/pending lists seven, so it cannot pass on any layout built so far.", *release run*
+   ``signoff run signoff/doradito_cps.toml --release``, "Not run. A release run allows no open item, and signoff/pending lists six, so it cannot pass on any layout built so far.", *release run*
    "Own checks (scan shift, clock, Vt, outline) and four-state simulation", "On s1: scan shift, check_vt and check_outline passed, check_clock was not valid (runs/s1_first_signoff.rst).", *release run*
    Hand-off views, "Built by ``make views`` on the final database of s3 (run v2, flow of commit 3d12186). The read-back fails, since its flat timing steps stop at an open in the clock trunk net ``clk_quarter_2_out``, and the abstract, timing models, GDS and power netlist read back (runs/v2_views_s3.rst). The views of s1 read back in full (run v1).", *release run*
 
@@ -35,13 +35,13 @@ current column names the run that measured each figure.
    :header: Figure, Limit, Current, Run, Release run
    :widths: 24, 14, 26, 16, 20
 
-   Setup WNS at SS, 0 ps, -444.2 ps, "s1, sign-off", *release run*
-   Hold WNS at SS and FF, 0 ps, "-266.0 ps, -234.5 ps", "s1, sign-off", *release run*
-   ``clk`` insertion delay at SS (mean / latest), 350 ps, "344.5 / 395.4 ps", "s5, routed, extracted", *release run*
-   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "339.0 / 345.0 ps", "s5, routed, extracted", *release run*
-   Skew at the port registers, 50 ps, 156 ps, "s1, sign-off", *release run*
-   Static IR drop (VDD / VSS), 3%, "4.82% / 4.67% (estimate)", "s1, sign-off", *release run*
-   Power on the workload, , 134.75 mW (estimate), "s1, sign-off", *release run*
+   Setup WNS at SS, 0 ps, -88.8 ps, "s6, sign-off slack check", *release run*
+   Hold WNS at SS and FF, 0 ps, "-8.0 ps, -16.8 ps", "s6, sign-off slack check", *release run*
+   ``clk`` insertion delay at SS (mean / latest), 350 ps, "338.3 / 389.9 ps", "s8, final, extracted", *release run*
+   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "344.4 / 350.4 ps", "s8, final, extracted", *release run*
+   Skew at the port registers, 50 ps, 58.8 ps, "s6, sign-off clocks check", *release run*
+   Static IR drop (VDD / VSS), 3%, "2.64% / 2.56% (estimate)", "s5, sign-off ir check", *release run*
+   Power on the workload, , 136.2 mW (estimate), "s5, sign-off power check", *release run*
    SLVT share of cells, 25%, 7.18%, "s1, check_vt", *release run*
    Issue interval at full load, 128 cycles, 132 cycles, "bench, 6d44e1a", *release run*
    Return to dependent issue, 13 cycles, 12 cycles, "bench, 6d44e1a", *release run*
