@@ -26,10 +26,12 @@ route_global_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(
 route_inputs := $(FLOW_BUILD)/route_global.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/nudge.tcl \
   flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/route_layers.tcl \
-  $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+  $(FLOW_SCRIPTS)/edits.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/nudge.tcl \
   $(FLOW_SCRIPTS)/wire_types.tcl flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
-final_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+eco_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/edits.tcl \
+  $(FLOW_SCRIPTS)/wire_types.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+final_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)
 
@@ -42,6 +44,7 @@ $(FLOW_BUILD)/route_global.inputs: $(route_global_inputs) FORCE
 $(FLOW_BUILD)/route.inputs: $(route_inputs) FORCE
 $(FLOW_BUILD)/repair_global.inputs: $(repair_global_inputs) FORCE
 $(FLOW_BUILD)/repair.inputs: $(repair_inputs) FORCE
+$(FLOW_BUILD)/eco.inputs: $(eco_inputs) FORCE
 $(FLOW_BUILD)/final.inputs: $(final_inputs) FORCE
 $(FLOW_BUILD)/views.inputs: $(views_inputs) FORCE
 
@@ -102,6 +105,11 @@ $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.inputs
 	$(call run_stage,reroute,bash flow/lib/route_attempts.sh $(FLOW_BUILD)/repair_nudges.txt env $(OPENROAD) \
 	  $(FLOW_SCRIPTS)/reroute.tcl)
 
+# Buffer the hold misses that the routing of the repair left, on the repaired database's own parasitics
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call run_stage,eco_extract,EXTRACT_STAGE=repair $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl)
+	$(call run_stage,eco,$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
+
 # The shift session reads back the parasitics that the functional one extracted
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
 	$(call run_stage,final,$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl)
@@ -150,7 +158,7 @@ images:
 	  $(FLOW_SCRIPTS)/images.tcl
 
 # Stage targets
-.PHONY: synth size floorplan pdn place cts route_global route repair final views images check-views test-check-views flow-checks check-flow \
+.PHONY: synth size floorplan pdn place cts route_global route repair eco final views images check-views test-check-views flow-checks check-flow \
   check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -160,6 +168,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route_global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
 repair: $(FLOW_BUILD)/repair.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef
 	$(MAKE) check-views

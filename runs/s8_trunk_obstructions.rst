@@ -94,6 +94,28 @@ repair does not split it.
    :width: 320
    :alt: Final layout of run s8
 
+Hold ECO, s8e
+-------------
+
+A new stage, ``eco`` (commit of this section, ``flow/doradito_cps/eco.tcl``),
+sits between the repair stage's routing and the final stage. It extracts the
+repaired database, times it with the scan enable free as the repair stage
+does, buffers the hold misses (``repair_timing -hold -hold_margin 10``),
+legalises only the new cells, drops the wires of the nets that the buffers
+changed, and routes them with the trunk held as in the repair's routing. The
+cell notes, legalisation and wire drops that the repair stage used are now
+procedures of ``flow/doradito_cps/edits.tcl``, and the trunk hold those of
+``wire_types.tcl``, shared by both stages.
+
+Run s8e is that stage on s8's repaired database (scripts copied out of the
+work tree before the run): it found 3 endpoints missing hold (worst -12.9
+ps, bank 5's ``write_data[4]`` SI), inserted 5 hold buffers (estimated
+worst hold +10.4 ps), locked 131,920 cells for the legalisation (largest
+move 0.4 um) and dropped the wires of 9 nets. Its detailed routing went from
+15 violations at iteration 0 (10.5 minutes, peak 31.7 GB) to 1, 1 and 0,
+and the stage wrote its database after 2,204 s. The stage's log printed the
+starting hold slack scaled by 1e12 (fixed after the run).
+
 Not done
 --------
 
@@ -103,7 +125,7 @@ Not done
   tried: holding fixed the nets of near-failing paths that the repair left
   alone while its changed nets are routed, or repairing with a setup margin
   that covers the step.
-* The two hold misses: no scripted hold ECO after the repair's routing
-  exists yet.
+* The two hold misses: the hold ECO stage (s8e) has not finished a run;
+  its routing, final timing and lvs check are still to be seen.
 * s8 is not the release run: it starts from s6's repaired database, whose
   clock stage and global routes predate the release run's.

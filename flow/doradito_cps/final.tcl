@@ -13,7 +13,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 if {$mode eq "func"} {
-  load_corners repair
+  load_corners eco
   set_propagated_clock [all_clocks]
 
   # Write the database, DEF and netlist before extraction

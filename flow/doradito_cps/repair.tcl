@@ -2,6 +2,7 @@
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
+source flow/doradito_cps/edits.tcl
 set ::clock_tree_built 1
 load_corners route
 set_propagated_clock [all_clocks]
@@ -18,26 +19,7 @@ report_summary repair_before
 puts "worst hold slack at the fast corner [sta::worst_slack -corner fast -min]"
 
 # Note each cell's footprint, place and connections
-# A swap to another Vt keeps the footprint and the pins, so it needs no new wires. A pin swap or a buffer keeps
-# the footprint of the cells on the net but changes their connections.
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
-  return [list $cell {*}[$inst getLocation] [$inst getOrient]]
-}
-proc connections {inst} {
-  set pairs {}
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend pairs [[$term getMTerm] getName] [$net getName] }
-  }
-  return $pairs
-}
-set before [dict create]
-set connected [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [footprint $inst]
-  dict set connected [$inst getName] [connections $inst]
-}
+set cells [note_cells]
 
 # Plan which SRAM clock delay buffers to take out
 # The clock stage delays an SRAM clock that leads its launching registers by more than 100 ps at FF on the
@@ -146,53 +128,10 @@ repair_timing -hold -hold_margin 15
 read_constraints
 
 # Legalise the new and resized cells around the others
-# The cells whose footprint and place are unchanged are locked, so that no routed cell moves only to make room
-# (run s6: 2,357 cells legalised, none by more than 35.9 um).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "Repair: [llength $locked] cells locked for legalisation"
-if {[catch {detailed_placement} message]} {
-  puts "Repair: legalisation around the locked cells failed ($message), so every cell is legalised"
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  set locked {}
-  detailed_placement
-}
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalise_changed $cells
 
-# Drop the wires of every net on a new, resized or moved cell, and of the nets that a kept cell's pin left or joined
-# A kept cell keeps the wires of its other nets: dropping every net of a cell with one new connection (a flop
-# behind a new hold buffer) left 894 of run s6's 2,117 clock nets without a wire in a first trial.
-set touched_names {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [connections $inst]
-  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
-    lappend touched_names {*}[dict values $now]
-    continue
-  }
-  set old [dict get $connected $name]
-  foreach pin [lsort -unique [concat [dict keys $old] [dict keys $now]]] {
-    set old_net [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
-    set new_net [expr {[dict exists $now $pin] ? [dict get $now $pin] : ""}]
-    if {$old_net ne $new_net} { lappend touched_names $old_net $new_net }
-  }
-}
-set touched [dict create]
-foreach name [lsort -unique $touched_names] {
-  set net [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
-  if {$net ne "NULL"} { dict set touched $name $net }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "Repair: [dict size $touched] nets to route again"
+# Drop the wires of the changed nets
+puts "Repair: [drop_changed_wires $cells] nets to route again"
 global_route -end_incremental -resistance_aware
 
 # Keep the repaired database for the detailed routing stage

@@ -24,12 +24,7 @@ set block [ord::get_db_block]
 # found two shorts that the router did not report: a moved flop's pin on a fixed leaf wire, and a via beside a
 # wide trunk wire. The leaf nets stay routed here, so the router sees them beside the moved pins, and the trunk
 # gets the obstructions and the locks of wire_types.tcl.
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend trunk_nets $net
-  }
-}
+set trunk_nets [trunk_nets_with_wires]
 set locked [lock_beside_wires $trunk_nets {M1 M2 M3} 4 100]
 puts "Reroute: [llength $trunk_nets] trunk nets held, [dict size $locked] instances beside their cell-layer shapes locked"
 
@@ -41,15 +36,12 @@ puts "Reroute: [llength $trunk_nets] trunk nets held, [dict size $locked] instan
 nudge_instances $::env(ROUTE_NUDGES) 40
 dict for {inst status} $locked { $inst setPlacementStatus $status }
 
-foreach net $trunk_nets { set_wire_type $net FIXED }
-set obstructions [obstruct_wide_wires $trunk_nets {M6 M7}]
-puts "Reroute: [llength $obstructions] obstructions over the trunk's wide wires"
+set obstructions [hold_wires $trunk_nets]
 
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed
-foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-foreach net $trunk_nets { set_wire_type $net ROUTED }
+release_wires $trunk_nets $obstructions
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement

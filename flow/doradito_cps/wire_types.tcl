@@ -147,3 +147,27 @@ proc lock_beside_wires {nets layers steps margin} {
   }
   return $locked
 }
+
+# The trunk nets on the wide-wire rule that have a wire
+proc trunk_nets_with_wires {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Fix the wires of the given nets and obstruct their wide wires for the time the router runs
+# Returns the obstructions, which release_wires takes out again.
+proc hold_wires {nets} {
+  foreach net $nets { set_wire_type $net FIXED }
+  set obstructions [obstruct_wide_wires $nets {M6 M7}]
+  puts "Wires: [llength $nets] nets held, [llength $obstructions] obstructions over their wide wires"
+  return $obstructions
+}
+proc release_wires {nets obstructions} {
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  foreach net $nets { set_wire_type $net ROUTED }
+}
