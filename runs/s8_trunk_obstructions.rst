@@ -97,7 +97,7 @@ repair does not split it.
 Hold ECO, s8e
 -------------
 
-A new stage, ``eco`` (commit of this section, ``flow/doradito_cps/eco.tcl``),
+A new stage, ``eco`` (commit 1983c5e, ``flow/doradito_cps/eco.tcl``),
 sits between the repair stage's routing and the final stage. It extracts the
 repaired database, times it with the scan enable free as the repair stage
 does, buffers the hold misses (``repair_timing -hold -hold_margin 10``),
