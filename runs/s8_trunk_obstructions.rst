@@ -37,7 +37,12 @@ Sign-off's lvs check on the final database passes::
 
 So the trunk is held without an open and the moved pins and the vias beside
 the wide wires no longer short: this is the first final database of the
-current RTL with no router violation, no open and no short.
+current RTL with no router violation, no open and no short. Sign-off's
+routing and parasitics checks pass on it as well (same work tree)::
+
+   PASS  routing      6 of 6 items passed, 1277 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  parasitics   3 of 3 items passed, 2271 s
 
 Timing
 ------
@@ -56,6 +61,15 @@ The final stage's report (extracted, both modes):
    "axi_clk at SS, latest (ps)", 353.8, 350.4
    "SRAM lead at FF, least to most (ps)", "56.4 to 115.4", "51.4 to 108.1"
    "pins over the slew limit, SS / FF", "188 / 69 (sign-off)", "198 / 79 (flow)"
+
+Sign-off's slack and electrical checks read the same figures as the flow
+(the pending reasons left out)::
+
+   OPEN  slack        29 of 36 items passed, 2272 s
+           fail setup/func/SS: -0.092403 ns (at least 0), u_sched.dependency.grant_normal_q$_SDFF_PP0_/QN to u_sched.dependency.grant_q[10]$_SDFF_PP0_/D; 170 of 46427 endpoints miss, by 2.538 ns in all
+           fail hold/func/FF: -0.012905 ns (at least 0), u_datapath.g_bank[7].u_bank.captured_word[63]$_DFF_P_/QN to u_datapath.g_bank[5].u_bank.u_memory.write_data[4]$_DFF_P_/SI; 2 of 46425 endpoints miss, by 0.01596 ns in all
+   OPEN  electrical   7 of 13 items passed, 2262 s
+           fail slew/func/SS: 198 pins over; worst _165858_/B2 0.5343 ns (at most 0.32), place23150/A 0.5324 ns (at most 0.32)
 
 The hold misses are two scan inputs: bank 5's ``write_data[4]`` SI from bank
 7's ``captured_word[63]`` (-12.9 ps at FF, -4.2 ps at SS, behind 45.1 ps of
@@ -119,8 +133,8 @@ starting hold slack scaled by 1e12 (fixed after the run).
 Not done
 --------
 
-* Sign-off's routing check on the final database was started and had not
-  ended at this record; its timing, power and ir checks were not run.
+* Sign-off's clocks check on the final database had not ended at this
+  record; its power and ir checks were not run.
 * The grant_q paths above: the router rewrote untouched critical nets. Not
   tried: holding fixed the nets of near-failing paths that the repair left
   alone while its changed nets are routed, or repairing with a setup margin
