@@ -4,9 +4,9 @@ Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
 core clock at the SS corner. **It is not signed off.** No whole sign-off run
 of the current RTL exists yet. Run s8 (runs/s8_trunk_obstructions.rst) gives
-the first final database of the current RTL with no router violation and a
-passing sign-off lvs check: it routes run s6's repaired database again with
-the clock trunk held under obstructions. Extracted, it reads setup -92.4 ps
+the first final database of the current RTL with no router violation, on
+which sign-off's lvs, routing and parasitics checks pass: it routes run s6's
+repaired database again with the clock trunk held under obstructions. Extracted, it reads setup -92.4 ps
 at SS (TNS -2.54 ns, the dependency engine's `grant_q` fan-out), hold
 -12.9 ps at FF, and 389.9 ps at the latest `clk` register against the 350
 ps cap; every SRAM clock leads its launching registers by at least 51.4 ps
