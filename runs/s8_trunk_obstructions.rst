@@ -130,6 +130,24 @@ move 0.4 um) and dropped the wires of 9 nets. Its detailed routing went from
 and the stage wrote its database after 2,204 s. The stage's log printed the
 starting hold slack scaled by 1e12 (fixed after the run).
 
+``make final`` on s8e's database (a work tree of commit 164aad8 with the
+stage's files copied in, build folder holding only the databases) reads:
+
+.. csv-table::
+   :header: "Figure", "s8 final", "s8e final"
+   :widths: 40, 20, 20
+
+   "setup at SS, func (ps)", -92.4, -92.4
+   "TNS at SS, func (ns)", -2.54, -2.55
+   "hold at SS / FF, func (ps)", "-4.2 / -12.9", "+16.1 / +10.4"
+   "hold at SS / FF, shift (ps)", "+31.1 / +9.5", "+31.1 / +10.4"
+   "clk at SS, latest (ps)", 389.9, 389.9
+   "least SRAM lead at FF (ps)", 51.4, 51.4
+   "pins over the slew limit at SS (flow)", 198, 195
+
+So the ECO stage closes hold in both modes at both corners on the flow's
+report and leaves setup and the clock as they were.
+
 Not done
 --------
 
@@ -139,7 +157,6 @@ Not done
   tried: holding fixed the nets of near-failing paths that the repair left
   alone while its changed nets are routed, or repairing with a setup margin
   that covers the step.
-* The two hold misses: the hold ECO stage (s8e) has not finished a run;
-  its routing, final timing and lvs check are still to be seen.
+* Sign-off's checks on s8e's final database, other than lvs, were not run.
 * s8 is not the release run: it starts from s6's repaired database, whose
   clock stage and global routes predate the release run's.
