@@ -130,7 +130,7 @@ move 0.4 um) and dropped the wires of 9 nets. Its detailed routing went from
 and the stage wrote its database after 2,204 s. The stage's log printed the
 starting hold slack scaled by 1e12 (fixed after the run).
 
-``make final`` on s8e's database (a work tree of commit 164aad8 with the
+``make final`` on s8e's database (a work tree of commit bcfa366 with the
 stage's files copied in, build folder holding only the databases) reads:
 
 .. csv-table::

@@ -8,8 +8,9 @@ the first final database of the current RTL with no router violation, on
 which sign-off's lvs, routing and parasitics checks pass: it routes run s6's
 repaired database again with the clock trunk held under obstructions. Extracted, it reads setup -92.4 ps
 at SS (TNS -2.54 ns, the dependency engine's `grant_q` fan-out), hold
--12.9 ps at FF, and 389.9 ps at the latest `clk` register against the 350
-ps cap; every SRAM clock leads its launching registers by at least 51.4 ps
+-12.9 ps at FF, which the new hold ECO stage closes (s8e: +16.1 ps at SS and
++10.4 ps at FF on the flow's report), and 389.9 ps at the latest `clk`
+register against the 350 ps cap; every SRAM clock leads its launching registers by at least 51.4 ps
 at FF. Sign-off's checks on s6's final database read port skew 58.8 ps
 against 50 ps at SS, 188 pins over their slew limit, and pass the clock
 pin slew. The best setup of the current RTL after the repair stage is
