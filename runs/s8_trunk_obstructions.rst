@@ -146,7 +146,8 @@ stage's files copied in, build folder holding only the databases) reads:
    "pins over the slew limit at SS (flow)", 198, 195
 
 So the ECO stage closes hold in both modes at both corners on the flow's
-report and leaves setup and the clock as they were.
+report and leaves setup and the clock as they were. Sign-off's lvs check on
+s8e's final database passes (7 of 7 items, 324 s).
 
 Not done
 --------
@@ -157,6 +158,6 @@ Not done
   tried: holding fixed the nets of near-failing paths that the repair left
   alone while its changed nets are routed, or repairing with a setup margin
   that covers the step.
-* Sign-off's checks on s8e's final database, other than lvs, were not run.
+* Sign-off's checks on s8e's final database other than lvs (slack above all) were not run.
 * s8 is not the release run: it starts from s6's repaired database, whose
   clock stage and global routes predate the release run's.
