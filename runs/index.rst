@@ -43,6 +43,6 @@ until the stage that measures them has run.
    c10g, :doc:`c10_sram_clock_delay`, "global route after repair (release run, e68821b)", -16.1, -0.10, -1.2 (FF), 0, , "127,551", "18,898"
    c10r, :doc:`c10_sram_clock_delay`, "detailed route (release run, ab9e0ad), stopped by hand in iteration 20", , , , , 163 (router), , 
    s7a, :doc:`s7_trunk_layers`, "global route after repair (release run, 9aff63d); detailed route stopped by hand in iteration 1", -30.0, -0.15, -2.1 (FF), 0, , "129,283", "19,266"
-   s7b, :doc:`s7_trunk_layers`, "global route after repair (release run, d854936, trunk rule off while routing globally); detailed route running", -21.5, -0.34, -6.0 (FF), 0, , "129,183", "19,186"
+   s7b, :doc:`s7_trunk_layers`, "global route after repair (release run, d854936, trunk rule off while routing globally); detailed route not yet run", -21.5, -0.34, -6.0 (FF), 0, , "129,183", "19,186"
    s8, :doc:`s8_trunk_obstructions`, "final database, extracted, after routing s6's repair again with the trunk under obstructions (1ecd1c7)", -92.4, -2.54, "-4.2 (SS), -12.9 (FF)", 0, 0 (router), "1,144,593 with fillers", 
    s8e, :doc:`s8_trunk_obstructions`, "final database, extracted, after the hold ECO stage (1983c5e) on s8's repaired database", -92.4, -2.55, "+16.1 (SS), +10.4 (FF)", 0, 0 (router), , 

@@ -146,8 +146,9 @@ resistance (pending ``clock_insertion`` row), so s7b's estimate is the one
 nearer to what extraction will read: s5's routed database read 395.4 ps at
 the latest register extracted against 335.0 ps on its global routes. The
 repair on s7b's global routes therefore worked against a clock close to the
-extracted one. Detailed routing of s7b started at 03:38 and was running at
-this record.
+extracted one. Detailed routing of s7b was started and then stopped by hand
+before its first count, since it could not end within the session; the
+clone keeps s7b's global routes for the next start.
 
 The two shorts of s6
 --------------------

@@ -17,7 +17,7 @@ pin slew. The best setup of the current RTL after the repair stage is
 still s3's -34.5 ps (runs/s3_closure.rst). The release run, from a fresh
 clone, stalled in detailed routing once beside a clock trunk arm that the
 global router had put on M4; it now routes the trunk globally without its
-wide-wire rule and was in detailed routing at this commit
+wide-wire rule, and its detailed routing is still to run
 (runs/s7_trunk_layers.rst). Sign-off's power and ir checks pass on s5's
 final database (2.64% drop on VDD). The only whole sign-off run, on the
 earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
@@ -102,8 +102,8 @@ figure:
   leaves no router violation and sign-off's lvs check passes; the release
   run has not yet reached that stage;
 - the release run's detailed routing, which stalled at 163 violations in
-  one 10 x 20 um patch beside a trunk arm on M4 and is running again with
-  the trunk routed globally without its wide-wire rule;
+  one 10 x 20 um patch beside a trunk arm on M4, and is to run again from
+  global routes made without the trunk's wide-wire rule;
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree: 5,922 in s3 and 6,258 in s5, and 3,922
   in the release run's clock stage (run c10) once bank 0's SRAM clock no
