@@ -244,12 +244,6 @@ set_propagated_clock [all_clocks]
 set cells [note_cells]
 remove_fillers
 set wide_rules [take_off_wide_rules]
-# The incremental route reaches only the changed nets, and the trunk keeps its routes. A changed clock net that
-# drives no register takes the clock range, which route_layers.tcl sets to M6-M7 for the trunk: the release run's
-# repair stopped twice on overflow when the only changed clock net was the 1.6 um net from bank 0's fifth SRAM
-# clock delay buffer to the SRAM's clock driver, once two delay buffers between them had come out. Changed
-# clock nets take the range of the clock stage.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
 
 # Move the port registers that sit far from the mean
@@ -286,12 +280,7 @@ read_constraints
 legalise_changed $cells
 set changed [drop_changed_wires $cells]
 puts "ECO: $changed nets to route again"
-if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/eco_congestion.rpt} message]} {
-  put_back_wide_rules $wide_rules
-  write_db $build_dir/eco_congested.odb
-  error "incremental global routing left overflow: $message"
-}
-put_back_wide_rules $wide_rules
+end_incremental_route eco $wide_rules
 
 # Route the changed nets with the trunk held
 if {$changed > 0} {

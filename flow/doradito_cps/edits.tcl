@@ -80,10 +80,9 @@ proc drop_changed_wires {cells} {
 }
 
 # Take the trunk's wide-wire rule off for an incremental global route, and put it back
-# The global routing stage routes the trunk without the rule and keeps those guides (route_global.tcl). The
-# repair stage's incremental global route of the release run's routed database, with the rule on, stopped on
-# congestion (GRT-0116) after 3,339 nets were dropped; s6's repair, whose trunk guides had been routed with the
-# rule, did not. The detailed routing stages hold the trunk's wires under obstructions and draw no trunk wire.
+# The global routing stage routes the trunk without the rule and keeps those guides (route_global.tcl), so the
+# incremental routes of the repair and ECO stages see the trunk as that stage did. The detailed routing stages
+# hold the trunk's wires under obstructions and draw no trunk wire.
 proc take_off_wide_rules {} {
   set rules {}
   foreach net [[ord::get_db_block] getNets] {
@@ -97,4 +96,48 @@ proc take_off_wide_rules {} {
 }
 proc put_back_wide_rules {rules} {
   dict for {net rule} $rules { $net setNonDefaultRule $rule }
+}
+
+# Count the tracks over capacity in every gcell of the routing layers
+proc gcell_overflow {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set total 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+      for {set j 0} {$j < [llength $ys]} {incr j} {
+        set excess [expr {round([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j])}]
+        if {$excess <= 0} continue
+        puts [format "Edits: %s gcell at %.2f %.2f um, %d over capacity" [$layer getName] \
+          [expr {[lindex $xs $i] / 1000.0}] [expr {[lindex $ys $j] / 1000.0}] $excess]
+        incr total $excess
+      }
+    }
+  }
+  return $total
+}
+
+# Route the changed nets globally, and stop on more overflow than detailed routing takes up
+# The release run's repair stage stopped three times on GRT-0116 in this route, and the router wrote no
+# congestion report in its incremental mode. With the overflow allowed, the same stage left 2 tracks over
+# capacity, one gcell on M2 and one on M3, each 1 over. The detailed router takes up a track or two in a gcell
+# by a detour into the next one, so the stage goes on below the limit and lists the gcells. More points to a hot
+# spot that the changed cells made.
+set overflow_limit 10
+proc end_incremental_route {stage wide_rules} {
+  global overflow_limit
+  global_route -end_incremental -resistance_aware -allow_congestion
+  put_back_wide_rules $wide_rules
+  check_overflow $stage $overflow_limit
+}
+proc check_overflow {stage limit} {
+  global build_dir
+  set overflow [gcell_overflow]
+  puts "Edits: $overflow tracks over capacity after the incremental global route (limit $limit)"
+  if {$overflow > $limit} {
+    write_db $build_dir/${stage}_congested.odb
+    error "incremental global routing left $overflow tracks over capacity, more than $limit"
+  }
 }

@@ -98,12 +98,6 @@ puts "Repair: [dict size $extracted_violators] nets over their slew limit in the
 # margin, since detailed routing detours further than the global routes on some of them.
 remove_fillers
 set wide_rules [take_off_wide_rules]
-# The incremental route reaches only the changed nets, and the trunk keeps its routes. A changed clock net that
-# drives no register takes the clock range, which route_layers.tcl sets to M6-M7 for the trunk: the release run's
-# repair stopped twice on overflow when the only changed clock net was the 1.6 um net from bank 0's fifth SRAM
-# clock delay buffer to the SRAM's clock driver, once two delay buffers between them had come out. Changed
-# clock nets take the range of the clock stage.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
 foreach name $sram_delays { remove_clock_buffer $name }
 puts "Repair: [llength $sram_delays] SRAM clock delay buffers taken out"
@@ -139,12 +133,7 @@ legalise_changed $cells
 
 # Drop the wires of the changed nets
 puts "Repair: [drop_changed_wires $cells] nets to route again"
-if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/repair_congestion.rpt} message]} {
-  put_back_wide_rules $wide_rules
-  write_db $build_dir/repair_congested.odb
-  error "incremental global routing left overflow: $message"
-}
-put_back_wide_rules $wide_rules
+end_incremental_route repair $wide_rules
 
 # Keep the repaired database for the detailed routing stage
 # Detailed routing runs in a stage of its own, so that a stop in the router repeats only the routing. In run s5
