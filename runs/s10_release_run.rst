@@ -53,7 +53,73 @@ overflow lay was not read. Commit 81bea8d takes the rule off around the
 incremental global routes of the repair and ECO stages, as the global
 routing stage does, writes a congestion report, and on overflow saves the
 database as ``repair_congested.odb`` before it stops. ``make signoff`` was
-started again at 81bea8d; its figures follow when it ends.
+started again at 81bea8d.
+
+Repair stage: the cause of the stops
+-----------------------------------
+
+The second start (81bea8d, 3,375 s) repaired as the first, to the
+same counts (-107.0 ps to +0.3 ps, 532 hold buffers, 1,690 cells legalised,
+3,339 nets to route again), and stopped at the same place with the trunk's
+rule off::
+
+   Repair: 3339 nets to route again
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: repair.tcl, 140 incremental global routing left overflow: GRT-0116
+
+So the wide-wire rule was not the cause. The router wrote no congestion
+report in its incremental mode, although the file was named. The saved
+``repair_congested.odb`` holds one changed clock net without a wire,
+``u_datapath.g_bank[0].u_bank.u_memory.u_macro_delay5_out``, 1.6 um from
+bank 0's fifth SRAM clock delay buffer to the SRAM's clock driver, left once
+the repair had taken out the sixth and seventh delay buffers. This was the
+first run in which the SRAM delay removal of commit 17ea370 took buffers out
+(bank 0 led by less than 60 ps at FF). The net drives no register, so the
+global router gives it the clock layer range, and ``route_layers.tcl`` sets
+that range to M6-M7 for the trunk. A session that loaded the saved database
+and marked the net changed did not repeat the overflow, since the router
+then rerouted no net.
+
+Commit 8bd05d1 gave changed clock nets the clock stage's range M4-M7 during
+the incremental routes. The third start (2,285 s) stopped at the same line,
+so that net was not the cause either. A copy of the stage with the same
+inputs and ``-allow_congestion`` on the incremental route (4 threads, a
+trial outside the pipeline) ended with the router's warning instead::
+
+   Repair: 3339 nets to route again
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   worst slack max 0.31
+
+Its congestion report was again not written. Read from the gcell grid of the
+saved database, the overflow is two tracks, far from the trunk and from each
+other::
+
+   Edits: M2 gcell at 52.44 224.58 um, 1 over capacity
+   Edits: M3 gcell at 214.32 156.18 um, 1 over capacity
+
+The detailed router takes up a track or two over capacity in a gcell by a
+detour into the next gcell, so stopping the pipeline on them was the fault.
+Commit 8ee88e3 lets the incremental routes of the repair and ECO stages end
+with overflow, counts the tracks over capacity in every gcell, lists them
+and stops only above 10 tracks, saving ``repair_congested.odb`` or
+``eco_congested.odb`` first. Read on the trial's database, the count passes
+at the stage's limit and fails at a limit of 1::
+
+   Edits: 2 tracks over capacity after the incremental global route (limit 1)
+   limit 1: incremental global routing left 2 tracks over capacity, more than 1
+
+The clock layer range change of 8bd05d1 is taken back in the same commit.
+``make signoff`` was started a fourth time at 8ee88e3.
+
+.. csv-table:: Starts of the repair stage on s10's routed database
+   :header: Start, Commit, Change, Result
+   :widths: 8, 10, 40, 30
+
+   1, fe35e15, , "GRT-0116, 2,648 s"
+   2, 81bea8d, trunk rule off for the incremental route, "GRT-0116, 3,375 s"
+   3, 8bd05d1, changed clock nets on M4-M7, "GRT-0116, 2,285 s"
+   trial, 8bd05d1 and ``-allow_congestion``, , "2 tracks over, 2,702 s"
+   4, 8ee88e3, overflow allowed up to 10 tracks, running
 
 Open
 ----

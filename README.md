@@ -152,7 +152,7 @@ targets:
 | `make reference` | the reference model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
 | `make size` | cells and flops by unit, from a synthesis that keeps the hierarchy (the table in doc/spec.rst, Core area) |
-| `make cts`, `route_global`, `route`, `repair`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of the changed nets, buffering of the hold misses that routing left (on the repaired database's own parasitics), and the final database and GDS |
+| `make cts`, `route_global`, `route`, `repair`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of the changed nets, the timing ECO on the repaired database's own parasitics (port registers moved or delayed towards their clock's mean arrival, threshold swaps and size-up on the failing setup paths, hold buffers, detailed routing of the changed nets), and the final database and GDS |
 | `make views` | the hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
 | `make check-views`, `test-check-views` | the read-back alone, and its failing cases |
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
