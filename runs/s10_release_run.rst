@@ -119,7 +119,59 @@ The clock layer range change of 8bd05d1 is taken back in the same commit.
    2, 81bea8d, trunk rule off for the incremental route, "GRT-0116, 3,375 s"
    3, 8bd05d1, changed clock nets on M4-M7, "GRT-0116, 2,285 s"
    trial, 8bd05d1 and ``-allow_congestion``, , "2 tracks over, 2,702 s"
-   4, 8ee88e3, overflow allowed up to 10 tracks, running
+   4, 8ee88e3, overflow allowed up to 10 tracks, "2 tracks over, passed, 2,321 s"
+
+Repair, routing of the changed nets and timing ECO
+--------------------------------------------------
+
+The fourth start (extraction 143 s, repair 2,321 s) repaired as the first
+three and took two of bank 0's SRAM clock delay buffers out, the first
+routed database on which the delay removal of commit 17ea370 acted. Its
+incremental route left the same two tracks over capacity::
+
+   Repair: 2 SRAM clock delay buffers taken out
+   Edits: 2 tracks over capacity after the incremental global route (limit 10)
+
+The routing of the changed nets (seed 1, no instance moved) took the router
+from 28,244 violations to 0 in 20 iterations, in 5,024 s at a peak of
+26.8 GB. The two tracks of overflow left no violation.
+
+.. csv-table:: Router violations after each iteration of the repair's routing
+   :header: Iterations, Violations
+
+   0 to 4, "28,244, 5,186, 4,009, 1,560, 649"
+   5 to 9, "304, 176, 96, 33, 28"
+   10 to 14, "25, 22, 22, 3, 3"
+   15 to 19, "2, 2, 2, 2, 0"
+
+The ECO stage (extraction 104 s) then timed the repaired database on its own
+parasitics. No port register could move to a leaf net nearer the mean, so
+89 early port registers were put behind 16 delay buffers (worst offset
+-61.9 ps before). The threshold swaps met most of the failing paths, and
+the size-up left 6 endpoints on the dependency engine's ``grant_q``::
+
+   Vt swaps: 196 endpoints under 5 ps, worst -170.6 ps, 408 cells from R to L, SLVT share 7.5%
+   Vt swaps: 18 endpoints under 5 ps, worst -63.4 ps, 8 cells from L to SL, SLVT share 7.6%
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   ECO: 569 cells swapped to a lower threshold, then sized, worst setup slack -170.6 ps before and -11.9 ps after
+   ECO: worst hold slack 1.3 ps before
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   ECO: 86 nets to route again
+   Edits: 0 tracks over capacity after the incremental global route (limit 10)
+
+.. csv-table:: ECO stage on the repaired database, its own extracted view
+   :header: Step, Change, Setup WNS at SS, Failing endpoints
+   :widths: 30, 30, 20, 20
+
+   Before, , -170.6 ps, "196 under +5 ps"
+   Threshold swaps, "458 R to L, 111 L to SL (SLVT 7.6%)", -63.4 ps, "18 under +5 ps"
+   Size-up, "18 up, 13 by Vt", -11.9 ps, "6 (TNS -24.8 ps)"
+   Hold buffers, "9, worst hold slack +1.3 ps before and +10.1 ps after (resizer's table, margin 10 ps)", , 
+
+The swaps and the size-up ran in the functional case. The -170.6 ps was
+read after the port register delays, and the stage did not print the slack
+before them, so what the 89 delays cost on paths that those registers launch
+was not read.
 
 Open
 ----
