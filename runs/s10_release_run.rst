@@ -168,14 +168,83 @@ the size-up left 6 endpoints on the dependency engine's ``grant_q``::
    Size-up, "18 up, 13 by Vt", -11.9 ps, "6 (TNS -24.8 ps)"
    Hold buffers, "9, worst hold slack +1.3 ps before and +10.1 ps after (resizer's table, margin 10 ps)", , 
 
+The ECO stage's routing of its 86 changed nets, with the trunk held, went
+from 15,707 violations in its first iteration to 0 in 17 iterations (46 min,
+peak 32.2 GB; stage 4,972 s). Its first iteration reported shorts and
+spacing on every layer from M2 to M7, far more than s8e's 15 for 9 nets.
+The cause was not traced.
+
+.. csv-table:: Router violations after each iteration of the ECO's routing
+   :header: Iterations, Violations
+
+   0 to 5, "15,707, 3,372, 2,562, 1,029, 461, 211"
+   6 to 11, "115, 85, 84, 84, 47, 23"
+   12 to 16, "8, 6, 6, 6, 0"
+
 The swaps and the size-up ran in the functional case. The -170.6 ps was
 read after the port register delays, and the stage did not print the slack
 before them, so what the 89 delays cost on paths that those registers launch
 was not read.
 
+Final database
+--------------
+
+``make final`` (488 s, shift session 219 s) extracted the ECO stage's
+database and timed it in both modes. It is the first final database of the
+current RTL whose setup and hold are met at SS and FF in both modes on the
+flow's report::
+
+   func slow: setup WNS 1.3 ps, TNS 0.0 ps, hold WNS 15.5 ps
+   func fast: setup WNS 175.2 ps, TNS 0.0 ps, hold WNS 9.5 ps
+   shift slow: setup WNS 283.9 ps, TNS 0.0 ps, hold WNS 39.2 ps
+   shift fast: setup WNS 372.2 ps, TNS 0.0 ps, hold WNS 12.2 ps
+   clock    corner registers    min_ps   mean_ps    max_ps   skew_ps
+   clk      slow      21285     297.4     362.8     400.1     102.7
+   axi_clk  slow        190     330.0     337.7     343.2      13.2
+
+.. csv-table:: Final databases, flow's report (extracted, 5% OCV)
+   :header: Figure, s8e (s8 with the hold ECO), s10
+   :widths: 40, 30, 30
+
+   "Setup WNS at SS, func", -92.4 ps (TNS -2.55 ns), +1.3 ps (TNS 0)
+   "Hold WNS at SS and FF, func", "+16.1 ps, +10.4 ps", "+15.5 ps, +9.5 ps"
+   "Hold WNS at SS and FF, shift", "+31.1 ps, +10.4 ps", "+39.2 ps, +12.2 ps"
+   "``clk`` at SS, earliest / mean / latest", "281.3 / 338.3 / 389.9 ps", "297.4 / 362.8 / 400.1 ps"
+   "``axi_clk`` at SS, latest", 350.4 ps, 343.2 ps
+   "SRAM clock lead at FF, least", "51.4 ps (payload SRAM)", "48.2 ps (bank 6), 48.9 ps (bank 4)"
+   Cells with fillers, "1,144,587", "1,142,937"
+
+The clock tree is the release clone's own (clock stage of run s7b), not
+s8e's. Against s8e its earliest ``clk`` register is 16.1 ps later at SS, the
+mean 24.5 ps and the latest 10.2 ps, which misses the 350 ps cap by
+50.1 ps. Bank 0's SRAM now leads by 65.3 ps at FF once the repair took two
+of its delay buffers out (2.5 ps on the global routes of run c10g), but
+banks 4 and 6 lead by 48.9 and 48.2 ps, 1.1 and 1.8 ps short of DR-7's
+50 ps. The repair only takes delay buffers out, and it took none at banks 4
+and 6. Their leads on the routed database were not printed, so where they
+fell short was not traced. The flow's report gives no slew count,
+so the electrical limits of s10 wait for sign-off's check.
+
+.. image:: runs_s10_final.png
+   :width: 300
+   :alt: Final layout of run s10
+
+After the final stage, ``make signoff`` went on with the GDS, the hand-off
+views, ``signoff run`` and the own checks. Their results are not in this
+record.
+
 Open
 ----
 
+- The insertion delay of ``clk``, 400.1 ps at the latest register against
+  350 ps, and the SRAM leads of banks 4 and 6 at FF (48.9 and 48.2 ps
+  against 50 ps).
+- Sign-off's checks on this final database (slack, clocks, electrical, lvs
+  and the rest) and the own checks, which the pipeline runs after the views.
+- The ECO's routing began with 15,707 violations for 86 changed nets, and
+  the cause was not traced.
+- What the 89 port register delays cost on the paths that those registers
+  launch, which the ECO stage does not print.
 - The rule's take-off is now written twice, in the global routing stage and
   in the repair and ECO stages (``duplicates`` finds the pair); the global
   routing stage keeps its own copy until this run is through, since a change
