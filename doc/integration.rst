@@ -82,14 +82,15 @@ below start at that driver's input. Its delay is part of them (32.7 ps at SS
 in run s3 up to the first buffer of the ``clk`` spine, about 18 ps more than
 a 60 ps transition at the pin gives).
 
-The insertion delay from each pin to the registers of runs s3 and s5 is
-given below against the specification's caps of 350 ps on ``clk`` and 420 ps
-on ``axi_clk``. Each register's latency is taken midway between its early
+The insertion delay from each pin to the registers of runs s3, s5 and s10
+is given below against the specification's caps of 350 ps on ``clk`` and
+420 ps on ``axi_clk``. Each register's latency is taken midway between its early
 and late arrival. The s3 rows come from the final stage's clock report on
 its extracted final database, and the s5 rows from the same report on s5's
-routed database, extracted before its repair stage. ``axi_clk`` meets its
-cap, and ``clk`` misses it at the latest register at SS, by 87 ps in s3 and
-45 ps in s5. In s3 the registers below the tap buffer ``clk_tap_9`` (1,267
+routed database, extracted before its repair stage. The s10 rows come from
+the final stage's clock report of the release run (commit 8ee88e3).
+``axi_clk`` meets its cap, and ``clk`` misses it at the latest register at
+SS, by 87 ps in s3, 45 ps in s5 and 50 ps in s10. In s3 the registers below the tap buffer ``clk_tap_9`` (1,267
 clock pins when the tree was built) are timed across the open described
 under `Hand-off views`_, so their figures are not those of a connected tree.
 
@@ -105,8 +106,10 @@ under `Hand-off views`_, so their figures are not those of a connected tree.
    ``clk``, FF, "21,285", 211.2, 249.2, 289.7, 350, "s5, routed"
    ``axi_clk``, SS, 190, 331.1, 339.0, 345.0, 420, "s5, routed"
    ``axi_clk``, FF, 190, 228.3, 235.2, 240.9, 420, "s5, routed"
-   ``clk``, SS, , *release run*, *release run*, *release run*, 350, 
-   ``axi_clk``, SS, , *release run*, *release run*, *release run*, 420, 
+   ``clk``, SS, "21,285", 297.4, 362.8, 400.1, 350, "s10, final"
+   ``clk``, FF, "21,285", 212.1, 257.9, 292.2, 350, "s10, final"
+   ``axi_clk``, SS, 190, 330.0, 337.7, 343.2, 420, "s10, final"
+   ``axi_clk``, FF, 190, 226.8, 233.4, 238.8, 420, "s10, final"
 
 The timing models also state the tree on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For the rising edge in

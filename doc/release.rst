@@ -35,10 +35,10 @@ current column names the run that measured each figure.
    :header: Figure, Limit, Current, Run, Release run
    :widths: 24, 14, 26, 16, 20
 
-   Setup WNS at SS, 0 ps, -88.8 ps, "s6, sign-off slack check", *release run*
-   Hold WNS at SS and FF, 0 ps, "-8.0 ps, -16.8 ps", "s6, sign-off slack check", *release run*
-   ``clk`` insertion delay at SS (mean / latest), 350 ps, "338.3 / 389.9 ps", "s8, final, extracted", *release run*
-   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "344.4 / 350.4 ps", "s8, final, extracted", *release run*
+   Setup WNS at SS, 0 ps, "+1.3 ps (flow's report); -88.8 ps (sign-off, s6)", "s10, final, extracted; s6, sign-off slack check", *release run*
+   Hold WNS at SS and FF, 0 ps, "+15.5 ps, +9.5 ps (flow's report); -8.0 ps, -16.8 ps (sign-off, s6)", "s10, final, extracted; s6, sign-off slack check", *release run*
+   ``clk`` insertion delay at SS (mean / latest), 350 ps, "362.8 / 400.1 ps", "s10, final, extracted", *release run*
+   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "337.7 / 343.2 ps", "s10, final, extracted", *release run*
    Skew at the port registers, 50 ps, 58.8 ps, "s6, sign-off clocks check", *release run*
    Static IR drop (VDD / VSS), 3%, "2.64% / 2.56% (estimate)", "s5, sign-off ir check", *release run*
    Power on the workload, , 136.2 mW (estimate), "s5, sign-off power check", *release run*

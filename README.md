@@ -2,27 +2,25 @@
 
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
-core clock at the SS corner. **It is not signed off.** No whole sign-off run
-of the current RTL exists yet. Run s8 (runs/s8_trunk_obstructions.rst) gives
-the first final database of the current RTL with no router violation, on
-which sign-off's lvs, routing and parasitics checks pass: it routes run s6's
-repaired database again with the clock trunk held under obstructions. Extracted, it reads setup -92.4 ps
-at SS (TNS -2.54 ns, the dependency engine's `grant_q` fan-out), hold
--12.9 ps at FF, which the new hold ECO stage closes (s8e: +16.1 ps at SS and
-+10.4 ps at FF on the flow's report), and 389.9 ps at the latest `clk`
-register against the 350 ps cap; every SRAM clock leads its launching registers by at least 51.4 ps
-at FF. Sign-off's checks on s6's final database read port skew 58.8 ps
-against 50 ps at SS, 188 pins over their slew limit, and pass the clock
-pin slew. The best setup of the current RTL after the repair stage is
-still s3's -34.5 ps (runs/s3_closure.rst). The release run, from a fresh
-clone, stalled in detailed routing once beside a clock trunk arm that the
-global router had put on M4; it now routes the trunk globally without its
-wide-wire rule, and its detailed routing is still to run
-(runs/s7_trunk_layers.rst). Sign-off's power and ir checks pass on s5's
-final database (2.64% drop on VDD). The only whole sign-off run, on the
-earlier routed run s1 (RTL of commit d86cb04), missed timing, the clock
-checks, the electrical limits, the IR drop, the workload goal and the RTL
-match. Only the hand-off views of s1 have read back in full.
+core clock at the SS corner. **It is not signed off.** No whole sign-off run of the current RTL has
+ended yet. The release run s10 (runs/s10_release_run.rst), built by
+`make signoff` in a fresh clone, has reached its final database at commit
+8ee88e3, with 0 router violations after each routing stage. On the flow's
+extracted report it meets setup and hold at SS and FF in the functional and
+shift modes (func: setup +1.3 ps at SS, hold +15.5 ps at SS and +9.5 ps at
+FF), after the timing ECO stage
+swapped 569 cells to a lower threshold on the failing paths (SLVT 7.6% of
+cells). It misses the insertion delay cap on `clk` (400.1 ps at the latest
+register against 350 ps), and the SRAMs of banks 4 and 6 lead their
+launching registers by 48.9 and 48.2 ps at FF against DR-7's 50 ps.
+Sign-off's checks, the hand-off views and the own checks of s10 had not run
+when this was written. On earlier final databases sign-off's lvs passed
+(s8, runs/s8_trunk_obstructions.rst), its power and ir checks passed (s5,
+2.64% drop on VDD), and its clocks check read port skew 58.8 ps against
+50 ps (s6). The only whole sign-off run, on the earlier routed run s1 (RTL
+of commit d86cb04), missed timing, the clock checks, the electrical limits,
+the IR drop, the workload goal and the RTL match. Only the hand-off views of
+s1 have read back in full.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -33,7 +31,7 @@ sixteen ciphertext slots held in eight 256 x 256 SRAM banks, and ciphertexts
 move to and from HBM over 256-bit streams. Host access is an AXI4-Lite slave
 at half the core clock.
 
-<img src="runs/runs_s8_final.png" width="240" alt="Final layout of run s8">
+<img src="runs/runs_s10_final.png" width="240" alt="Final layout of run s10">
 
 The RTL is frozen at the RTL of commit e5910a0, and after the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -49,11 +47,11 @@ on the kit's typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | current RTL after the repair stage on its routed database, extracted (flow's final report): setup -34.5 ps at SS (TNS -1.06 ns), hold -14.8 ps at SS and -9.8 ps at FF; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s3, RTL de5a4ee; s1, d86cb04 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | final database of the release run, extracted (flow's final report): setup +1.3 ps at SS (TNS 0), hold +15.5 ps at SS and +9.5 ps at FF in func, +39.2 and +12.2 ps in shift; not yet read by sign-off's slack check; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s10, 8ee88e3; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 281.3 ps earliest, 338.3 ps mean, 389.9 ps at the latest register (missed); axi_clk 350.4 ps latest (met); s5's routed database read 395.4 ps, s5's and s6's final databases 434.7 and 406.5 ps (flow's final report) | s8, RTL de5a4ee |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 297.4 ps earliest, 362.8 ps mean, 400.1 ps at the latest register (missed); axi_clk 343.2 ps latest (met); s8's final database read 389.9 ps, s5's and s6's 434.7 and 406.5 ps (flow's final report) | s10, 8ee88e3 |
 | Skew at the port registers | within 50 ps of the mean arrival | 58.8 ps at SS on `clk` (13 of 1,478 port registers over, the return FIFO's `capture_data` early), 46.3 ps at TT, 40.6 ps at FF, 7.9 ps on `axi_clk`; clock pin slew 51.4 ps at TT against 60 ps (sign-off clocks check on the final database) | s6, RTL de5a4ee |
-| SRAM clock lead (DR-7) | at least 50 ps at FF | 51.4 to 108.1 ps on all ten macros, extracted on the final database | s8, RTL de5a4ee |
+| SRAM clock lead (DR-7) | at least 50 ps at FF | 48.2 ps at bank 6 and 48.9 ps at bank 4 (missed), 52.8 to 83.4 ps on the other eight macros, extracted on the final database; s8 read 51.4 to 108.1 ps | s10, 8ee88e3 |
 | Completion tag to ready bit | one cycle | one cycle in every bench run (probe, 16,318 tags) | bench, 2b8df49 |
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
@@ -80,15 +78,18 @@ an estimate), and the read-back of every hand-off view of s1.
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
 
-- timing: run s3 routes clean and, after the repair stage on its routed
-  database, reads -34.5 ps setup at SS and -9.8 ps hold at FF once
-  extracted (runs/s3_closure.rst); s8 reads -92.4 ps and -12.9 ps, where
-  the repair stage's own view of the worst path was -16.4 ps and two
-  repeater stages of the `grant_q` fan-out, routed again by the repair,
-  lost 79 ps (runs/s8_trunk_obstructions.rst);
-- the clock insertion delay on `clk`, 389.9 ps at the latest register
-  against 350 ps on s8's final database, after three trunk designs, and
-  the skew at the port registers (58.8 ps against 50 ps at SS on s6's);
+- timing in sign-off: s10's final database meets setup and hold on the
+  flow's extracted report, but sign-off's slack check has not read it; the
+  best sign-off figure is still s3's (-34.5 ps setup, -9.8 ps hold at FF);
+- the clock insertion delay on `clk`, 400.1 ps at the latest register
+  against 350 ps on s10's final database (389.9 ps on s8's), after three
+  trunk designs, and the skew at the port registers (58.8 ps against 50 ps
+  at SS on s6's; the ECO stage now delays early port registers, 89 on s10,
+  and sign-off's clocks check has not read the result);
+- the SRAM clock lead of banks 4 and 6 on s10's final database, 48.9 and
+  48.2 ps at FF against DR-7's 50 ps; bank 0, which led by 2.5 ps on the
+  global routes of run c10g, leads by 65.3 ps after the repair stage took
+  two of its delay buffers out;
 - the workload figure, 132 cycles per block against 128;
 - the sign-off rtl check on a layout: the synthesized netlist of the RTL
   after run r1 passes it (2 of 69,540 points on random cycles), but no
@@ -99,25 +100,19 @@ figure:
   read-back, runs/v2_views_s3.rst, and `clk_tap_11_out` in s5's) and the
   shorts against held clock wires in s6's: the repair's routing now holds
   only the trunk, under obstructions over its wide wires, and on s8 it
-  leaves no router violation and sign-off's lvs check passes; the release
-  run has not yet reached that stage;
-- the release run's detailed routing, which stalled at 163 violations in
-  one 10 x 20 um patch beside a trunk arm on M4, and is to run again from
-  global routes made without the trunk's wide-wire rule;
+  leaves no router violation and sign-off's lvs check passes; sign-off's
+  lvs check has not yet run on s10's final database;
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree: 5,922 in s3 and 6,258 in s5, and 3,922
   in the release run's clock stage (run c10) once bank 0's SRAM clock no
   longer leads by 194 ps; half of the rest sit on bank read data and a
   quarter on input ports (runs/c10_sram_clock_delay.rst);
-- bank 0's SRAM clock lead in the release run: 2.5 ps at FF on the first
-  global routes against DR-7's 50 ps, and 53.6 ps on the second, whose
-  estimate times the trunk at its extracted resistance; the repair stage
-  takes delay buffers out on the extracted lead (commit 17ea370), which no
-  routed database has exercised yet;
 - a whole sign-off run of the current RTL, and hand-off views that read back
   on it in full;
 - commands in flight (run w2), held on a branch since they gain only about
-  two cycles a block on a sustained stream.
+  two cycles a block on a sustained stream; placed on the branch in run p7
+  (130,372 cells, setup -45.4 ps at placement against p6's -14.0 ps, worst
+  on the flush's paths into the handle states), which is not on main.
 
 The release notes (doc/release.rst) say what the release run must fill in,
 and the integration notes (doc/integration.rst) give what the engineer who
