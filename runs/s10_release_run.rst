@@ -229,6 +229,31 @@ so the electrical limits of s10 wait for sign-off's check.
    :width: 300
    :alt: Final layout of run s10
 
+The clock tree of the final database, from ``make images`` (GUI clock tree
+view, SS), shows the two western quarters' leaves as the latest, down to
+about 420 ps on the view's scale, while the eastern quarters end near 380 ps.
+The next attempt on the cap is to balance the western quarters, whose taps
+reach their leaf buffers through longer arms, rather than the whole trunk.
+
+.. image:: runs_s10_clock_tree.png
+   :width: 500
+   :alt: Clock tree of run s10's final database
+
+The estimated congestion map of the same database is densest over the
+dependency engine and the issue path in the middle of the die and over the
+channels between the banks. No router violation is left, so it shows no
+miss, but it is where a change to the scheduler's placement would be judged
+next.
+
+.. image:: runs_s10_congestion.png
+   :width: 300
+   :alt: Estimated congestion of run s10's final database
+
+Sign-off's lvs check on the final database, run on its own while the views
+were built::
+
+   PASS  lvs          7 of 7 items passed, 305 s
+
 After the final stage, ``make signoff`` went on with the GDS, the hand-off
 views, ``signoff run`` and the own checks. Their results are not in this
 record.
