@@ -230,20 +230,22 @@ so the electrical limits of s10 wait for sign-off's check.
    :alt: Final layout of run s10
 
 The clock tree of the final database, from ``make images`` (GUI clock tree
-view, SS), shows the two western quarters' leaves as the latest, down to
-about 420 ps on the view's scale, while the eastern quarters end near 380 ps.
-The next attempt on the cap is to balance the western quarters, whose taps
-reach their leaf buffers through longer arms, rather than the whole trunk.
+view, SS), shows the leaves under two of the four quarter buffers (the left
+of the view) as the latest, down to about 420 ps on the view's own scale,
+while the others end between 380 and 400 ps. The view orders branches by
+tree, not by place, and its delays were not matched to the report's. The
+latest registers of s5 were traced to the two taps that stand 101 and 107 um
+from their quarter buffer, so the next attempt on the cap is to balance
+those quarters rather than the whole trunk.
 
 .. image:: runs_s10_clock_tree.png
    :width: 500
    :alt: Clock tree of run s10's final database
 
-The estimated congestion map of the same database is densest over the
-dependency engine and the issue path in the middle of the die and over the
-channels between the banks. No router violation is left, so it shows no
-miss, but it is where a change to the scheduler's placement would be judged
-next.
+The estimated congestion map of the same database is densest in the
+upper middle and north-west of the die and down the two channels between
+the bank columns. No router violation is left, so it shows no miss, but
+those are the areas where a change of placement would be judged next.
 
 .. image:: runs_s10_congestion.png
    :width: 300
