@@ -23,7 +23,7 @@ be named.
    Verdict of that run, "s1 failed: the clocks and record checks failed, and the rtl, slack, electrical, ir and goals checks stood open on the pending list (runs/s1_first_signoff.rst).", *release run*
    ``signoff run signoff/doradito_cps.toml --release``, "Not run. A release run allows no open item, and signoff/pending lists six, so it cannot pass on any layout built so far.", *release run*
    "Own checks (scan shift, clock, Vt, outline) and four-state simulation", "On s1: scan shift, check_vt and check_outline passed, check_clock was not valid (runs/s1_first_signoff.rst).", *release run*
-   Hand-off views, "Built by ``make views`` on the final database of s3 (run v2, flow of commit 3d12186). The read-back fails, since its flat timing steps stop at an open in the clock trunk net ``clk_quarter_2_out``, and the abstract, timing models, GDS and power netlist read back (runs/v2_views_s3.rst). The views of s1 read back in full (run v1).", *release run*
+   Hand-off views, "Built by ``make views`` on the final database of the release run s10 (commit 8ee88e3) inside its ``make signoff``, and read back in full: the abstract, the four timing models (sampled port arcs within 0.5 ps of flat timing), the GDS with every LEF pin, and flat timing of the netlist, SPEF and SDC of both modes (runs/s10_release_run.rst).", *release run*
 
 Figures
 ~~~~~~~

@@ -256,9 +256,26 @@ were built::
 
    PASS  lvs          7 of 7 items passed, 305 s
 
-After the final stage, ``make signoff`` went on with the GDS, the hand-off
-views, ``signoff run`` and the own checks. Their results are not in this
-record.
+Hand-off views and sign-off
+---------------------------
+
+``make signoff`` went on with the GDS (31 s) and the hand-off views (four
+timing sessions of 133 to 214 s), and every view read back::
+
+   views: build/doradito_cps/views/doradito_cps_func.sdc at the slow corner: setup WNS 1.3 ps, TNS 0.0 ps, hold WNS 15.5 ps
+   views: build/doradito_cps/views/doradito_cps_func.sdc at the fast corner: setup WNS 175.2 ps, TNS 0.0 ps, hold WNS 9.5 ps
+   PASS: abstract and all four timing models read, every pin on its edge and layer, every port timed against its clock, sampled ports within 2.0 ps of flat timing
+   PASS: every pin of the abstract is a labelled pin shape of the stream, outlines agree
+   views: PASS: every view read back
+
+The sampled port arcs of the timing models are within 0.5 ps of flat timing
+at both corners (``bsr_credit`` early at FF, -0.5 ps). These are the first
+hand-off views of the current RTL that read back in full. ``signoff run``
+then started. Its first groups passed (size, structure, bench, design,
+coverage, equiv, crossings), and ``lock`` stood not applicable, since the
+release clone has no locked limits beside it to compare. The rest of the
+run and the own checks had not ended when this record was written, so this
+run has no verdict yet.
 
 Open
 ----
@@ -266,8 +283,9 @@ Open
 - The insertion delay of ``clk``, 400.1 ps at the latest register against
   350 ps, and the SRAM leads of banks 4 and 6 at FF (48.9 and 48.2 ps
   against 50 ps).
-- Sign-off's checks on this final database (slack, clocks, electrical, lvs
-  and the rest) and the own checks, which the pipeline runs after the views.
+- The verdict of ``signoff run`` on this final database (slack, clocks,
+  electrical and the rest; lvs passes) and the own checks, which had not
+  ended.
 - The ECO's routing began with 15,707 violations for 86 changed nets, and
   the cause was not traced.
 - What the 89 port register delays cost on the paths that those registers

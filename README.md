@@ -13,14 +13,13 @@ swapped 569 cells to a lower threshold on the failing paths (SLVT 7.6% of
 cells). It misses the insertion delay cap on `clk` (400.1 ps at the latest
 register against 350 ps), and the SRAMs of banks 4 and 6 lead their
 launching registers by 48.9 and 48.2 ps at FF against DR-7's 50 ps.
-Sign-off's checks, the hand-off views and the own checks of s10 had not run
-when this was written. On earlier final databases sign-off's lvs passed
-(s8, runs/s8_trunk_obstructions.rst), its power and ir checks passed (s5,
-2.64% drop on VDD), and its clocks check read port skew 58.8 ps against
-50 ps (s6). The only whole sign-off run, on the earlier routed run s1 (RTL
+Sign-off's lvs check passes on it, and its hand-off views are built and
+read back in full. The full `signoff run` and the own checks of s10 had not
+ended when this was written. On earlier final databases sign-off's power
+and ir checks passed (s5, 2.64% drop on VDD), and its clocks check read port
+skew 58.8 ps against 50 ps (s6). The only whole sign-off run, on the earlier routed run s1 (RTL
 of commit d86cb04), missed timing, the clock checks, the electrical limits,
-the IR drop, the workload goal and the RTL match. Only the hand-off views of
-s1 have read back in full.
+the IR drop, the workload goal and the RTL match.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -64,7 +63,7 @@ on the kit's typical-only SRAM views are estimates.
 | Static IR drop | at most 3% per rail | 2.64% on VDD, 2.56% on VSS with the denser grid, worst at the payload SRAM (sign-off ir check on the final database; estimate, since the SRAM power is the specification's per-macro figure); 4.82% and 4.67% with the first grid of s1 | s5, flow b65cc98 |
 | Power | reported | 136.2 mW at TT on the workload, every pin annotated (sign-off power check; estimate) | s5, flow b65cc98 |
 | Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,356 cells at synthesis, 121,021 placed, 129,327 after the tree and repair on the global routes | s3, RTL de5a4ee |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the fixed outline; the read-back fails, since every flat timing step stops at an open in the clock trunk net `clk_quarter_2_out`, while the abstract, the four timing models, the GDS and the power netlist read back; with the new early timing models every sampled arc is within 0.6 ps of flat timing measured in a separate session (the late models alone stated the earliest clock to output 9.7 to 20.6 ps late, 202.6 ps on `hbm_evict_data[0]`) | v2 on s3, flow 3d12186 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the release run's final database and read back in full: every pin of the abstract on its edge and layer and in the stream, all four timing models read, flat timing of the views equal to the flow's (setup +1.3 ps, hold +15.5 ps at SS), sampled port arcs within 0.5 ps of flat timing | s10, 8ee88e3 |
 | Hand-off views of an earlier layout | as above | built and read back in full; flat timing of the views equals sign-off (-444.2 ps setup, -266.0 ps hold at SS) | v1 on s1, flow 1f509a9 |
 
 ## What is closed and what is open
@@ -73,7 +72,8 @@ Closed: the function in every bench run (including the latency, stall and
 reset runs), the one-cycle tag to ready bit, coverage, the Vt mix, the pin
 edges and layers, the size (derived by unit in doc/spec.rst, Core area),
 the static IR drop of the denser grid (sign-off ir on s5's final database,
-an estimate), and the read-back of every hand-off view of s1.
+an estimate), sign-off's lvs check on the release run's final database,
+and the read-back of every hand-off view of s10 and of s1.
 
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
@@ -107,8 +107,7 @@ figure:
   in the release run's clock stage (run c10) once bank 0's SRAM clock no
   longer leads by 194 ps; half of the rest sit on bank read data and a
   quarter on input ports (runs/c10_sram_clock_delay.rst);
-- a whole sign-off run of the current RTL, and hand-off views that read back
-  on it in full;
+- a whole sign-off run of the current RTL (s10's had not ended);
 - commands in flight (run w2), held on a branch since they gain only about
   two cycles a block on a sustained stream; placed on the branch in run p7
   (130,372 cells, setup -45.4 ps at placement against p6's -14.0 ps, worst
