@@ -35,8 +35,8 @@ current column names the run that measured each figure.
    :header: Figure, Limit, Current, Run, Release run
    :widths: 24, 14, 26, 16, 20
 
-   Setup WNS at SS, 0 ps, "+1.3 ps (flow's report); -88.8 ps (sign-off, s6)", "s10, final, extracted; s6, sign-off slack check", *release run*
-   Hold WNS at SS and FF, 0 ps, "+15.5 ps, +9.5 ps (flow's report); -8.0 ps, -16.8 ps (sign-off, s6)", "s10, final, extracted; s6, sign-off slack check", *release run*
+   Setup WNS at SS, 0 ps, +1.3 ps, "s10, sign-off slack check", *release run*
+   Hold WNS at SS and FF, 0 ps, "+15.5 ps (flow's report), +9.5 ps", "s10, sign-off slack check", *release run*
    ``clk`` insertion delay at SS (mean / latest), 350 ps, "362.8 / 400.1 ps", "s10, final, extracted", *release run*
    ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "337.7 / 343.2 ps", "s10, final, extracted", *release run*
    Skew at the port registers, 50 ps, 58.8 ps, "s6, sign-off clocks check", *release run*

@@ -251,10 +251,18 @@ those are the areas where a change of placement would be judged next.
    :width: 300
    :alt: Estimated congestion of run s10's final database
 
-Sign-off's lvs check on the final database, run on its own while the views
-were built::
+Sign-off's lvs and slack checks on the final database, each run on its own
+while the views were built::
 
    PASS  lvs          7 of 7 items passed, 305 s
+   FAIL  slack        36 of 37 items passed, 2428 s
+           fail pending/*: nothing fails under the pending row doradito_cps:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.001323 hold_slack_ns=0.009497
+
+Every timing item of the slack check passes (setup +1.3 ps, hold +9.5 ps),
+and the one failing item asks for the pending row to go, so the row is
+removed on main. The release clone's own ``signoff run`` still carries the
+row at 8ee88e3 and will fail the same item.
 
 Hand-off views and sign-off
 ---------------------------
@@ -283,8 +291,8 @@ Open
 - The insertion delay of ``clk``, 400.1 ps at the latest register against
   350 ps, and the SRAM leads of banks 4 and 6 at FF (48.9 and 48.2 ps
   against 50 ps).
-- The verdict of ``signoff run`` on this final database (slack, clocks,
-  electrical and the rest; lvs passes) and the own checks, which had not
+- The verdict of ``signoff run`` on this final database (clocks,
+  electrical and the rest; lvs and the slack items pass) and the own checks, which had not
   ended.
 - The ECO's routing began with 15,707 violations for 86 changed nets, and
   the cause was not traced.

@@ -13,7 +13,8 @@ swapped 569 cells to a lower threshold on the failing paths (SLVT 7.6% of
 cells). It misses the insertion delay cap on `clk` (400.1 ps at the latest
 register against 350 ps), and the SRAMs of banks 4 and 6 lead their
 launching registers by 48.9 and 48.2 ps at FF against DR-7's 50 ps.
-Sign-off's lvs check passes on it, and its hand-off views are built and
+Sign-off's slack check passes every timing item on it (setup +1.3 ps,
+hold +9.5 ps, so its pending row is removed), its lvs check passes, and its hand-off views are built and
 read back in full. The full `signoff run` and the own checks of s10 had not
 ended when this was written. On earlier final databases sign-off's power
 and ir checks passed (s5, 2.64% drop on VDD), and its clocks check read port
@@ -46,7 +47,7 @@ on the kit's typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | final database of the release run, extracted (flow's final report): setup +1.3 ps at SS (TNS 0), hold +15.5 ps at SS and +9.5 ps at FF in func, +39.2 and +12.2 ps in shift; not yet read by sign-off's slack check; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s10, 8ee88e3; s1, d86cb04 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | final database of the release run, extracted (flow's final report): setup +1.3 ps at SS (TNS 0), hold +15.5 ps at SS and +9.5 ps at FF in func, +39.2 and +12.2 ps in shift; sign-off's slack check: setup +1.3 ps, hold +9.5 ps, 36 of 37 items, the last asking to remove the pending row (met); first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s10, 8ee88e3; s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
 | Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 297.4 ps earliest, 362.8 ps mean, 400.1 ps at the latest register (missed); axi_clk 343.2 ps latest (met); s8's final database read 389.9 ps, s5's and s6's 434.7 and 406.5 ps (flow's final report) | s10, 8ee88e3 |
 | Skew at the port registers | within 50 ps of the mean arrival | 58.8 ps at SS on `clk` (13 of 1,478 port registers over, the return FIFO's `capture_data` early), 46.3 ps at TT, 40.6 ps at FF, 7.9 ps on `axi_clk`; clock pin slew 51.4 ps at TT against 60 ps (sign-off clocks check on the final database) | s6, RTL de5a4ee |
@@ -72,15 +73,13 @@ Closed: the function in every bench run (including the latency, stall and
 reset runs), the one-cycle tag to ready bit, coverage, the Vt mix, the pin
 edges and layers, the size (derived by unit in doc/spec.rst, Core area),
 the static IR drop of the denser grid (sign-off ir on s5's final database,
-an estimate), sign-off's lvs check on the release run's final database,
+an estimate), setup and hold in every mode and corner (sign-off's slack
+check on the release run's final database), its lvs check,
 and the read-back of every hand-off view of s10 and of s1.
 
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
 
-- timing in sign-off: s10's final database meets setup and hold on the
-  flow's extracted report, but sign-off's slack check has not read it; the
-  best sign-off figure is still s3's (-34.5 ps setup, -9.8 ps hold at FF);
 - the clock insertion delay on `clk`, 400.1 ps at the latest register
   against 350 ps on s10's final database (389.9 ps on s8's), after three
   trunk designs, and the skew at the port registers (58.8 ps against 50 ps
