@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 TOP := doradito_cps
 CONFIG := signoff/$(TOP).toml
+# Extra options of the whole sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 BUILD := build
 
 .PHONY: all test lint reference ci-signoff signoff
@@ -29,7 +31,7 @@ ci-signoff:
 # Every step runs, and the target fails if any of them fails.
 signoff: views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECKS_DATABASE=$(BUILD)/$(TOP)/final.odb || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	exit $$status
