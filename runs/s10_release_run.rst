@@ -172,7 +172,19 @@ The ECO stage's routing of its 86 changed nets, with the trunk held, went
 from 15,707 violations in its first iteration to 0 in 17 iterations (46 min,
 peak 32.2 GB; stage 4,972 s). Its first iteration reported shorts and
 spacing on every layer from M2 to M7, far more than s8e's 15 for 9 nets.
-The cause was not traced.
+The log shows why: track assignment took as many wires as the full route
+of the routing stage, so the detailed router routed every net again from
+its guides, not only the 86 whose wires the stage dropped (``eco.log`` and
+``route.log``)::
+
+   eco.log:   [INFO DRT-0184] Done with 895801 vertical wires in 9 frboxes and 727215 horizontal wires in 12 frboxes.
+   route.log: [INFO DRT-0184] Done with 893522 vertical wires in 9 frboxes and 726592 horizontal wires in 12 frboxes.
+
+The routing of the repair's changes does the same (895,583 vertical wires,
+first count 28,244). The first counts are therefore those of a full route
+from settled guides, and each of these stages costs a full detailed route
+in time and memory. Keeping the wires of the unchanged nets through the
+detailed router is the next step for both stages; it was not tried.
 
 .. csv-table:: Router violations after each iteration of the ECO's routing
    :header: Iterations, Violations
@@ -222,8 +234,10 @@ of its delay buffers out (2.5 ps on the global routes of run c10g), but
 banks 4 and 6 lead by 48.9 and 48.2 ps, 1.1 and 1.8 ps short of DR-7's
 50 ps. The repair only takes delay buffers out, and it took none at banks 4
 and 6. Their leads on the routed database were not printed, so where they
-fell short was not traced. The flow's report gives no slew count,
-so the electrical limits of s10 wait for sign-off's check.
+fell short was not traced. The final stage's electrical reports
+(``final_func_slow_electrical.rpt`` and the others, not printed to its log)
+list 83 pins over their slew limit at SS and 26 at FF in each mode; sign-off's
+electrical check on the same database reads the same counts (below).
 
 .. image:: runs_s10_final.png
    :width: 300
@@ -284,6 +298,81 @@ coverage, equiv, crossings), and ``lock`` stood not applicable, since the
 release clone has no locked limits beside it to compare. The rest of the
 run and the own checks had not ended when this record was written, so this
 run has no verdict yet.
+
+Review of the final database
+----------------------------
+
+Worst paths after the ECO stage. The flow's final reports list the twenty
+worst endpoints of each path group at SS and FF in each mode; the ten worst
+of each mode, corner and check are summarised below, with sign-off's slack
+reports for TT (which list five per path group, so the TT rows give the
+worst path and not ten).
+
+.. csv-table:: Ten worst endpoints of s10's final database by mode, corner and check
+   :header: Mode and corner, Check, Slack of the ten worst (ps), Where, Next
+   :widths: 12, 8, 22, 34, 24
+
+   "func, SS", setup, "1.3, 2.5, 4.3, 4.7, 4.8, 6.1, 6.1, 6.2, 6.8, 7.5", "the dependency engine's ``grant_q`` (4) and ``tag_slot_q``, the handle map's ``state_q`` (2), lane 0 and lane 3 ``product_sum`` (3)", "all within the ECO's 5 ps swap margin plus 2.5 ps: a wider margin, or size-up of the grant fan-out, before any RTL change"
+   "func, SS", hold, "15.6 to 16.9", "bank 3's ``skid_word`` (9) and bank 5's (1), from the SRAM read data", "bank 3's SRAM leads by 83 ps at FF, the most of any bank; a delay on its clock towards 60 ps would give these back"
+   "func, TT", setup, 136.0 (sign-off), "``hbm_evict_data[222]`` from ``u_hbm.show_next``, an output port budget", none
+   "func, TT", hold, 17.8 (sign-off), "the return FIFO's ``capture_data`` scan input from lane 0", none
+   "func, FF", setup, "175.2 to 206.9", "scan input into bank 5's ``write_data`` (2), ``hbm_evict_data`` output ports (8)", none
+   "func, FF", hold, "9.5 to 12.2", "the return FIFO's ``capture_data`` scan inputs (3), HBM entry data (4), the return FIFO's entry data, a dependency age scan input, ``axi_reset_seen``", "within the hold repair's 10 ps margin; none"
+   "shift, SS", setup, "283.9, 456.6, then 3,678.9 to 3,694.7", "the two reset inputs (0.5 ns budget), then AXI address inputs", none
+   "shift, SS", hold, "39.2 to 40.0", scan inputs across the dependency engine and the AXI registers, none
+   "shift, FF", setup, "372.2, 478.5, then 3,823.8 to 3,832.9", as at SS, none
+   "shift, FF", hold, "12.2 to 14.5", "AXI register inputs (5), handle map scan inputs (3), return FIFO handle, pool handle scan input", none
+
+Hold buffers after the tree. The resizer's counts in the stage logs
+(``RSZ-0032``) and the instances named ``hold*`` in the final netlist::
+
+   cts.log:          Inserted 3922 hold buffers.   (2,185 endpoints)
+   route_global.log: Inserted 681 hold buffers.    (581 endpoints)
+   repair.log:       Inserted 532 hold buffers.    (1,602 endpoints)
+   eco.log:          Inserted 9 hold buffers.
+   final netlist:    6,209 instances named hold*   (of 130,870 cells, 4.7%)
+
+The four counts add to 5,144; the netlist holds 6,209 instances of that
+name, so the counts printed by the resizer are not the number of cells it
+inserts, and the netlist count is the figure. s1 had 7,133 hold buffers
+after its tree and s5 6,258 in its clock stage. The clock stage's share fell
+with the SRAM clock delays of run c10; where the other hold buffers of s10
+sit was not broken down.
+
+Electrical limits. The 83 pins over their slew limit at SS lie on 20 nets.
+A trial on the final database (``repair_design`` on its own parasitics,
+nothing written) listed them and met all 20 with 12 buffers, setup and hold
+unchanged in its view::
+
+   net net23663   driver place23663/Y  BUFx24_ASAP7_75t_SL  fanout 32  pin box half-perimeter  84.4 um
+   net net25853   driver place25853/Y  BUFx5_ASAP7_75t_L   fanout  4  pin box half-perimeter 131.6 um
+   net _008891_   driver u_sched.dependency.age_q[19][30]$_SDFF_PP0_/QN  SDFHx1_ASAP7_75t_L  fanout 4  pin box half-perimeter 62.9 um
+   net net34528   driver wire34554/Y   BUFx16f_ASAP7_75t_R  fanout 13  pin box half-perimeter 156.0 um
+       final |     +0.0% |       0 |      12 |            20 |         0
+
+They are placement buffers over long spans and register outputs with three
+to five loads over about 60 um, which the repair stage meets on the global
+routes and detailed routing then lengthens. The ECO stage of s10 does no
+slew repair.
+
+SRAM clock lead. The clocks of banks 4 and 6 come from the spine's SRAM
+twin with no delay buffer, and take 68 ps at FF from the twin's output to
+the output of the bank's clock buffer (103.2 to 171.5 ps at bank 4; wire
+and buffer not split); two (bank 4) and five (bank 6) address and write enable
+registers sit within 5 ps of the earliest launcher. A trial on the final
+database that put the registers launching into an SRAM less than 55 ps after
+its clock behind a delay buffer on their leaf net (16 registers, 9 buffers)
+gave these leads, with hold at FF from +9.5 to +3.5 ps before any hold
+repair and setup unchanged::
+
+   SRAM launchers: u_datapath.g_bank\[4\].u_bank.u_memory.u_macro leads by 48.9 ps at FF, 2 registers under 55 ps to delay
+   SRAM launchers: u_datapath.g_bank\[6\].u_bank.u_memory.u_macro leads by 48.2 ps at FF, 9 registers under 55 ps to delay
+   after: u_datapath.g_bank\[4\].u_bank.u_memory.u_macro leads by 62.2 ps at FF
+   after: u_datapath.g_bank\[6\].u_bank.u_memory.u_macro leads by 55.9 ps at FF
+
+The repair stage takes out SRAM delay buffers only, and banks 4 and 6 have
+none, so it could not act. Both trials wrote nothing and are not part of
+s10's figures.
 
 Open
 ----
