@@ -28,11 +28,12 @@ ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
 # Rebuild to GDS and the hand-off views, then run the sign-off and the own checks on the final layout
-# Every step runs, and the target fails if any of them fails.
+# Every step runs (the own checks with -k, so that one failing check does not skip the next), and the target
+# fails if any of them fails.
 signoff: views
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks CHECKS_DATABASE=$(BUILD)/$(TOP)/final.odb || status=1; \
+	$(MAKE) -k own-checks CHECKS_DATABASE=$(BUILD)/$(TOP)/final.odb || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	exit $$status
 

@@ -13,8 +13,10 @@ s3 (RTL of commit de5a4ee), the current best routed database, unless they
 name run s1. The hand-off views were built from the final database of s3 in
 run v2 (runs/v2_views_s3.rst). That database has an open on a clock trunk
 net (see `Hand-off views`_), so its views serve to plan the integration and
-must not be taped out. The closure run will replace these figures, and each
-place that it must fill is marked *release run*. Figures that rest on the
+must not be taped out. The release run s10 (runs/s10_release_run.rst, final database of commit
+8ee88e3, whole sign-off run at 1cd2d44) gives the clock, power, drop, Vt
+and open-item figures where its rows name it; the pin spans and other
+rows that name s3 were not measured again on it. Figures that rest on the
 kit's SRAM views, which have a typical corner only, are estimates.
 
 Outline and pins
@@ -41,7 +43,7 @@ in the abstract of run s3 are:
    East, M4, 266, "``bsr_*``, south half", "y 135.0 to 167.4"
    North, M5, 270, "``cmd_*``, ``s_axi_*``", "x 107.6 to 235.7"
    South, M5, 37, "``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``", "x 4.0 to 182.4"
-   *release run*, , , , *release run*
+   "All, s10", , "1,433", "every pin of s10's abstract on its edge and layer (view read-back); spans not measured again", 
 
 ``clk`` and ``axi_clk`` stand within 10 um of the middle of the south edge
 (x 109.9 and 129.8 um in s3, 9.9 um either side of the middle).
@@ -127,13 +129,13 @@ should reach the ``clk`` pin earlier than your own registers that talk to the
 macro by the macro's mean insertion delay at each corner. Your registers and
 the macro's port registers then see the same edge at the same time, and the
 arcs of the timing models, which carry the macro's tree, time the boundary
-directly. Sign-off's clocks check on run s6's final database (RTL de5a4ee)
-reads the skew at the port registers of ``clk`` as 58.8 ps at SS against 50
-ps (13 of 1,478 port registers over, the earliest the return FIFO's
-``capture_data`` registers at 292.1 ps against a mean of 350.9 ps), 46.3 ps
-at TT and 40.6 ps at FF, and on ``axi_clk`` 7.9 ps at SS; the clock pin slew
-is 51.4 ps at TT against 60 ps. So a port register of ``clk`` may see its
-edge up to 59 ps before the mean at SS; this is open (s1 read 156 ps).
+directly. Sign-off's clocks check on the release run's final database (s10,
+commit 8ee88e3) reads the skew at the port registers of ``clk`` as 53.3 ps
+at SS against 50 ps: one of 1,478 port registers is over, lane 0's
+``product_carry[20]`` at 309.5 ps against a mean of 362.8 ps. The same check
+meets its bar at TT and FF, on ``axi_clk`` and on the clock pin slew. So a
+port register of ``clk`` may see its edge up to 54 ps before the mean at SS;
+this is open (s6 read 58.8 ps, s1 156 ps).
 
 Resets and start-up
 -------------------
@@ -217,9 +219,10 @@ of 2.64% on VDD and 2.56% on VSS, again worst at the payload SRAM.
 
    Power on the workload, 134.75 mW (estimate), "s1, sign-off power"
    Static drop VDD / VSS, 4.82% / 4.67% (estimate), "s1, sign-off ir"
-   Power on the workload, current RTL, 136.2 mW (estimate), "s5 final database, sign-off power"
-   Static drop VDD / VSS, current grid, 2.64% / 2.56% (estimate), "s5 final database, sign-off ir"
-   Power and drop of the whole run, *release run*, 
+   "Power on the workload, current RTL", 136.2 mW (estimate), "s5 final database, sign-off power"
+   "Static drop VDD / VSS, current grid", 2.64% / 2.56% (estimate), "s5 final database, sign-off ir"
+   "Power on the workload, release run", "136.2 mW, 82.7 mW of it the SRAMs (estimate)", "s10 whole run (1cd2d44), sign-off power"
+   "Static drop VDD / VSS, release run", "2.64% (18.4 mV) / 2.56% (estimate)", "s10 whole run (1cd2d44), sign-off ir"
 
 Every flop is LVT, and SLVT serves the clock buffers and the data paths that
 need it. At most 25% of the cells may be SLVT.
@@ -231,7 +234,7 @@ need it. At most 25% of the cells may be SLVT.
    SLVT, "7.18% (check_vt, 126,854 cells)"
    LVT, 26.72%
    RVT, 66.11%
-   SLVT of the frozen RTL, *release run*
+   "SLVT, release run s10", "7.64% (check_vt, 130,860 cells; LVT 27.35%, RVT 65.02%)"
 
 Credit stall
 ------------
@@ -456,23 +459,18 @@ Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure. Those that concern
-integration are:
+integration are, on the release run's final database (s10, commit 8ee88e3):
 
-* The final database of s3 has an open on the clock trunk net
-  ``clk_quarter_2_out`` at the input of ``clk_tap_9``, and the read-back of
-  its views fails on it.
-* Setup misses by 34.5 ps at SS and hold by 9.8 ps at FF on the final
-  database of s3, in the flow's report and in flat timing of its views.
-* The ``clk`` insertion delay is over its 350 ps cap (437 ps at the latest
-  register at SS in s3), and the skew at the port registers is 58.8 ps
-  against 50 ps at SS on s6's final database (sign-off clocks check).
-* The static drop of the denser grid is 2.64% on VDD and 2.56% on VSS
-  against 3% on s5's final database (sign-off ir check), an estimate, since
-  the SRAMs' power is the specification's per-macro figure; s1's first grid
-  dropped 4.82%.
-* Hold in shift mode misses by 4.2 ps at FF in s3.
+* The ``clk`` insertion delay is over its 350 ps cap: 400.1 ps at the
+  latest register at SS (mean 362.8 ps); balance to the mean as above.
+* The skew at the port registers is 53.3 ps against 50 ps at SS on one
+  register (sign-off clocks check).
+* 83 pins on 20 internal nets are over the kit's 320 ps slew limit at SS
+  (26 at TT and FF), worst 428 ps; no port is among them, and timing is
+  met with these slews in sign-off's slack check.
+* The SRAMs of banks 4 and 6 lead their launching registers by 48.9 and
+  48.2 ps at FF against DR-7's 50 ps; hold at their inputs is met in
+  sign-off's slack check, on the kit's typical-only SRAM views.
 * The timing models list ``VDD`` and ``VSS`` as input pins, and their
   ``min_clock_tree_path`` and ``max_clock_tree_path`` do not bound the flat
   clock latencies.
-* A whole sign-off run of the frozen RTL, and with it views that read back in
-  full, is still to come.

@@ -10,44 +10,44 @@ constraints of both modes (see :doc:`integration`). It is built from the RTL
 frozen at commit e5910a0 with the handle map's slot policy change of commit
 6d44e1a (runs/w1_workload_slots.rst).
 
-**Release 1.0 is not signed off.** The table below holds the current state.
-Each row marked *release run* must be replaced by the figure of the
-``make signoff`` run that closes the design, and the commit of that run must
-be named.
+**Release 1.0 is not signed off.** Its figures come from the release run
+s10 (runs/s10_release_run.rst): ``make signoff`` in a fresh clone, whose
+final database was built at commit 8ee88e3 and whose whole sign-off run
+ran at commit 1cd2d44 (documents and the pending list changed only, so no
+stage was rebuilt).
 
 .. csv-table::
-   :header: Item, Current state, Release run
-   :widths: 26, 50, 24
+   :header: Item, Release 1.0
+   :widths: 30, 70
 
-   Commit whose ``make signoff`` gave the figures, "None. The last whole sign-off run is that of run s1, on the RTL and flow of commit d86cb04, with the sign-off configuration of commit 28cdf1d.", *release run*
-   Verdict of that run, "s1 failed: the clocks and record checks failed, and the rtl, slack, electrical, ir and goals checks stood open on the pending list (runs/s1_first_signoff.rst).", *release run*
-   ``signoff run signoff/doradito_cps.toml --release``, "Not run. A release run allows no open item, and signoff/pending lists six, so it cannot pass on any layout built so far.", *release run*
-   "Own checks (scan shift, clock, Vt, outline) and four-state simulation", "On s1: scan shift, check_vt and check_outline passed, check_clock was not valid (runs/s1_first_signoff.rst).", *release run*
-   Hand-off views, "Built by ``make views`` on the final database of the release run s10 (commit 8ee88e3) inside its ``make signoff``, and read back in full: the abstract, the four timing models (sampled port arcs within 0.5 ps of flat timing), the GDS with every LEF pin, and flat timing of the netlist, SPEF and SDC of both modes (runs/s10_release_run.rst).", *release run*
+   Commit whose ``make signoff`` gave the figures, "1cd2d44 (final database of 8ee88e3), run s10"
+   Verdict of that run, "SIGNOFF FAIL doradito_cps (not signed off): 25 passed; failed: clocks; open: electrical, goals. The clocks check fails on the skew at the port registers (53.3 ps against 50 ps at SS on one of 1,478 registers), whose pending row had been taken out for this run on an own check's reading and is back since; electrical (83 pins over the slew limit at SS) and the workload goal (132 cycles a block against 128) stand open on the pending list."
+   ``signoff run signoff/doradito_cps.toml --release``, "No verdict line: started on the same final database beside the whole run, it was stopped by the kernel for memory after 5,700 s, when 23 of its checks had ended; its electrical check had already failed, since a release run allows no open item, so it cannot pass on this database. It has not been run again."
+   "Own checks and four-state simulation", "Scan shift passed (16 chains), four-state simulation passed, check_clock failed 8 items (``clk`` insertion at SS, SRAM lead of banks 4 and 6 at FF); check_vt (SLVT 7.64%) and check_outline passed when run by hand on the same database, since ``make own-checks`` stopped at check_clock inside that run (the target now uses ``make -k``)."
+   Hand-off views, "Built by ``make views`` on the final database of s10 and read back in full: the abstract, the four timing models (sampled port arcs within 0.5 ps of flat timing), the GDS with every LEF pin, and flat timing of the netlist, SPEF and SDC of both modes."
 
 Figures
 ~~~~~~~
 
-The figures of the release run go in the last column. Until then the
-current column names the run that measured each figure.
-
 .. csv-table::
-   :header: Figure, Limit, Current, Run, Release run
-   :widths: 24, 14, 26, 16, 20
+   :header: Figure, Limit, Release 1.0 (s10), Source
+   :widths: 26, 14, 30, 30
 
-   Setup WNS at SS, 0 ps, +1.3 ps, "s10, sign-off slack check", *release run*
-   Hold WNS at SS and FF, 0 ps, "+15.5 ps (flow's report), +9.5 ps", "s10, sign-off slack check", *release run*
-   ``clk`` insertion delay at SS (mean / latest), 350 ps, "362.8 / 400.1 ps", "s10, final, extracted", *release run*
-   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "337.7 / 343.2 ps", "s10, final, extracted", *release run*
-   Skew at the port registers, 50 ps, 58.8 ps, "s6, sign-off clocks check", *release run*
-   Static IR drop (VDD / VSS), 3%, "2.64% / 2.56% (estimate)", "s5, sign-off ir check", *release run*
-   Power on the workload, , 136.2 mW (estimate), "s5, sign-off power check", *release run*
-   SLVT share of cells, 25%, 7.18%, "s1, check_vt", *release run*
-   Issue interval at full load, 128 cycles, 132 cycles, "bench, 6d44e1a", *release run*
-   Return to dependent issue, 13 cycles, 12 cycles, "bench, 6d44e1a", *release run*
-   Credit stall, "hold, no beat lost", "308 stalls, 3,800 hold checks, pass", "bench, RTL of 6d44e1a", *release run*
-   Placed cells, "about 50,000", "130,665", "s2, global route", *release run*
-   Outline, "239.760 x 334.800 um", "238.464 x 334.800 um", s1, *release run*
+   Setup WNS (every mode and corner), 0 ps, +1.3 ps at SS, sign-off slack check
+   Hold WNS (every mode and corner), 0 ps, +9.5 ps at FF, sign-off slack check
+   ``clk`` insertion delay at SS (mean / latest), 350 ps, "362.8 / 400.1 ps (missed)", "check_clock, flow's final report"
+   ``axi_clk`` insertion delay at SS (mean / latest), 420 ps, "337.7 / 343.2 ps", "check_clock, flow's final report"
+   Skew at the port registers of ``clk`` at SS, 50 ps, "53.3 ps (missed, 1 of 1,478)", sign-off clocks check
+   SRAM clock lead at FF (least), 50 ps, "48.2 ps, bank 6 (missed); 48.9 ps, bank 4", check_clock
+   Pins over the slew limit (SS / TT / FF), 0, "83 / 26 / 26 (missed)", sign-off electrical check
+   Static IR drop (VDD / VSS), 3%, "2.64% / 2.56% (estimate)", sign-off ir check
+   Power on the workload at TT, , 136.2 mW (estimate), sign-off power check
+   SLVT share of cells, 25%, 7.6%, ECO stage log
+   Issue interval at full load, 128 cycles, 132 cycles (missed), sign-off goals check
+   Return to dependent issue, 13 cycles, 12 cycles, sign-off goals check
+   Synthesized cells, "150,000 (sign-off size check)", "118,346", sign-off size check
+   Cells in the final netlist, , "130,870", hand-off views
+   Die area, "80,300 um2", "80,271.6 um2 (239.760 x 334.800 um)", sign-off figures
 
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,6 +73,9 @@ Known limits of the views
 Open items
 ~~~~~~~~~~
 
-The open items are those of ``signoff/pending`` and :doc:`integration`, Open
-items. The release run must close each of them, or the pending list must
-keep it with its best figure and cause and this section must say so.
+The open items are those of ``signoff/pending``, the README and
+:doc:`integration`, Open items: the skew at the port registers, the slew
+limit, the ``clk`` insertion delay, the SRAM lead of banks 4 and 6 and the
+workload goal. The timing ECO stage on branch ``next`` (slew repair and
+delayed SRAM launchers) addresses two of them and has not yet been run
+through routing.

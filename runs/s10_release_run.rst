@@ -295,9 +295,102 @@ at both corners (``bsr_credit`` early at FF, -0.5 ps). These are the first
 hand-off views of the current RTL that read back in full. ``signoff run``
 then started. Its first groups passed (size, structure, bench, design,
 coverage, equiv, crossings), and ``lock`` stood not applicable, since the
-release clone has no locked limits beside it to compare. The rest of the
-run and the own checks had not ended when this record was written, so this
-run has no verdict yet.
+release clone has no locked limits beside it to compare. That run ended at the
+session's close; the whole run below was made again from the start.
+
+Whole sign-off run
+------------------
+
+Sign-off's electrical and clocks checks were first run on their own on the
+final database (commit cc80746, with the clocks row of s6 still on the
+pending list)::
+
+   OPEN  electrical   7 of 13 items passed, 1832 s
+           fail slew/func/SS: 83 pins over; worst place23661/A 0.4282 ns (at most 0.32), _166001_/B1 0.4264 ns (at most 0.32)
+           fail slew/func/TT: 26 pins over; worst place23661/A 0.4312 ns (at most 0.32)
+           fail slew/func/FF: 26 pins over; worst place23661/A 0.4404 ns (at most 0.32)
+   OPEN  clocks       15 of 16 items passed, 8080 s
+           fail port_skew/func/SS/clk: 0.053258 ns (at most 0.05), u_datapath.g_lane[0].u_lane.product_carry[20]$_DFF_P_/CLK at 0.3095, mean 0.3628; 1 of 1478 port registers over
+
+(the shift mode's three slew items read the same counts). Before the clocks
+check ended, its pending row was taken out for the whole run (commit
+1cd2d44) on the reading of check_clock, whose port register set is
+narrower (766 registers, -46.3/+36.1 ps at SS). That was wrong: one
+register of lane 0 is 3.3 ps over. The row is back on the pending list with
+s10's figure after the run.
+
+``make signoff SIGNOFF_FLAGS=--record`` in the release clone at commit
+1cd2d44, with the locked limits beside the clone, rebuilt nothing (every
+stage's inputs unchanged since 8ee88e3), read the views back (PASS) and ran
+the whole ``signoff run`` in 10,451 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  bench        14 of 14 items passed, 104 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     9 of 9 items passed, 152 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  placement    4 of 4 items passed, 244 s
+   PASS  gatesim      20 of 20 items passed, 1299 s
+   PASS  mutants      2 of 2 items passed, 1313 s
+   PASS  rtl          7 of 7 items passed, 1570 s
+   OPEN  electrical   7 of 13 items passed, 2987 s
+   PASS  parasitics   3 of 3 items passed, 2994 s
+   PASS  slack        36 of 36 items passed, 3000 s
+   PASS  corners      11 of 11 items passed, 3000 s
+   PASS  grid         7 of 7 items passed, 3105 s
+   PASS  drc          3 of 3 items passed, 3303 s
+   PASS  lvs          7 of 7 items passed, 6493 s
+   PASS  exceptions   3 of 3 items passed, 9052 s
+   PASS  constrained  19 of 19 items passed, 9052 s
+   FAIL  clocks       15 of 16 items passed, 9052 s
+           fail port_skew/func/SS/clk: 0.053258 ns (at most 0.05), u_datapath.g_lane[0].u_lane.product_carry[20]$_DFF_P_/CLK at 0.3095, mean 0.3628; 1 of 1478 port registers over
+   PASS  sdc          21 of 21 items passed, 9053 s
+   PASS  power        4 of 4 items passed, 9202 s
+   PASS  crossings    3 of 3 items passed, 9236 s
+   PASS  ir           2 of 2 items passed, 9544 s
+   PASS  macros       15 of 15 items passed, 9544 s
+   PASS  routing      6 of 6 items passed, 10451 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_issue_cycles_per_block: 132 (at most 128)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL doradito_cps (not signed off): 25 passed; failed: clocks; open: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. csv-table:: Figures of s10's whole sign-off run (runs/signoff.csv and report.json)
+   :header: Figure, Limit, s10
+   :widths: 40, 20, 30
+
+   Setup slack (all modes and corners), 0 ps, +1.3 ps
+   Hold slack (all modes and corners), 0 ps, +9.5 ps
+   Skew at the port registers of ``clk`` at SS, 50 ps, "53.3 ps (1 of 1,478 over)"
+   Pins over the slew limit (SS / TT / FF), 0, 83 / 26 / 26
+   "Static IR drop, VDD / VSS", 3%, "2.64% / 2.56%, worst at the payload SRAM (estimate)"
+   Power on the workload at TT, , "136.2 mW, 82.7 mW of it the SRAMs (estimate)"
+   Synthesized cells, "150,000", "118,346"
+   Die area, "80,300 um2", "80,271.6 um2"
+   Wire length, , "1,696,540 um"
+   Issue interval (goal), 128 cycles, 132 cycles
+
+The sign-off run took the figures into runs/signoff.csv (``--record``),
+committed from this run.
+
+The own checks ran after it in ``make signoff`` (which ended with status 2
+after 11,940 s): the scan shift passed on all 16 chains (1,692 cycles, the
+longest chain 1,436 flops), check_clock failed 8 items (``clk`` insertion
+400.1 ps at the latest register and 362.8 ps mean at SS in both modes, and
+the SRAM offsets of banks 4 and 6 at FF in both modes, 48.9 and 48.2 ps;
+port skew -46.3/+36.1 ps at SS and -34.5/+33.0 ps at FF on its 766 port
+registers), and the four-state simulation passed (400 cycles, no unknown
+output). The target ran its own checks as one ``make own-checks``, which
+stopped at the failing check_clock, so check_vt and check_outline did not
+run inside it; run by hand on the same database right after, both passed
+(SLVT 7.64% of 130,860 cells; outline 239.760 x 334.800 um, 133,615 of
+133,740 nets routed, no pin above M7, straps on M8 and M9). The target now
+runs the own checks with ``make -k``.
 
 Review of the final database
 ----------------------------
@@ -377,17 +470,23 @@ s10's figures.
 Open
 ----
 
+- The skew at the port registers, 53.3 ps against 50 ps at SS on lane 0's
+  ``product_carry[20]``. Whether that register was in the ECO stage's port
+  register set (1,452 against sign-off's 1,478) and was moved by the final
+  routing, or was left out of the set, was not traced; that decides whether
+  the ECO's limit of 45 ps or its set is the next change.
+- 83 pins over the slew limit at SS; the ECO stage on branch ``next``
+  repairs slew (in a trial on s10's repaired database: 93 nets, 78 buffers
+  at a 10% margin), and its trial was stopped by the kernel for memory in
+  its detailed routing while the whole run went on, so it has no final
+  figure.
 - The insertion delay of ``clk``, 400.1 ps at the latest register against
-  350 ps, and the SRAM leads of banks 4 and 6 at FF (48.9 and 48.2 ps
-  against 50 ps).
-- The verdict of ``signoff run`` on this final database (clocks,
-  electrical and the rest; lvs and the slack items pass) and the own checks, which had not
-  ended.
-- The ECO's routing began with 15,707 violations for 86 changed nets, and
-  the cause was not traced.
+  350 ps, after three trunk designs, and the SRAM leads of banks 4 and 6 at
+  FF (48.9 and 48.2 ps against 50 ps), which the same ECO stage on ``next``
+  addresses (trial above).
+- The ECO and repair stages' detailed routing reroutes every net from its
+  guides, which costs a full route in time and memory.
 - What the 89 port register delays cost on the paths that those registers
   launch, which the ECO stage does not print.
-- The rule's take-off is now written twice, in the global routing stage and
-  in the repair and ECO stages (``duplicates`` finds the pair); the global
-  routing stage keeps its own copy until this run is through, since a change
-  to it would route the release clone again from the global routes.
+- The rule's take-off is written twice, in the global routing stage and in
+  the repair and ECO stages (``duplicates`` finds the pair).
