@@ -17,7 +17,10 @@ pins of 20 nets at SS, the insertion delay cap on `clk` (400.1 ps at the
 latest register against 350 ps), the SRAM clock lead of banks 4 and 6
 (48.9 and 48.2 ps at FF against DR-7's 50 ps) and the workload goal (132
 cycles a block against 128). Each has its cause and next step below and in
-`signoff/pending`.
+`signoff/pending`. `signoff run signoff/doradito_cps.toml --release` on the
+same database has no verdict yet: its first start was stopped by the kernel
+for memory beside the whole run, after its electrical check had already
+failed, so it cannot pass on this database.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
