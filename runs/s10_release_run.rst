@@ -317,7 +317,17 @@ check ended, its pending row was taken out for the whole run (commit
 1cd2d44) on the reading of check_clock, whose port register set is
 narrower (766 registers, -46.3/+36.1 ps at SS). That was wrong: one
 register of lane 0 is 3.3 ps over. The row is back on the pending list with
-s10's figure after the run.
+s10's figure after the run. The register is the last of scan chain 13
+(``scan_out[13]``), which neither check_clock's set nor the ECO stage's
+(1,452 registers on the ``hbm_*``, ``bsi_*``, ``bsr_*`` and ``cmd_*`` ports)
+held. check_clock now counts every register on a timing path from or to a
+signal port, scan ports included. Run again on s10's final database at SS in
+``func`` mode, it reads 1,478 ``clk`` port registers at -53.3/+36.1 ps and
+101 ``axi_clk`` port registers at -7.7/+5.2 ps, the same sets and earliest
+register as sign-off::
+
+   clk port registers: earliest u_datapath.g_lane\[0\].u_lane.product_carry\[20\]$_DFF_P_ -53.3 ps, latest hbm_req_evict$_SDFFE_PP0P_ +36.1 ps from the mean
+   FAIL  clk port skew (1478 regs)              -53.3/+36.1 ps      +-50 ps
 
 ``make signoff SIGNOFF_FLAGS=--record`` in the release clone at commit
 1cd2d44, with the locked limits beside the clone, rebuilt nothing (every

@@ -252,67 +252,44 @@ foreach {clock_port cap} $insertion_caps {
   record "$clock_port insertion mean" [format "%.1f ps" [mean $arrivals]] "$cap ps" [expr {[mean $arrivals] <= $cap}]
 }
 
-# Find the registers within three cells of each signal port
-# Clocks, resets and the scan enable are not data ports, and scan_in reaches only a scan input.
-proc port_registers {bterm} {
-  set found {}
-  set net [$bterm getNet]
-  if {$net eq "NULL"} { return {} }
-  set front [list $net]
-  set seen [dict create [$net getName] 1]
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set pin [[$iterm getMTerm] getName]
-        if {$output} {
-          if {[$iterm getIoType] ne "OUTPUT"} continue
-          if {[regexp {^(SDF|DFF)} [$master getName]]} {
-            dict set found [$inst getName] 1
-            continue
-          }
-          set follow [lmap term [$inst getITerms] { expr {[$term getIoType] eq "INPUT" ? $term : [continue]} }]
-        } else {
-          if {[$iterm getIoType] ne "INPUT"} continue
-          if {[regexp {^(SDF|DFF)} [$master getName]]} {
-            if {$pin eq "D"} { dict set found [$inst getName] 1 }
-            continue
-          }
-          set follow [lmap term [$inst getITerms] { expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]} }]
-        }
-        if {$depth == 3} continue
-        foreach term $follow {
-          set other [$term getNet]
-          if {$other eq "NULL" || [$other getSigType] in {POWER GROUND CLOCK}} continue
-          if {[dict exists $seen [$other getName]]} continue
-          dict set seen [$other getName] 1
-          lappend next $other
-        }
-      }
-    }
-    set front $next
+# Find the registers on a timing path from or to a signal port
+# Every register that captures from an input port, or launches to an output port, through any depth of logic counts,
+# the scan chains' first and last registers with them; clocks, resets and the scan enable are not data ports. An
+# earlier version counted only the registers within three cells of a port (766 of them on run s10's final database)
+# and read -46.3 ps there, where sign-off's clocks check, over 1,478 registers, found the last register of scan chain
+# 13 at 53.3 ps early.
+proc data_ports {direction} {
+  set ports {}
+  foreach port [get_ports -filter "direction == $direction" *] {
+    if {[get_name $port] in {clk axi_clk rst_n axi_rst_n scan_en}} continue
+    lappend ports $port
   }
-  return [dict keys $found]
+  return $ports
+}
+proc flop_name {pin} {
+  return [[sta::sta_to_db_inst [$pin instance]] getName]
+}
+set port_flops {}
+foreach pin [get_fanout -from [data_ports input] -endpoints_only -flat] {
+  dict set port_flops [flop_name $pin] 1
+}
+foreach pin [get_fanin -to [data_ports output] -startpoints_only -flat] {
+  if {[get_property $pin is_register_clock]} { dict set port_flops [flop_name $pin] 1 }
 }
 
 # Check skew at the port registers against the mean arrival of their clock
 # The allowance is 5% of the period or 30 ps, whichever is larger, as sign-off counts it for ASAP7.
-set port_flops {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk axi_clk rst_n axi_rst_n scan_en}} continue
-  foreach flop [port_registers $bterm] { dict set port_flops $flop 1 }
-}
 foreach clock_port {clk axi_clk} {
   set deviations {}
   foreach iterm [dict get $registers $clock_port] {
     set flop [[$iterm getInst] getName]
     if {![dict exists $port_flops $flop] || ![dict exists $arrival_of $flop]} continue
-    lappend deviations [expr {[dict get $arrival_of $flop] - [dict get $clock_mean $clock_port]}]
+    set deviation [expr {[dict get $arrival_of $flop] - [dict get $clock_mean $clock_port]}]
+    lappend deviations $deviation
+    if {![info exists earliest_flop] || $deviation < [lindex $earliest_flop 1]} {
+      set earliest_flop [list $flop $deviation]
+    }
+    if {![info exists latest_flop] || $deviation > [lindex $latest_flop 1]} { set latest_flop [list $flop $deviation] }
   }
   set period [expr {1e12 * [[sta::find_clock $clock_port] period]}]
   set allowance [expr {max(0.05 * $period, 30.0)}]
@@ -320,6 +297,9 @@ foreach clock_port {clk axi_clk} {
     record "$clock_port port registers" "none" [format "%.0f ps" $allowance] 0
     continue
   }
+  puts [format "%s port registers: earliest %s %+.1f ps, latest %s %+.1f ps from the mean" $clock_port \
+    {*}$earliest_flop {*}$latest_flop]
+  unset earliest_flop latest_flop
   set early [tcl::mathfunc::min {*}$deviations]
   set late [tcl::mathfunc::max {*}$deviations]
   record "$clock_port port skew ([llength $deviations] regs)" [format "%+.1f/%+.1f ps" $early $late] \
