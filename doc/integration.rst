@@ -8,34 +8,39 @@ bootstrap cluster on the east and the host on the north edge. The ports and
 protocols are specified in :doc:`interface` and :doc:`spec`. This page gives
 what you need to place the macro, connect it and time it in its parent.
 
-The design is not signed off. The layout figures on this page come from run
-s3 (RTL of commit de5a4ee), the current best routed database, unless they
-name run s1. The hand-off views were built from the final database of s3 in
-run v2 (runs/v2_views_s3.rst). That database has an open on a clock trunk
-net (see `Hand-off views`_), so its views serve to plan the integration and
-must not be taped out. The release run s10 (runs/s10_release_run.rst, final database of commit
-8ee88e3, whole sign-off run at 1cd2d44) gives the clock, power, drop, Vt
-and open-item figures where its rows name it; the pin spans and other
-rows that name s3 were not measured again on it. Figures that rest on the
-kit's SRAM views, which have a typical corner only, are estimates.
+The design is not signed off. The figures on this page come from the release
+run s10 (runs/s10_release_run.rst), whose final database is that of commit
+8ee88e3 and whose whole sign-off run was made at commit 1cd2d44. The views
+described under `Hand-off views`_ are those that ``make views`` built from
+that database. A few figures need a timing session that was not repeated on
+s10, so they still come from run s3 (RTL of commit de5a4ee), from its final
+database or the views built from it (runs/v2_views_s3.rst), and name that
+run. These are the delay of the port driver on the ``clk`` pin, the flat clock
+latencies against which the models' clock tree attributes were compared, and
+what the flat timing reports showed behind the early arrival of outputs (the
+part of the clock in that of ``cmd_rsp_valid`` and the registers behind
+``hbm_evict_data``). Outline, power, drop and skew figures of earlier runs
+stand beside those of s10 for comparison. Figures that rest on the kit's SRAM
+views, which have a typical corner only, are estimates.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 239.760 x 334.800 um, fixed at RTL freeze, with
 its origin at the lower left corner and the core 4.32 um inside every edge.
-The abstract of run s3 has exactly this outline. Run s1 predates the fixed
+The abstract of run s10 has exactly this outline. Run s1 predates the fixed
 outline and is 238.464 x 334.800 um, so its views must not be used to reserve
 the macro's area.
 
 Every signal pin is a 0.024 um wide stub on the macro edge, on M4 on the west
 and east edges and on M5 on the north and south edges. No pin lies above M7.
 The pins are placed by connectivity in each run, so their positions along an
-edge move between runs. Take them from the LEF of the release run. The pins
-in the abstract of run s3 are:
+edge move between runs. Take them from the LEF of the release run. The
+abstract of run s10 holds 1,431 signal pins and the two supply pins. Its
+signal pins, as read by ``scripts/views_figures.py``, are:
 
 .. csv-table::
-   :header: Edge, Layer, Pins, Ports, Span along the edge in s3 (um)
+   :header: Edge, Layer, Pins, Ports, Span along the edge in s10 (um)
    :widths: 10, 8, 8, 46, 28
 
    West, M4, 527, "``hbm_*``", "y 88.0 to 327.0"
@@ -43,10 +48,9 @@ in the abstract of run s3 are:
    East, M4, 266, "``bsr_*``, south half", "y 135.0 to 167.4"
    North, M5, 270, "``cmd_*``, ``s_axi_*``", "x 107.6 to 235.7"
    South, M5, 37, "``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``", "x 4.0 to 182.4"
-   "All, s10", , "1,433", "every pin of s10's abstract on its edge and layer (view read-back); spans not measured again", 
 
 ``clk`` and ``axi_clk`` stand within 10 um of the middle of the south edge
-(x 109.9 and 129.8 um in s3, 9.9 um either side of the middle).
+(x 109.9 and 129.8 um in s10, 9.9 um either side of the middle).
 
 Blockages and supplies
 ----------------------
@@ -58,7 +62,7 @@ reach its pins only from outside its edges.
 The supplies ``VDD`` and ``VSS`` are pins on M9. Each rail is a set of
 vertical straps 1.6 um wide over the full height of the core. The grid of the
 frozen flow puts a strap of each rail every 10.8 um on M9 and M8, with M7,
-M6 and M5 straps below (see :doc:`spec`, Power grid). The abstract of run s3
+M6 and M5 straps below (see :doc:`spec`, Power grid). The abstract of run s10
 has 21 ``VDD`` straps from x = 9.52 um and 22 ``VSS`` straps from
 x = 7.52 um, each every 10.8 um. Because M8 and M9 are blocked over the
 macro, you connect to the M9 straps from above, through V9 from your Pad layer
@@ -84,30 +88,17 @@ below start at that driver's input. Its delay is part of them (32.7 ps at SS
 in run s3 up to the first buffer of the ``clk`` spine, about 18 ps more than
 a 60 ps transition at the pin gives).
 
-The insertion delay from each pin to the registers of runs s3, s5 and s10
-is given below against the specification's caps of 350 ps on ``clk`` and
-420 ps on ``axi_clk``. Each register's latency is taken midway between its early
-and late arrival. The s3 rows come from the final stage's clock report on
-its extracted final database, and the s5 rows from the same report on s5's
-routed database, extracted before its repair stage. The s10 rows come from
-the final stage's clock report of the release run (commit 8ee88e3).
-``axi_clk`` meets its cap, and ``clk`` misses it at the latest register at
-SS, by 87 ps in s3, 45 ps in s5 and 50 ps in s10. In s3 the registers below the tap buffer ``clk_tap_9`` (1,267
-clock pins when the tree was built) are timed across the open described
-under `Hand-off views`_, so their figures are not those of a connected tree.
+The insertion delay from each pin to the registers of run s10 is given below
+against the specification's caps of 350 ps on ``clk`` and 420 ps on
+``axi_clk``. Each register's latency is taken midway between its early and
+late arrival. The figures come from the final stage's clock report of the
+release run (commit 8ee88e3). ``axi_clk`` meets its cap, and ``clk`` misses
+it at the latest register at SS by 50 ps.
 
 .. csv-table::
    :header: Clock, Corner, Registers, Earliest (ps), Mean (ps), Latest (ps), Cap (ps), Run
    :widths: 12, 8, 10, 11, 11, 11, 9, 18
 
-   ``clk``, SS, "21,285", 322.2, 380.1, 437.4, 350, "s3, final"
-   ``clk``, FF, "21,285", 227.9, 267.3, 318.9, 350, "s3, final"
-   ``axi_clk``, SS, 190, 353.5, 361.2, 367.2, 420, "s3, final"
-   ``axi_clk``, FF, 190, 241.5, 248.1, 253.7, 420, "s3, final"
-   ``clk``, SS, "21,285", 287.2, 344.5, 395.4, 350, "s5, routed"
-   ``clk``, FF, "21,285", 211.2, 249.2, 289.7, 350, "s5, routed"
-   ``axi_clk``, SS, 190, 331.1, 339.0, 345.0, 420, "s5, routed"
-   ``axi_clk``, FF, 190, 228.3, 235.2, 240.9, 420, "s5, routed"
    ``clk``, SS, "21,285", 297.4, 362.8, 400.1, 350, "s10, final"
    ``clk``, FF, "21,285", 212.1, 257.9, 292.2, 350, "s10, final"
    ``axi_clk``, SS, 190, 330.0, 337.7, 343.2, 420, "s10, final"
@@ -115,13 +106,17 @@ under `Hand-off views`_, so their figures are not those of a connected tree.
 
 The timing models also state the tree on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For the rising edge in
-s3 these are 165.0 and 404.5 ps on ``clk`` and 330.9 and 356.7 ps on
-``axi_clk`` at SS, and 124.8 and 308.3 ps and 231.1 and 249.8 ps at FF. They
-do not bound the flat latencies of the same database. Timed flat from the
-views without derates, ``clk`` reaches the clock pin of bank 5's SRAM first
-(204.8 ps at SS, 141.7 ps at FF) and a register of bank 4 last (446.0 ps at
-SS, 325.8 ps at FF). The cause of the difference was not found, so take the
-tree from the table above and not from these attributes.
+run s10 these are 166.6 and 364.7 ps on ``clk`` and 307.3 and 332.0 ps on
+``axi_clk`` at SS, and 126.5 and 278.6 ps and 216.3 and 234.6 ps at FF. The
+models take an ideal edge at the clock pin, whereas the table above starts at
+the port driver's input, so the two cannot be compared directly. On the views
+of run s3 the attributes did not bound the flat latencies of the same
+database. Timed flat from those views without derates, ``clk`` reached the
+clock pin of bank 5's SRAM first (204.8 ps at SS, 141.7 ps at FF) and a
+register of bank 4 last (446.0 ps at SS, 325.8 ps at FF), against 165.0 and
+404.5 ps at SS and 124.8 and 308.3 ps at FF in the models of s3. The cause
+was not found, and the comparison was not repeated on s10, so take the tree
+from the table above and not from these attributes.
 
 Balance your tree to the mean insertion delay, not to these bounds. The port
 budgets refer to the mean clock arrival at the port registers, so your tree
@@ -228,13 +223,12 @@ Every flop is LVT, and SLVT serves the clock buffers and the data paths that
 need it. At most 25% of the cells may be SLVT.
 
 .. csv-table::
-   :header: Flavour, Share of cells in s1
+   :header: Flavour, Share of cells in s10
    :widths: 40, 60
 
-   SLVT, "7.18% (check_vt, 126,854 cells)"
-   LVT, 26.72%
-   RVT, 66.11%
-   "SLVT, release run s10", "7.64% (check_vt, 130,860 cells; LVT 27.35%, RVT 65.02%)"
+   SLVT, "7.64% (9,992 of 130,860 cells)"
+   LVT, 27.35%
+   RVT, 65.02%
 
 Credit stall
 ------------
@@ -264,22 +258,22 @@ Scan
 
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south
 edge. Chain 15 holds the AXI domain on ``axi_clk``, and chains 0 to 14 the
-core domain on ``clk``, balanced in length. In run s3 chains 0 to 14 hold
-1,410 to 1,436 flops each and chain 15 holds 189. The chains are stitched
-after placement and again along the clock leaves after the clock tree, so
-their order and lengths change with every layout, and each scan flop feeds
-the next one from its inverting output (``QN``). The SRAMs are not scanned.
+core domain on ``clk``, balanced in length. In the netlist view of run s10
+chains 0 to 14 hold 1,403 to 1,436 flops each and chain 15 holds 189. The
+chains are stitched after placement and again along the clock leaves after
+the clock tree, so their order and lengths change with every layout, and each
+scan flop feeds the next one from its inverting output (``QN``). The SRAMs
+are not scanned.
 
 Shift mode holds ``scan_en`` at 1, which also enables every clock gate, and
 runs ``clk`` and ``axi_clk`` at 5.0 ns from the tester, in phase. In
 functional mode ``scan_en`` must be held at 0. The scan shift simulation
 (``make scan-shift``) shifts patterns through every chain of the final
-netlist. On run s1 all 16 chains shifted in order, and the simulation has
-not been run on the final netlist of s3. Shift timing in the final report of
-s3 reads 276.3 ps of setup slack and 29.4 ps of hold slack at SS, and a hold
-miss of 4.2 ps at FF, which the release run must close. Timed flat from the
-views of s3 in a separate OpenSTA session (run v2), the shift mode gives the
-same setup and hold at SS.
+netlist. On the final netlist of run s10 it passed on all 16 chains in 1,692
+cycles. Shift timing in the final report of s10 reads 283.9 ps of setup slack
+and 39.2 ps of hold slack at SS, and 12.2 ps of hold slack at FF. Timed flat
+from the views of s10 in the read-back, the shift mode gives the same setup
+and hold at SS.
 
 Hand-off views
 --------------
@@ -287,7 +281,9 @@ Hand-off views
 ``make views`` builds the views from the final database into
 ``build/doradito_cps/views/`` and then reads each one back with a tool that
 uses it. You can repeat the read-back alone with ``make check-views``. None
-of the views is committed.
+of the views is committed. The views of run s10 read back in full. Their
+SPEF leaves 163 drivers without parasitics, none of them with a load, and
+sign-off's lvs check passes on the final database of s10.
 
 .. csv-table::
    :header: File, View, Read back by
@@ -312,34 +308,17 @@ cells. With both corners loaded, the fast model would take the slow
 clock-to-output times, and a driving cell on the clock port would be counted
 into every arc. A port on ``axi_clk`` has its arcs against ``axi_clk``.
 
-Open on the s3 database
-~~~~~~~~~~~~~~~~~~~~~~~
+Views of run s3
+~~~~~~~~~~~~~~~
 
-The read-back of the s3 views fails. The extracted parasitics leave the input
-of the tap buffer ``clk_tap_9`` unconnected from the rest of the net
-``clk_quarter_2_out``, which the branch buffer ``clk_quarter_2`` drives to
-four tap buffers. The DEF of the final database shows the same open: the
-route of that branch ends on M6 at x 67.404 um, y 228.240 um, and the piece
-that climbs from the tap's input pin reaches M6 at x 77.724 um with no M6 wire
-between the two. The parasitics extracted from the routes before the repair
-stage have no such net, so the open arose after routing, in the repair stage,
-which routed 3,050 nets again, or in the final stage. Every other loaded net
-of the final SPEF is connected. The router counts spacing and width faults,
-not opens, and no layout of s3 has been through the sign-off LVS check.
-
-Run s5's final database has an open of the same kind, found by sign-off's lvs
-check: a branch of the trunk net ``clk_tap_11_out`` ends in an M7 via with no
-M7 wire to the trunk. The detailed router of the repair stage rewrote that
-net, and 102 other clock nets, although nothing on their pins had changed
-(runs/s6_fixed_clock_reroute.rst). That router now holds every clock net that
-keeps its wire fixed while it runs (commit 17ea370), so that it routes the
-changed nets around the tree.
-
-Timing tools still time the branch, so the flow's reports and the figures on
-this page that involve the registers below ``clk_tap_9`` are not those of a
-connected tree. Those registers include the select register
-``u_datapath.u_hbm.show_next`` behind every ``hbm_evict_data`` bit. The views
-of s3 must therefore not be taped out.
+The figures on this page that still name run s3 come from its final database
+or its views, which fail the read-back. Their parasitics leave the input of
+the tap buffer ``clk_tap_9`` unconnected from the rest of the trunk net
+``clk_quarter_2_out``, and the routes of s3's final database have the same
+open (runs/v2_views_s3.rst). Timing tools still time that branch, so the s3
+figures that involve the registers below ``clk_tap_9`` (1,267 clock pins when
+the tree was built) are not those of a connected tree. The views of s3 must
+not be used in place of those of s10.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,8 +347,8 @@ the models:
   setup and hold values are single numbers. The models take an ideal edge at
   the clock pins, so a slow edge from your clock driver, which slows the
   macro's first trunk buffer, is not in them.
-* A late model alone states the earliest output change too late, on s3 by
-  9.0 to 31.0 ps on most outputs and by up to 255.9 ps on
+* A late model alone states the earliest output change too late, in run
+  s10 by 8.5 to 30.6 ps on most outputs and by up to 296.8 ps on
   ``hbm_evict_data``. Use the early models for hold into your registers.
 * The models list ``VDD`` and ``VSS`` as input pins without arcs, not as
   supply pins. Leave them unconnected in a timing netlist.
@@ -381,10 +360,11 @@ The read-back times twelve ports through each model and through the flat
 netlist with its parasitics under the same conditions: only the clocks, an
 input edge at the clock edge with no driving cell, and the output loads of
 the constraints (2 fF, and 5 fF on ``hbm_*``). It fails when a figure differs
-by more than 2 ps. On s3 its flat step stopped at the open above, so the flat
-figures of run v2 were measured by the same procedures in a separate OpenSTA
-session that reads the same SPEF without that gate. The table gives model less
-flat in ps, by arc and corner, over the sampled ports.
+by more than 2 ps. In run s10 every sampled figure is within 0.5 ps. The
+table gives model less flat in ps, by arc and corner, over the sampled ports.
+The columns with the early model are those of the read-back, and the columns
+of the late model alone were computed by ``scripts/views_figures.py`` from
+the late model's tables at the same loads and the read-back's flat figures.
 
 .. csv-table::
    :header: Arc, "SS, late model only", "SS, with early model", "FF, late model only", "FF, with early model"
@@ -392,43 +372,46 @@ flat in ps, by arc and corner, over the sampled ports.
 
    Setup (6 inputs), 0.0, 0.0, 0.0, 0.0
    Hold (6 inputs), 0.0, 0.0, 0.0, 0.0
-   "Clock to output, latest (6 outputs)", -0.6 to -0.1, -0.6 to -0.1, -0.6 to -0.2, -0.6 to -0.2
-   "Clock to output, earliest (5 outputs from one register)", +14.6 to +20.6, -0.6 to -0.2, +9.7 to +12.4, -0.6 to -0.1
-   "Clock to output, earliest (``hbm_evict_data[0]``)", +202.6, -0.3, +111.9, -0.3
+   "Clock to output, latest (6 outputs)", -0.4 to -0.2, -0.4 to -0.2, -0.4 to -0.1, -0.4 to -0.1
+   "Clock to output, earliest (5 outputs from one register)", +14.4 to +19.9, -0.4 to -0.1, +9.3 to +11.6, -0.5 to -0.1
+   "Clock to output, earliest (``hbm_evict_data[0]``)", +222.4, -0.3, +130.9, -0.3
 
-Setup and hold agree to 0.1 ps. The latest clock to output is up to 0.6 ps
+Setup and hold agree to 0.1 ps. The latest clock to output is up to 0.4 ps
 early in the model, which reads its table between load points. The earliest
-clock to output was late in the late model because ``write_timing_model``
+clock to output is late in the late model because ``write_timing_model``
 builds the clock-to-output tables from the late arrival only, and a parent's
 early analysis reads the smaller of the rise and fall tables. The flat early
 arrival comes sooner for two reasons, found in the timing reports of the flat
-netlist:
+netlist of run s3:
 
 * The kit's Liberty gives each input pin a capacitance range (1.80 to
   2.35 fF on a ``BUFx24`` input at SS), and early analysis takes its low end.
-  On ``cmd_rsp_valid`` at SS this brings the clock to the launching register
-  12.4 ps sooner (312.6 against 325.0 ps) and the output 19.6 ps sooner in
-  all.
+  On ``cmd_rsp_valid`` at SS in s3 this brought the clock to the launching
+  register 12.4 ps sooner (312.6 against 325.0 ps) and the output 19.6 ps
+  sooner in all. In s10 the output comes 18.1 ps sooner than the late model
+  gives.
 * An output behind a select changes first from another register. The latest
   change of ``hbm_evict_data[0]`` comes from the select register
-  ``show_next`` through its buffered select line (681.2 ps at SS), the
-  earliest from the data register of entry 0 (464.7 ps).
+  ``show_next`` through its buffered select line, the earliest from the data
+  register of entry 0. Timed flat at SS in s10, the two changes come at 706.5
+  and 469.6 ps.
 
 The output loads, the clock's slew and the derates do not add to the
 difference, because the flat measurement and the models both use the
 constraints' loads, an ideal clock edge and no derates. The early models move
 every clock-to-output table of the late model by the early less the late
 arrival of its output and edge, measured in the model's own session without
-derates at the constraints' loads. On s3 the moves are -14.8 to -31.0 ps at SS
-and -9.0 to -19.0 ps at FF, and down to -255.9 and -155.5 ps on
+derates at the constraints' loads. In run s10 the moves are -14.5 to -30.6 ps
+at SS and -8.5 to -18.8 ps at FF, and down to -296.8 and -189.4 ps on
 ``hbm_evict_data``. ``make test-check-views`` shows the read-back refusing
 the late models read in place of the early ones
 (tests/cases/views_late_as_early.tcl).
 
 The hold arcs are large because they count from the ``clk`` pin while the
-input registers see the edge several hundred ps later (380 ps at the mean at
-SS in s3). A parent that balances its tree to the macro's mean insertion, as
-described under `Clocks`_, launches its data that much later and meets them.
+input registers see the edge several hundred ps later (362.8 ps at the mean
+at SS in s10). A parent that balances its tree to the macro's mean insertion,
+as described under `Clocks`_, launches its data that much later and meets
+them.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -452,8 +435,8 @@ its edge or layer, on a port without its arcs, on a sampled port more than
 2 ps from flat timing and on any warning that a correct view does not give.
 ``make test-check-views`` shows it refusing an abstract with ``cmd_valid``
 moved off its edge (tests/cases/views_pin_off_edge.tcl) and the late models
-in place of the early ones. On s3 the sessions took about 12 minutes at four
-threads and the read-back about 5 (runs/v2_views_s3.rst).
+in place of the early ones. In run s10 the four timing sessions took 133 to
+214 s each at eight threads (runs/s10_release_run.rst).
 
 Open items
 ----------
@@ -471,6 +454,6 @@ integration are, on the release run's final database (s10, commit 8ee88e3):
 * The SRAMs of banks 4 and 6 lead their launching registers by 48.9 and
   48.2 ps at FF against DR-7's 50 ps; hold at their inputs is met in
   sign-off's slack check, on the kit's typical-only SRAM views.
-* The timing models list ``VDD`` and ``VSS`` as input pins, and their
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` do not bound the flat
-  clock latencies.
+* The timing models list ``VDD`` and ``VSS`` as input pins. On the views of
+  run s3 their ``min_clock_tree_path`` and ``max_clock_tree_path`` did not
+  bound the flat clock latencies, which was not checked again on s10.
