@@ -22,7 +22,7 @@ stage was rebuilt).
 
    Commit whose ``make signoff`` gave the figures, "1cd2d44 (final database of 8ee88e3), run s10"
    Verdict of that run, "SIGNOFF FAIL doradito_cps (not signed off): 25 passed; failed: clocks; open: electrical, goals. The clocks check fails on the skew at the port registers (53.3 ps against 50 ps at SS on one of 1,478 registers), whose pending row had been taken out for this run on an own check's reading and is back since; electrical (83 pins over the slew limit at SS) and the workload goal (132 cycles a block against 128) stand open on the pending list."
-   ``signoff run signoff/doradito_cps.toml --release``, "No verdict line: started on the same final database beside the whole run, it was stopped by the kernel for memory after 5,700 s, when 23 of its checks had ended; its electrical check had already failed, since a release run allows no open item, so it cannot pass on this database. It has not been run again."
+   ``signoff run signoff/doradito_cps.toml --release``, "SIGNOFF FAIL doradito_cps (not signed off): 26 passed; failed: clocks, electrical, goals. Run alone on the same final database at commit decb921 (documents only since 1cd2d44) in 11,025 s. The three checks that the whole run left open or failed fail here, since a release run takes no pending row; every other check passes as in the whole run."
    "Own checks and four-state simulation", "Scan shift passed (16 chains), four-state simulation passed, check_clock failed 8 items (``clk`` insertion at SS, SRAM lead of banks 4 and 6 at FF); check_vt (SLVT 7.64%) and check_outline passed when run by hand on the same database, since ``make own-checks`` stopped at check_clock inside that run (the target now uses ``make -k``)."
    Hand-off views, "Built by ``make views`` on the final database of s10 and read back in full: the abstract, the four timing models (sampled port arcs within 0.5 ps of flat timing), the GDS with every LEF pin, and flat timing of the netlist, SPEF and SDC of both modes."
 
@@ -55,20 +55,19 @@ Known limits of the views
 * The timing models leave out on-chip variation and clock uncertainty. Each
   corner has a late model for max and an early model for min analysis, and
   a late model read alone states the earliest output change too late (by up
-  to 255.9 ps on ``hbm_evict_data`` at SS in s3).
+  to 296.8 ps on ``hbm_evict_data`` at SS in s10).
 * The timing models list ``VDD`` and ``VSS`` as input pins without arcs, and
   their clock tree path attributes do not bound the flat clock latencies.
 * Every figure that involves an SRAM pin rests on the kit's typical-only
   SRAM views and is an estimate.
 * The views of s3 carry the open on ``clk_quarter_2_out`` and must not be
   taped out. The views of s1 have the outline of s1, not the fixed one.
-* Functional hold at SS reads +0.9 ps in flat timing of the s3 views and
-  -14.8 ps in the final report of s3. The final stage reads the constraints
-  before the parasitics, so its port budgets refer to a register chosen on
-  unextracted latencies, while the views' SDC is resolved on the extracted
-  layout (runs/v2_views_s3.rst). The shift hold of s1 (-36.3 ps from the
-  views against -62.8 ps) probably differs for the same reason, which was
-  not checked.
+  Release 1.0 hands off the views of s10 only.
+* Flat timing of the s10 views equals the flow's final report (setup
+  +1.3 ps, functional hold +15.5 ps at SS). On the s3 views the two differed
+  (functional hold +0.9 ps flat against -14.8 ps in the final report), since
+  that final stage read the constraints before the parasitics
+  (runs/v2_views_s3.rst).
 
 Open items
 ~~~~~~~~~~
@@ -76,6 +75,7 @@ Open items
 The open items are those of ``signoff/pending``, the README and
 :doc:`integration`, Open items: the skew at the port registers, the slew
 limit, the ``clk`` insertion delay, the SRAM lead of banks 4 and 6 and the
-workload goal. The timing ECO stage on branch ``next`` (slew repair and
-delayed SRAM launchers) addresses two of them and has not yet been run
-through routing.
+workload goal. The timing ECO stage on branch ``next`` (slew repair, delayed SRAM
+launchers, the scan chains' ends among the port registers, and detailed
+routing of the changed nets only) addresses three of them and is not part
+of Release 1.0.

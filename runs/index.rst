@@ -46,7 +46,7 @@ until the stage that measures them has run.
    s7b, :doc:`s7_trunk_layers`, "global route after repair (release run, d854936, trunk rule off while routing globally); detailed route not yet run", -21.5, -0.34, -6.0 (FF), 0, , "129,183", "19,186"
    s8, :doc:`s8_trunk_obstructions`, "final database, extracted, after routing s6's repair again with the trunk under obstructions (1ecd1c7)", -92.4, -2.54, "-4.2 (SS), -12.9 (FF)", 0, 0 (router), "1,144,593 with fillers", 
    s8e, :doc:`s8_trunk_obstructions`, "final database, extracted, after the hold ECO stage (1983c5e) on s8's repaired database", -92.4, -2.55, "+16.1 (SS), +10.4 (FF)", 0, 0 (router), , 
-   s10, :doc:`s10_release_run`, "final database, extracted, and whole sign-off run (release run from a fresh clone; route at fe35e15, repair, routing of its changes, timing ECO and final at 8ee88e3; sign-off at 1cd2d44: SIGNOFF FAIL, 25 passed, clocks failed, electrical and goals open)", +1.3, 0, "+15.5 (SS), +9.5 (FF); sign-off +9.5", "2 tracks (repair's incremental route)", 0 (router), "1,142,937 with fillers; 130,870 without", "19,312.7 (sign-off)"
+   s10, :doc:`s10_release_run`, "final database, extracted, and whole sign-off run (release run from a fresh clone; route at fe35e15, repair, routing of its changes, timing ECO and final at 8ee88e3; sign-off at 1cd2d44: SIGNOFF FAIL, 25 passed, clocks failed, electrical and goals open; --release at decb921: SIGNOFF FAIL, 26 passed, clocks, electrical and goals failed)", +1.3, 0, "+15.5 (SS), +9.5 (FF); sign-off +9.5", "2 tracks (repair's incremental route)", 0 (router), "1,142,937 with fillers; 130,870 without", "19,312.7 (sign-off)"
    e1, :doc:`e1_timing_eco`, "threshold swaps on s8e's final database (trial, fresh timing)", -11.2, -0.04, "+16.1 (SS), +10.4 (FF)", , , , 
    e2, :doc:`e1_timing_eco`, "ECO stage edits on s8's repaired database up to global routes (trial, 81bea8d)", -11.1, , +10.4 (FF), 0, , , 
    e3, :doc:`e1_timing_eco`, "size-up after the swaps on e2's database (trial)", "met (0 failing)", 0, +10.4 (FF), , , , 

@@ -402,6 +402,26 @@ run inside it; run by hand on the same database right after, both passed
 133,740 nets routed, no pin above M7, straps on M8 and M9). The target now
 runs the own checks with ``make -k``.
 
+Release bars
+------------
+
+``signoff run signoff/doradito_cps.toml --release`` ran alone in the release
+clone at commit decb921 (documents only since 1cd2d44) on the same final
+database, in 11,025 s. Its first start, beside the whole run, was stopped by
+the kernel for memory after 23 checks, and the second was stopped with the
+session. The third ended::
+
+   FAIL  electrical   7 of 13 items passed, 3238 s
+   FAIL  clocks       15 of 16 items passed, 10328 s
+   FAIL  goals        2 of 3 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 11025 s
+   SIGNOFF FAIL doradito_cps (not signed off): 26 passed; failed: clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every item that fails is one the whole run held open or failed, with the
+same figure (83 pins over the slew limit at SS, 53.3 ps of port skew, 132
+cycles a block). The record check passes here (17 of 17), since the release
+run compares runs/signoff.csv, committed from the whole run.
+
 Review of the final database
 ----------------------------
 
@@ -481,10 +501,9 @@ Open
 ----
 
 - The skew at the port registers, 53.3 ps against 50 ps at SS on lane 0's
-  ``product_carry[20]``. Whether that register was in the ECO stage's port
-  register set (1,452 against sign-off's 1,478) and was moved by the final
-  routing, or was left out of the set, was not traced; that decides whether
-  the ECO's limit of 45 ps or its set is the next change.
+  ``product_carry[20]``, the last register of scan chain 13, which the ECO
+  stage's port register set (1,452 against sign-off's 1,478) left out. The
+  stage on branch ``next`` counts the scan chains' ends (1,478 on ``clk``).
 - 83 pins over the slew limit at SS; the ECO stage on branch ``next``
   repairs slew (in a trial on s10's repaired database: 93 nets, 78 buffers
   at a 10% margin), and its trial was stopped by the kernel for memory in

@@ -18,9 +18,9 @@ latest register against 350 ps), the SRAM clock lead of banks 4 and 6
 (48.9 and 48.2 ps at FF against DR-7's 50 ps) and the workload goal (132
 cycles a block against 128). Each has its cause and next step below and in
 `signoff/pending`. `signoff run signoff/doradito_cps.toml --release` on the
-same database has no verdict yet: its first start was stopped by the kernel
-for memory beside the whole run, after its electrical check had already
-failed, so it cannot pass on this database.
+same database, at commit decb921, ended with `SIGNOFF FAIL doradito_cps (not
+signed off): 26 passed; failed: clocks, electrical, goals` (11,025 s), since
+a release run takes no open item.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -82,10 +82,12 @@ Open, with every miss of a check listed in `signoff/pending` with its
 figure:
 
 - the skew at the port registers, 53.3 ps against 50 ps at SS on one
-  register of lane 0 (s10; s6 58.8 ps on 13). The ECO stage delays early
-  port registers to within 45 ps in its own view; whether lane 0's
-  `product_carry[20]` was in its set and moved with the final routing was
-  not traced;
+  register of lane 0 (s10; s6 58.8 ps on 13). The register is the last of
+  scan chain 13, and the ECO stage, which delays early port registers to
+  within 45 ps in its own view, did not count the scan chains' ends as port
+  registers. The stage on branch `next` counts them (the 1,478 registers
+  that sign-off counts), and check_clock now reads the same set and the
+  same -53.3 ps on s10's final database;
 - the slew limit on 83 pins of 20 nets at SS (s10), long nets that detailed
   routing left; the ECO stage on branch `next` repairs slew before its
   threshold swaps, and a trial of it on s10's repaired database buffered
