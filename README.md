@@ -90,9 +90,9 @@ figure:
   same -53.3 ps on s10's final database;
 - the slew limit on 83 pins of 20 nets at SS (s10), long nets that detailed
   routing left; the ECO stage on branch `next` repairs slew before its
-  threshold swaps, and a trial of it on s10's repaired database buffered
-  93 nets with 78 buffers before it was stopped in its detailed routing (out
-  of memory beside the whole sign-off run), so it has no final figure;
+  threshold swaps, and its trial on s10's repaired database (run e4,
+  runs/e4_eco_next_trial.rst) buffered 93 nets with 78 buffers, but none of
+  its four starts finished detailed routing, so it has no final figure;
 - the clock insertion delay on `clk`, 400.1 ps at the latest register
   against 350 ps on s10's final database (389.9 ps on s8's), after three
   trunk designs; the trunk's long arms on M6 and M7 set it;
@@ -106,7 +106,9 @@ figure:
 - the hold buffers after the tree, 6,209 in s10's final netlist (s1 7,133);
   where they sit was not broken down for s10;
 - the ECO and repair stages' detailed routing reroutes every net from its
-  guides, not only the changed ones (s10 record);
+  guides, not only the changed ones (s10 record); taking the guides off the
+  nets that kept their wires left the router at 1,857 violations after 13
+  passes in run e4, so that change was reverted;
 - commands in flight (run w2), held on a branch since they gain only about
   two cycles a block on a sustained stream; placed on the branch in run p7
   (130,372 cells, setup -45.4 ps at placement against p6's -14.0 ps, worst
