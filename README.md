@@ -20,7 +20,8 @@ cycles a block against 128). Each has its cause and next step below and in
 `signoff/pending`. `signoff run signoff/doradito_cps.toml --release` on the
 same database, at commit decb921, ended with `SIGNOFF FAIL doradito_cps (not
 signed off): 26 passed; failed: clocks, electrical, goals` (11,025 s), since
-a release run takes no open item.
+a release run takes no open item. Release 1.0 (commit 84d3238, tag
+`release-1.0`, doc/release.rst) hands off the views of this database.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
