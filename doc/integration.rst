@@ -15,8 +15,7 @@ described under `Hand-off views`_ are those that ``make views`` built from
 that database. A few figures need a timing session that was not repeated on
 s10, so they still come from run s3 (RTL of commit de5a4ee), from its final
 database or the views built from it (runs/v2_views_s3.rst), and name that
-run. These are the delay of the port driver on the ``clk`` pin, the flat clock
-latencies against which the models' clock tree attributes were compared, and
+run. These are the delay of the port driver on the ``clk`` pin and
 what the flat timing reports showed behind the early arrival of outputs (the
 part of the clock in that of ``cmd_rsp_valid`` and the registers behind
 ``hbm_evict_data``). Outline, power, drop and skew figures of earlier runs
@@ -109,14 +108,15 @@ The timing models also state the tree on each clock pin as
 run s10 these are 166.6 and 364.7 ps on ``clk`` and 307.3 and 332.0 ps on
 ``axi_clk`` at SS, and 126.5 and 278.6 ps and 216.3 and 234.6 ps at FF. The
 models take an ideal edge at the clock pin, whereas the table above starts at
-the port driver's input, so the two cannot be compared directly. On the views
-of run s3 the attributes did not bound the flat latencies of the same
-database. Timed flat from those views without derates, ``clk`` reached the
-clock pin of bank 5's SRAM first (204.8 ps at SS, 141.7 ps at FF) and a
-register of bank 4 last (446.0 ps at SS, 325.8 ps at FF), against 165.0 and
-404.5 ps at SS and 124.8 and 308.3 ps at FF in the models of s3. The cause
-was not found, and the comparison was not repeated on s10, so take the tree
-from the table above and not from these attributes.
+the port driver's input. They do not bound the flat latencies of the same
+database either. Timed flat from the s10 views without derates
+(``scripts/views_latency.tcl``), ``clk`` reaches the clock pin of an SRAM
+first (bank 3 at 206.8 ps at SS, bank 0 at 144.7 ps at FF) and the
+scheduler register ``u_sched.residency.slot_handle_q[29]`` last (408.0 ps at
+SS, 297.4 ps at FF), above the models' 364.7 and 278.6 ps. ``axi_clk``
+reaches its registers between 324.2 and 349.4 ps at SS and between 223.8
+and 242.2 ps at FF. The cause of the difference was not found, so take the
+tree from the table above and not from these attributes.
 
 Balance your tree to the mean insertion delay, not to these bounds. The port
 budgets refer to the mean clock arrival at the port registers, so your tree
@@ -454,6 +454,6 @@ integration are, on the release run's final database (s10, commit 8ee88e3):
 * The SRAMs of banks 4 and 6 lead their launching registers by 48.9 and
   48.2 ps at FF against DR-7's 50 ps; hold at their inputs is met in
   sign-off's slack check, on the kit's typical-only SRAM views.
-* The timing models list ``VDD`` and ``VSS`` as input pins. On the views of
-  run s3 their ``min_clock_tree_path`` and ``max_clock_tree_path`` did not
-  bound the flat clock latencies, which was not checked again on s10.
+* The timing models list ``VDD`` and ``VSS`` as input pins, and their
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` do not bound the flat
+  clock latencies of s10 (408.0 ps flat against 364.7 ps at SS).
