@@ -41,3 +41,4 @@ planned do not exist yet.
    M-2, "The full-slot deadlock is declared while a fill tag is still queued, and the tag then readies an entry whose other source was just given up.", serious, "A read handle is taken as a victim only with no slot free, no unread handle resident, no entry ready, no issue in flight and no tag queued.", "``residency`` model, bench case (planned)"
    M-3, "A grant is accepted while the block in flight has three reads left, and the new block's first read meets its last reads.", serious, "``issue_accept`` only while the block in flight has at most one read left.", "``pipeline`` model, ``stall``"
    M-4, "Evicts and results take the bank of the oldest ready entry one after another, each as the bank is released, and the entry starves.", moderate, "Fills, returns and evicts keep out of the banks of the oldest ready entry.", "``pipeline`` model, bench case (planned)"
+   R3-1, "A 32-block ADD under a credit hold fills the backlog to 47 entries and stops. No command keeps more than 47 operations waiting, so entries 47 to 63 are never written and the depth hides no more latency than 47 entries would.", moderate, "None within the 128-handle map. A writer that may enter past its destination's readers reaches 63 entries for ADD and SUB and 34 for MUL, and only renaming every write fills the backlog (specification, Core area). Listed as a miss.", "``arith32`` (STATUS bound), ``tb/backlog_peak.py``, run record w4"

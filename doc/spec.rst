@@ -59,7 +59,7 @@ Units
    :widths: 18 22 60
 
    Command unit, ``cps_cmd``, "Accepts a command, expands it into block operations, maps its temporaries onto the pool handles, starts the final flush and sends the response."
-   Dependency engine, ``cps_dep``, "Backlog of ``BACKLOG_DEPTH`` entries (64, legal 64 to 112), each with two sources, their ready bits and slots. It holds the age matrix, compares the completion tag against every source and selects the oldest ready entry. The payload SRAM holds the rest of each entry."
+   Dependency engine, ``cps_dep``, "Backlog of ``BACKLOG_DEPTH`` entries (64, legal 64 to 112), each with two sources, their ready bits and slots. It holds the age matrix, compares the completion tag against every source and selects the oldest ready entry. The payload SRAM holds the rest of each entry. The insert rule lets no command keep more than 47 entries waiting, so entries 47 to 63 are never used (a listed miss, see Core area)."
    Handle map, ``cps_map``, "Residency of the 128 handles, reader counts, slot allocation, fill and evict requests, the tag bus and the bank arbiter."
    Slot banks and crossbar, "``cps_bank`` (x8), ``cps_xbar``", "Bank wrappers with the macro input registers, the capture and skid registers, and the 256-bit crossbar between banks, lanes and stream ports."
    Linear lanes, ``cps_lane`` (x8), "The lane function in two stages (multiply, then add and constant)."
@@ -548,7 +548,7 @@ out.
    :header: Unit, Cells, Flops, What sets the size
    :widths: 16, 9, 8, 67
 
-   Backlog (``cps_dep``), "28,514", "3,881", "64 entries of two 7-bit sources, two 4-bit slots and three flags (1,600 flops), the upper half of the 64 x 64 age matrix (2,016 flops), 128 tag comparators of 7 bits, and the oldest-entry select through the age matrix, built twice (with and without the bank check)"
+   Backlog (``cps_dep``), "28,514", "3,881", "64 entries of two 7-bit sources, two 4-bit slots and three flags (1,600 flops), the upper half of the 64 x 64 age matrix (2,016 flops), 128 tag comparators of 7 bits, and the oldest-entry select through the age matrix, built twice (with and without the bank check). Only entries 0 to 46 are ever used."
    Handle map (``cps_map``), "34,142", "3,992", "128 handles with a 3-bit state, a 4-bit slot and an 8-bit reader count (1,920 flops), twelve 128-bit handle vectors (decoded lines, reads, releases, dead marks, eligibility, 1,536 flops), and the update logic and four 128-way first-set finders that work on them"
    Command unit (``cps_cmd``), "4,147", 328, "The command word, the expansion counters and three selects that resolve an operand to a handle of the pool"
    "Banks and crossbar (``cps_bank``, ``cps_xbar``)", "25,059", "6,280", "Eight banks with three 256-bit registers each (macro input, capture and skid, 6,144 flops), and the 256-bit selects between eight banks, two lane inputs, the evict stream and the bank write ports"
@@ -568,7 +568,24 @@ removed those registers already.
 
 The backlog depth moves the size most. The scheduler alone maps to 42,485
 cells at a depth of 64, 57,557 at 96 and 67,439 at 112, so the depth is set to
-64, the lowest legal value. The flops of the banks, lanes, return FIFO and
+64, the lowest legal value.
+
+The backlog never holds more than 47 operations, at any depth, so 17 of its 64
+entries (27%) serve nothing. This is a miss against the depth's purpose, which
+is to hide bootstrap latency. An operation enters only when no waiting entry
+reads its destination, and commands run one at a time, so a command's own
+writes to its temporaries and destinations hold its later operations out. The
+most that waits is 47 operations (ADD or SUB of 32 blocks), 33 for CMP and 31
+for MUL. Accepting commands while earlier ones run still left 47 at most (run
+w2), since an operation that waits at insert holds the next command's
+operations behind it. Letting a writer
+enter while its destination still has readers, with later readers of that
+destination held until the older ones issue, would raise the most to 63 (ADD or
+SUB of 32 blocks) and 34 for MUL, and costs a destination comparator in every
+entry. Only renaming every write fills the backlog, and that needs a version of
+each handle in every tag and source and a second HBM copy of a renamed handle,
+beyond the 128-handle map. ``tb/backlog_peak.py`` computes these figures from
+the reference model's expansions. The flops of the banks, lanes, return FIFO and
 evict queue, about 12,000, are fixed by the 256-bit streams and the eight
 lanes.
 

@@ -51,3 +51,4 @@ until the stage that measures them has run.
    e2, :doc:`e1_timing_eco`, "ECO stage edits on s8's repaired database up to global routes (trial, 81bea8d)", -11.1, , +10.4 (FF), 0, , , 
    e3, :doc:`e1_timing_eco`, "size-up after the swaps on e2's database (trial)", "met (0 failing)", 0, +10.4 (FF), , , , 
    e4, :doc:`e4_eco_next_trial`, "ECO stage of branch next on s10's repaired database (trial): edits done, detailed routing not finished (three starts stopped for memory, the fourth not converging at 1,857 violations)", -11.9 (stage's view), , +10.1 (stage's view), 0, "1,857 after 13 passes", , 
+   w4, :doc:`w4_backlog_use`, "bench and model only (backlog use, no RTL change)", , , , , , , 

@@ -10,9 +10,12 @@ import cps_ref  # noqa: E402
 BACKLOG_DEPTH = 64
 
 
-# Ops that must have issued before op k enters: every earlier op that writes or reads its destination, and the
-# producers of their sources, since a source must be returned before its reader issues
-def peak_entries(ops):
+# Ops that must have issued before op k enters. Under the insert rule that is every earlier op that writes or
+# reads its destination. With readers_stall off, a writer may enter while its destination still has readers, as
+# long as it does not read that destination itself, and a later reader of that destination then waits until the
+# older readers have issued. In both cases the producers of their sources must have issued too, since a source
+# must be returned before its reader issues.
+def peak_entries(ops, readers_stall=True):
     writer = {}
     producers = []
     for op in ops:
@@ -30,24 +33,39 @@ def peak_entries(ops):
                     stack.append(producer)
         return found
 
+    def reads(op, handle):
+        return handle in (op.src_x, op.src_y)
+
     issued = set()
     peak = 0
     for k, op in enumerate(ops):
         for earlier in range(k):
-            if ops[earlier].dest == op.dest or op.dest in (ops[earlier].src_x, ops[earlier].src_y):
+            before = ops[earlier]
+            if before.dest == op.dest:
                 issued |= issued_with(earlier)
+            elif reads(before, op.dest) and (readers_stall or reads(op, op.dest)):
+                issued |= issued_with(earlier)
+            elif not readers_stall and reads(op, before.dest):
+                for older in range(earlier):
+                    if reads(ops[older], before.dest):
+                        issued |= issued_with(older)
         peak = max(peak, k + 1 - len(issued))
     return peak
 
 
 def main():
     worst = (0, None, None)
+    relieved = (0, None, None)
     for opcode, name in sorted(cps_ref.OPCODE_NAMES.items()):
         peaks = [(peak_entries(cps_ref.expand(opcode, n)), n) for n in range(8, 33)]
         peak, n = max(peaks)
         print("backlog_peak: %s at most %d entries waiting (n=%d)" % (name, peak, n))
         worst = max(worst, (peak, name, n))
+        peaks = [(peak_entries(cps_ref.expand(opcode, n), readers_stall=False), n) for n in range(8, 33)]
+        relieved = max(relieved, max(peaks) + (name,))
     print("backlog_peak: %d of %d entries at most, %s n=%d" % (worst[0], BACKLOG_DEPTH, worst[1], worst[2]))
+    print("backlog_peak: a writer entering past its destination's readers would raise it to %d, %s n=%d"
+          % (relieved[0], relieved[2], relieved[1]))
     if worst[0] >= BACKLOG_DEPTH:
         print("backlog_peak: FAIL, a command can fill the backlog")
         return 1
