@@ -57,19 +57,20 @@ Response
 Port timing
 -----------
 
-The command port registers ``cmd_valid`` and ``cmd_data`` before any logic
-reads them, so the unit sees a transfer one cycle after it happens. To avoid
-taking a second command in that cycle, ``cmd_ready`` is high only in every
-other cycle while the unit is idle, and low while a command runs and in core
-reset. The response is held on ``cmd_rsp_*`` until it is taken. ``busy`` is
-high from the cycle after the transfer until the response is taken, and
-``commands_done`` counts taken responses, errors included.
+The command port registers ``cmd_valid`` and ``cmd_data`` before any logic reads
+them, so the unit sees a transfer one cycle after it happens. To avoid taking a
+second command in that cycle, ``cmd_ready`` is high in every other cycle while
+the unit is idle, first in the third cycle after the response is taken. It is
+low while a command runs and in core reset. The response is held on
+``cmd_rsp_*`` until it is taken. ``busy`` is high from the cycle after the
+transfer until the response is taken, and ``commands_done`` counts taken
+responses, errors included.
 
 Errors
 ------
 
-A command is refused with an immediate error response, and issues no operation
-and no flush, when any of the following holds:
+A command is refused with an error response, and issues no operation and no
+flush, when any of the following holds:
 
 * the opcode is not 1 to 4
 * n is outside 8 to 32
@@ -77,6 +78,10 @@ and no flush, when any of the following holds:
 * the destination range overlaps the range of a or of b
 * ``pool_count`` is below the command's temporary budget
 * one of POOL[0] to POOL[budget - 1] lies in the destination range
+
+``cmd_rsp_valid`` rises 5 cycles after the transfer of a refused command, or
+6 + budget cycles after it (at most 38) when the last condition is the only one
+that holds.
 
 The operands a and b may overlap each other. The pool handles must not overlap
 a, b or each other. This is not checked, and the result is then undefined.

@@ -153,12 +153,12 @@ The neighbours must do the following at start-up:
 * The bootstrap cluster and the HBM fabric reset from the same ``rst_n``,
   because a reset of one side alone would cut the stream framing. The
   cluster must leave reset within 16 cycles of the macro.
-* The cluster gives its issue credits as ``bsi_credit`` pulses. The macro
-  counts every pulse from the fourth ``clk`` cycle after ``rst_n`` rises, and
-  the cluster must send none earlier. It must keep at most 1,023 beats of
-  credit outstanding.
-* The macro sends eight ``bsr_credit`` pulses, one a cycle, starting 16
-  cycles after its internal reset ends. The cluster must count all of them.
+* The cluster gives its issue credits as ``bsi_credit`` pulses. Counting the
+  ``clk`` cycle in which ``rst_n`` rises as the first, the macro counts every
+  pulse from the third cycle on, and the cluster must send none earlier. It
+  must keep at most 1,023 beats of credit outstanding.
+* The macro sends eight ``bsr_credit`` pulses, one a cycle, the first in the
+  20th cycle counted the same way. The cluster must count all of them.
 * ``cmd_ready``, ``hbm_fill_ready`` and the AXI ready signals rise only after
   the reset of their domain ends, and every valid output is low until then.
   A neighbour may drive a valid request in the first cycle after the reset

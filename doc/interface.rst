@@ -133,11 +133,15 @@ first, without a last flag, so the macro counts the beats. Several fills may be
 outstanding, and the fabric may leave gaps between beats.
 
 The macro picks the slot for a fill when beat 0 arrives. ``hbm_fill_ready`` can
-be low for a few cycles at beat 0 while the slot is chosen, but it never waits
-for a slot to become free. If no slot in a bank that no other stream owns is
-free, the macro accepts and discards all 128 beats and requests the handle again
-later. The fabric can therefore always drain a fill, and the request channel
-never blocks on it.
+be low only while beat 0 waits for that choice, from the second cycle after beat
+0 is taken. Without gaps from the fabric, beats 0 and 1 are taken and beat 2
+waits. The wait is 2 cycles, or 4 when the partner query is needed (see
+:doc:`spec`), and it grows while returns, block grants or victim choices go
+first, to 9 cycles at most in the bench runs. The macro never waits for a slot
+to become free. If no slot in a bank that no other stream owns is free, the
+macro accepts and discards all 128 beats and requests the handle again later.
+The fabric can therefore always drain a fill, and the request channel never
+blocks on it.
 
 Evicts
 ~~~~~~
@@ -146,9 +150,11 @@ With ``hbm_req_evict`` high the macro announces an evict of
 ``hbm_req_handle``. After the request is accepted it sends the handle's 128
 beats on ``hbm_evict_*`` with valid/ready, beat 0 first, in the order of the
 evict requests. At full rate one beat is sent every cycle in which
-``hbm_evict_ready`` is high. The fabric may hold ``hbm_evict_ready`` low at any
-beat. ``hbm_evict_valid`` and ``hbm_evict_data`` then hold, and the next beat
-follows in the cycle after the transfer, without a lost or repeated beat.
+``hbm_evict_ready`` is high. A result drained into the evict stream sends its
+beats as they arrive on the return port. The fabric may hold
+``hbm_evict_ready`` low at any beat. ``hbm_evict_valid`` and ``hbm_evict_data``
+then hold, and the next beat follows in the cycle after the transfer, without a
+lost or repeated beat.
 
 The fabric pulses ``hbm_evict_done`` once for each evict, in evict order, as soon
 as a later fill of that handle will read the new data. Until that pulse the
@@ -211,12 +217,12 @@ the core is in reset. The bootstrap cluster resets from the same ``rst_n`` and
 leaves reset within 16 cycles of the macro.
 
 * The cluster gives its issue credits as ``bsi_credit`` pulses after its reset.
-  The macro counts every pulse from the fourth ``clk`` cycle after ``rst_n``
-  rises, when its synchronizer and port register are out of reset, and the
-  cluster sends no pulse earlier.
-* The macro sends eight ``bsr_credit`` pulses, one per cycle, starting 16 cycles
-  after its internal reset ends. The cluster is out of reset by then and counts
-  all of them.
+  Counting the ``clk`` cycle in which ``rst_n`` rises as the first, the macro
+  counts every pulse from the third cycle on, when its synchronizer and port
+  register are out of reset, and the cluster sends no pulse earlier.
+* The macro sends eight ``bsr_credit`` pulses, one per cycle, the first in the
+  20th cycle counted the same way. The cluster is out of reset by then and
+  counts all of them.
 
 ``cmd_ready``, ``hbm_fill_ready`` and the AXI ready signals rise only after the
 reset of their domain ends, and every valid output is low until then. A
@@ -245,6 +251,7 @@ order.
    A fill is due while an evict of the same handle waits for ``hbm_evict_done``., "The fill waits and is requested after the pulse, so it reads the new data."
    The host rewrites a handle in HBM between two commands., "No slot copy survives a command's response, so the next command reads the new value."
    A ``bsi_credit`` pulse arrives in the cycle a beat is sent., "Both count, and the credit count is unchanged."
-   Two results arrive back to back., "The second result's slot is chosen while the first is written, so the macro writes its first beat in the cycle after the first result's last beat and the ``bsr_credit`` pulses continue without a gap, unless the second result finds no usable slot."
+   Two results arrive back to back., "The second result's slot is chosen while the first is written. Its first beat follows the first result's last beat without a gap when at least four beats of the first result wait in the return FIFO as it arrives and no fill or block grant delays the choice. Otherwise, as at the first two boundaries of a train or after a gap in the beats, it waits up to 6 cycles for its slot, unless it finds none that it can use. The return FIFO absorbs the wait."
    An AXI write and read of one register meet., The order is free. The read returns the old or the new value.
    The host writes the pool while a command runs., "The write is taken only when the command ends, so the running command uses the pool as it was when the command started."
+   A pool write and a command's acceptance meet., "The order is free. The write lands before the command starts or waits until its response is taken. A write answered before the response is taken was in place when the command started."

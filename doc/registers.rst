@@ -11,9 +11,9 @@ clocks. The slave is ``cps_axi_slave`` and the core registers are ``cps_axi_regi
 Registers
 ---------
 
-============  ===============  ======  =====================================================
+============  ===============  ======  ================================================================================
 Address       Name             Access  Contents
-============  ===============  ======  =====================================================
+============  ===============  ======  ================================================================================
 0x000         ID               RO      0x0CB5_0001
 0x004         STATUS           RO      [0] core in reset, [1] command busy, [14:8] backlog count
 0x010         TABLE_INDEX      RW      [7:0] function table entry for the next TABLE_DATA_HI write
@@ -21,12 +21,12 @@ Address       Name             Access  Contents
 0x018         TABLE_DATA_HI    WO      bits 63:32 of the entry, reads as 0
 0x020         POOL_COUNT       RW      [6:0] number of temporary handles, 0 to 64
 0x030         COMMANDS         RO      commands completed
-0x034         BLOCKS           RO      [15:0] block operations sent to the bootstrap cluster
+0x034         BLOCKS           RO      [15:0] block operations sent to the bootstrap cluster, counted at its first beat
 0x038         FILLS            RO      [15:0] fills completed
 0x03C         EVICTS           RO      [15:0] evicts completed
 0x040         CREDITS          RO      [9:0] bootstrap credits held
 0x100 + 4k    POOL[k]          RW      [6:0] handle of temporary k, k = 0 to 63
-============  ===============  ======  =====================================================
+============  ===============  ======  ================================================================================
 
 Every register other than ID and STATUS is a core register. Unused bits read as 0. Core reset clears
 TABLE_INDEX, TABLE_DATA_LO, POOL_COUNT and POOL. The counters belong to the units that count.

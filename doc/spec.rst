@@ -146,20 +146,25 @@ handle, and avoids them, to keep the two reads of one block in different banks.
 The choice takes two cycles, or three when the query is needed. When results
 arrive back to back, the next result's slot is chosen while the one before it is
 written. The return port asks for it as soon as the next result's first beat is
-captured, the partner query goes out then, and the grant comes in the cycle of
-the last beat. The first beat of the next result then follows without a gap. The
-early query goes out before the finishing result's set tag, so it cannot name
-that result as a partner. The next result therefore avoids the bank that the
-finishing result is leaving as if it held a partner, and takes the other slot of
-that bank only when no other usable bank is away from its partners. A return
-that finds no usable slot drains into the evict stream. While its drain request
-waits for the evict stream, the return asks for a slot again, with a new partner
-query, whenever one becomes usable, and takes it if the request has not gone
-out. A fill that finds no usable slot is accepted and discarded, and its handle
-is requested again later. Neither stream waits for a slot to become free, so a
-held issue cannot block the bootstrap cluster or the HBM request channel. A
-probe in the RTL bench holds every placement and every answer of the partner
-query to this rule.
+captured, and the partner query goes out as soon as the tag bus is free and no
+fill waits for it. When the answer is back before the cycle of the last beat,
+the grant comes in that cycle and the first beat of the next result follows
+without a gap. That needs at least four beats of the finishing result still in
+the return FIFO when the next first beat is captured. Otherwise the grant comes
+from a register a cycle later, or after a new partner query, and the first beat
+waits (see :doc:`interface`), as at the first two boundaries of a train or after
+a gap in the beats. The return FIFO absorbs the wait. The early query goes out
+before the finishing result's set tag, so it cannot name that result as a
+partner. The next result therefore avoids the bank that the finishing result is
+leaving as if it held a partner, and takes the other slot of that bank only when
+no other usable bank is away from its partners. A return that finds no usable
+slot drains into the evict stream. While its drain request waits for the evict
+stream, the return asks for a slot again, with a new partner query, whenever one
+becomes usable, and takes it if the request has not gone out. A fill that finds
+no usable slot is accepted and discarded, and its handle is requested again
+later. Neither stream waits for a slot to become free, so a held issue cannot
+block the bootstrap cluster or the HBM request channel. A probe in the RTL bench
+holds every placement and every answer of the partner query to this rule.
 
 Handle residency and readiness
 ------------------------------
@@ -244,9 +249,10 @@ Critical timing
 ---------------
 
 The first beat of a dependent packed block must follow the last beat of a
-returned result within 13 cycles when nothing else contends. From the cycle in
-which the last beat is on the ``bsr_*`` ports, the pipeline takes 10 cycles
-when the return FIFO is empty.
+returned result within 13 cycles when no other block is being issued, no fill,
+evict or other return is under way, and the return FIFO holds no beat of an
+earlier result. From the cycle in which the last beat is on the ``bsr_*`` ports,
+the pipeline takes 10 cycles when the return FIFO is empty.
 
 .. csv-table::
    :header: Cycle, Stage
@@ -265,13 +271,13 @@ when the return FIFO is empty.
    10, Issue output register drives ``bsi_*``
 
 The beats that arrive while the return stream chooses the slot for its first
-beat (two cycles, or three with the partner query) wait in the return FIFO,
-which then stays that full to the end of the result, so the last beat reaches
-cycle 1 up to three cycles late and the return to issue takes 13 cycles. The
-limit is met with no margin, and any stage added between the return port and
-the east ports breaks it. The ``latency`` bench run measured 13 cycles until
-the map began to free slots ahead of demand (see `Handle residency and
-readiness`_), and 12 cycles since.
+beat (two cycles, or three with the partner query) wait in the return FIFO. When
+the result arrives without gaps, the FIFO stays that full to the end of the
+result, so the last beat reaches cycle 1 up to three cycles late and the return
+to issue takes 13 cycles. The limit is met with no margin, and any stage added
+between the return port and the east ports breaks it. The ``latency`` bench run
+measured 13 cycles until the map began to free slots ahead of demand (see
+`Handle residency and readiness`_), and 12 cycles since.
 
 The completion tag is one register that reaches all 2 x ``BACKLOG_DEPTH``
 source comparators (128 at a depth of 64) in one cycle. The backlog is placed
