@@ -511,16 +511,19 @@ straps are:
 
    M9, vertical, 1.6, 10.8
    M8, horizontal, 1.6, 10.8
-   M7, vertical, 0.544, 21.6
+   M7, vertical, 0.544, 10.8
    M6, horizontal, 0.288, 10.8
    M5, vertical, 0.12, 5.4
    M1 and M2, "horizontal, on the cell rails", 0.018, 0.54
 
-M8 and M9 carry no signals, so their straps are dense. M6 and M7 straps are
-spread to leave those layers to signals. A grid with M8 and M9 every 43.2 um
+M8 and M9 carry no signals, so their straps are dense. M6 straps are spread
+to leave that layer to signals. M7 straps stand every 10.8 um, twice as dense
+as in runs s1 to s10, because the drop is judged at the 0.63 V supply of the SS
+corner and is worst at the payload SRAM. A grid with M8 and M9 every 43.2 um
 and M5 every 10.8 um dropped 4.8% in run s1, worst at the payload SRAM, which
 stood above the last M8 strap (runs/g1_grid_pitch.rst). Static IR
-drop must stay within 3% per rail, which is 18.9 mV at 0.63 V. The macro is one
+drop must stay within 3% per rail, which is 18.9 mV at 0.63 V, so sign-off
+judges the drop and the power at the SS corner. The macro is one
 level, so the whole 3% applies between its M9 pins and every cell rail and
 macro pin. For the analysis each slot bank draws 6 mW and each smaller macro
 3 mW. The macros then draw 54 mW, about 86 mA at 0.63 V, of which 76 mA falls

@@ -19,6 +19,10 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# drop and power at the slow corner, whose 0.63 V supply sets the 3% budget
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doradito_cps_func.sdc"]

@@ -10,15 +10,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid from the rails up to M9
-# M6 and M7 straps are spread wide to leave those layers to signals. M8 and M9 carry no signals, so their straps
-# stand every 10.8 um, and the M5 straps every 5.4 um, which took the static drop of run s1's grid from 4.8% to an
-# estimated 2.4% (run s1's instance power on its placed database).
+# M6 straps are spread wide to leave that layer to signals. M8 and M9 carry no signals, so their straps stand
+# every 10.8 um, and the M5 straps every 5.4 um, which took the static drop of run s1's grid from 4.8% to an
+# estimated 2.4% (run s1's instance power on its placed database). M7 straps stand every 10.8 um too, since the
+# drop at the 0.63 V supply is worst at the payload SRAM, where they shorten the path from the M4 pins to M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
