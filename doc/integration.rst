@@ -199,25 +199,24 @@ them (see `Hand-off views`_).
 Power and IR drop
 -----------------
 
-The sign-off power check of run s1 read 134.75 mW on the sustained workload,
-of which 54 mW are the SRAMs at the specification's 6 mW per slot bank and
-3 mW per smaller macro. The figure is an estimate, since the SRAMs have no
-power model of their own. The static drop on that layout was 4.82% on VDD
-and 4.67% on VSS against 3%, worst at the payload SRAM on the north edge,
-with the first grid. On run s5's final database, with the denser grid of the
-current flow and the current RTL, sign-off reads 136.2 mW and a static drop
-of 2.64% on VDD and 2.56% on VSS, again worst at the payload SRAM.
+The power and the static drop are estimates, since the SRAMs have no power
+model of their own and draw the specification's 6 mW per slot bank and 3 mW per
+smaller macro. The drop budget is 3% of the 0.63 V supply of the SS corner
+(18.9 mV). On run s10's final database sign-off judged both at the typical
+corner and 0.7 V. It read 136.2 mW on the sustained workload, 82.7 mW of it in
+the SRAMs, and a worst drop of 18.4 mV on VDD at the payload SRAM, which is
+2.92% of 0.63 V. The macros draw about 11% more current at 0.63 V than at
+0.7 V, so the drop at the SS corner is higher than that reading. Sign-off now
+judges power and drop at the SS corner, and the grid has twice as many M7 straps
+as run s10's. Neither has been measured on a routed layout yet.
 
 .. csv-table::
    :header: Figure, Value, Run
    :widths: 40, 30, 30
 
-   Power on the workload, 134.75 mW (estimate), "s1, sign-off power"
-   Static drop VDD / VSS, 4.82% / 4.67% (estimate), "s1, sign-off ir"
-   "Power on the workload, current RTL", 136.2 mW (estimate), "s5 final database, sign-off power"
-   "Static drop VDD / VSS, current grid", 2.64% / 2.56% (estimate), "s5 final database, sign-off ir"
-   "Power on the workload, release run", "136.2 mW, 82.7 mW of it the SRAMs (estimate)", "s10 whole run (1cd2d44), sign-off power"
-   "Static drop VDD / VSS, release run", "2.64% (18.4 mV) / 2.56% (estimate)", "s10 whole run (1cd2d44), sign-off ir"
+   "Power on the workload, typical corner", "136.2 mW, 82.7 mW of it the SRAMs (estimate)", "s10 whole run (1cd2d44), sign-off power"
+   "Static drop VDD / VSS, typical corner, M7 straps every 21.6 um", "18.4 mV / 17.9 mV, 2.92% / 2.84% of 0.63 V (estimate)", "s10 whole run (1cd2d44), sign-off ir"
+   "Static drop at the SS corner, M7 straps every 10.8 um", not yet measured, next layout
 
 Every flop is LVT, and SLVT serves the clock buffers and the data paths that
 need it. At most 25% of the cells may be SLVT.

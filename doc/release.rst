@@ -40,7 +40,7 @@ Figures
    Skew at the port registers of ``clk`` at SS, 50 ps, "53.3 ps (missed, 1 of 1,478)", sign-off clocks check
    SRAM clock lead at FF (least), 50 ps, "48.2 ps, bank 6 (missed); 48.9 ps, bank 4", check_clock
    Pins over the slew limit (SS / TT / FF), 0, "83 / 26 / 26 (missed)", sign-off electrical check
-   Static IR drop (VDD / VSS), 3%, "2.64% / 2.56% (estimate)", sign-off ir check
+   Static IR drop (VDD / VSS), 3% of 0.63 V, "18.4 / 17.9 mV at the typical corner, 2.92% / 2.84% of 0.63 V (estimate)", sign-off ir check at the typical corner
    Power on the workload at TT, , 136.2 mW (estimate), sign-off power check
    SLVT share of cells, 25%, 7.6%, ECO stage log
    Issue interval at full load, 128 cycles, 132 cycles (missed), sign-off goals check
