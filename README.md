@@ -59,12 +59,13 @@ on the kit's typical-only SRAM views are estimates.
 | Return to dependent issue | at most 13 cycles | 13 cycles on the frozen RTL, 12 after the slot policy change (latency run) | bench, e5910a0; 6d44e1a |
 | Issue rate at full load | one block every 128 cycles | 133 cycles a block on the frozen RTL, 132 after the slot policy change (workload run) | bench, e5910a0; 6d44e1a |
 | Credit stall | every lane and bank holds the next cycle, no beat lost or repeated | 308 planned stalls, 3,800 hold checks, BENCH PASS (stall run) | bench, RTL of 6d44e1a |
+| Backlog use | entries that hide bootstrap latency, depth 64 (legal 64 to 112) | 47 of 64 entries can hold an operation, at any depth (ADD or SUB of 32 blocks; CMP 33, MUL 31), so entries 47 to 63 serve nothing (missed) | w4, tb/backlog_peak.py |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | sign-off, 6d44e1a |
 | Vt mix | SLVT at most 25% of cells | 7.64% SLVT of 130,860 cells (check_vt on the final database) | s10, 8ee88e3 |
 | Outline | 1.4 times as tall as wide, 53% utilization | 239.760 x 334.800 um (1.396), die 80,271.6 um2 against the locked 80,300 um2 (check_outline and sign-off figures) | s10, 8ee88e3 |
 | Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan, and every pin of the s1 abstract on its edge (view read-back) | CI, 6d44e1a; s1, d86cb04 |
 | Layers | signals M1 to M7, power M8 and M9 | routed with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline); sign-off routing check 6 of 6 | s10, 8ee88e3 |
-| Static IR drop | at most 3% per rail | 2.64% on VDD (18.4 mV), 2.56% on VSS, worst at the payload SRAM (sign-off ir check in the whole run; estimate, since the SRAM power is the specification's per-macro figure); 4.82% and 4.67% with the first grid of s1 | s10, 1cd2d44 |
+| Static IR drop | at most 3% per rail, 18.9 mV at 0.63 V | 18.4 mV on VDD (2.92% of 0.63 V) and 17.9 mV on VSS (2.84%), worst at the payload SRAM, judged at the typical corner and 0.7 V (sign-off ir check in the whole run; estimate, since the SRAM power is the specification's per-macro figure); sign-off now judges the drop at the SS corner, and the grid has M7 straps every 10.8 um instead of 21.6 um, not yet measured on a routed layout | s10, 1cd2d44 |
 | Power | reported | 136.2 mW at TT on the workload, 82.7 mW of it in the SRAMs, every pin annotated (sign-off power check in the whole run; estimate) | s10, 1cd2d44 |
 | Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,346 cells at synthesis (sign-off size check), 130,870 in the final netlist | s10, 8ee88e3 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the release run's final database and read back in full: every pin of the abstract on its edge and layer and in the stream, all four timing models read, flat timing of the views equal to the flow's (setup +1.3 ps, hold +15.5 ps at SS), sampled port arcs within 0.5 ps of flat timing | s10, 8ee88e3 |
@@ -102,6 +103,12 @@ figure:
   early launching registers behind a delay buffer (62.2 and 55.9 ps in a
   trial on s10's final database), not yet run through routing;
 - the workload figure, 132 cycles per block against 128;
+- the backlog's use: no command keeps more than 47 operations waiting, so 17
+  of the 64 entries never serve the function (runs/w4_backlog_use.rst; only
+  renaming every write would fill the backlog);
+- the static drop at the SS corner and 0.63 V, which sign-off now judges, with
+  the denser M7 straps, not yet measured; at the typical corner s10 read
+  18.4 mV, which is 2.92% of 0.63 V;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree, 6,209 in s10's final netlist (s1 7,133);
