@@ -14,6 +14,7 @@ module cps_datapath
   input  logic         issue_payload_valid,
   input  payload_t     issue_payload,
   output logic         issue_read_done,
+  output logic         issue_capture_done,
 
   // Fill
   output logic         fill_slot_request,
@@ -100,6 +101,7 @@ module cps_datapath
     .issue_payload_valid (issue_payload_valid),
     .issue_payload       (issue_payload),
     .issue_read_done     (issue_read_done),
+    .issue_capture_done  (issue_capture_done),
     .table_write_valid   (table_write_valid),
     .table_write_ready   (table_write_ready),
     .table_write_index   (table_write_index),

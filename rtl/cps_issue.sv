@@ -17,6 +17,7 @@ module cps_issue
   input  payload_t     issue_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         issue_read_done,
+  output logic         issue_capture_done,
 
   // Function table writes
   input  logic         table_write_valid,
@@ -306,6 +307,9 @@ module cps_issue
       y_select <= sram_y_select;
     end
   end
+
+  // Flag the last read's word leaving the capture registers, under the same hold as the lanes
+  assign issue_capture_done = advance && capture_valid && capture_complete && capture_beat_last;
 
   // Catch the block payload
   // These registers are not held, so a payload or table read in flight always lands.

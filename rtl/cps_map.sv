@@ -46,6 +46,7 @@ module cps_map (
   input  cps_pkg::handle_t       issue_x_handle,
   input  cps_pkg::handle_t       issue_y_handle,
   input  logic                   issue_read_done,
+  input  logic                   issue_capture_done,
   input  logic                   any_ready,
   input  logic                   ready_now,
   input  logic [7:0]             ready_banks,
@@ -277,6 +278,19 @@ module cps_map (
           issue_owner_q[1] <= issue_now_banks;
         end
       end
+    end
+  end
+
+  // Note the banks of the last block read until its last word has left them
+  logic [7:0] issue_drain_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_drain_q <= '0;
+    end else if (issue_read_done) begin
+      issue_drain_q <= issue_owner_q[0] & {8{issue_owner_valid_q[0]}};
+    end else if (issue_capture_done) begin
+      issue_drain_q <= '0;
     end
   end
 
@@ -1196,11 +1210,17 @@ module cps_map (
                         | priority_y_need
                         | (fill_pick_found_q & fill_need[fill_pick_q]);
 
-  assign request_slot_ok = (evict_state_q == EVICT_CLAIMED) & ~evict_busy_q & ~evict_queue_full;
+  // Hold back the request of an evict whose bank still has the last issue word in it, and let a drain go first
+  // Under a credit hold that word stays in the bank, and the evict read would wait for the whole hold with a drain
+  // stuck behind it. Without a hold the word leaves in the cycle the request would first be sent.
+  logic evict_held_back;
+
+  assign evict_held_back = issue_drain_q[evict_slot_q[3:1]] & ~issue_capture_done;
+  assign request_slot_ok = (evict_state_q == EVICT_CLAIMED) & ~evict_held_back & ~evict_busy_q & ~evict_queue_full;
   assign request_drain_ok = (return_state_q == STREAM_DRAIN_WAIT)
                           & ~evict_busy_q
                           & ~evict_queue_full
-                          & (evict_state_q != EVICT_CLAIMED);
+                          & ((evict_state_q != EVICT_CLAIMED) | evict_held_back);
   assign request_fill_ok = fill_launch_ok
                          & ~fill_queue_full
                          & ({2'b0, fill_queue_count} < free_count)

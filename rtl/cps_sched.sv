@@ -21,6 +21,7 @@ module cps_sched #(
   output logic              issue_payload_valid,
   output cps_pkg::payload_t issue_payload,
   input  logic              issue_read_done,
+  input  logic              issue_capture_done,
 
   input  logic              fill_slot_request,
   output logic              fill_slot_grant,
@@ -166,6 +167,7 @@ module cps_sched #(
     .issue_x_handle      (issue_x_handle),
     .issue_y_handle      (issue_y_handle),
     .issue_read_done     (issue_read_done),
+    .issue_capture_done  (issue_capture_done),
     .any_ready           (any_ready),
     .ready_now           (ready_now),
     .ready_banks         (ready_banks),

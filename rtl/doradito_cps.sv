@@ -176,6 +176,7 @@ module doradito_cps
   logic       issue_payload_valid;
   payload_t   issue_payload;
   logic       issue_read_done;
+  logic       issue_capture_done;
   logic       fill_slot_request;
   logic       fill_slot_grant;
   slot_t      fill_slot;
@@ -213,6 +214,7 @@ module doradito_cps
     .issue_payload_valid (issue_payload_valid),
     .issue_payload       (issue_payload),
     .issue_read_done     (issue_read_done),
+    .issue_capture_done  (issue_capture_done),
     .fill_slot_request   (fill_slot_request),
     .fill_slot_grant     (fill_slot_grant),
     .fill_slot           (fill_slot),
@@ -250,6 +252,7 @@ module doradito_cps
     .issue_payload_valid (issue_payload_valid),
     .issue_payload       (issue_payload),
     .issue_read_done     (issue_read_done),
+    .issue_capture_done  (issue_capture_done),
     .fill_slot_request   (fill_slot_request),
     .fill_slot_grant     (fill_slot_grant),
     .fill_slot           (fill_slot),

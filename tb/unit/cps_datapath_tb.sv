@@ -8,7 +8,7 @@ module cps_datapath_tb;
   always #5 clk = ~clk;
 
   // DUT ports
-  logic issue_accept, issue_valid, issue_payload_valid, issue_read_done;
+  logic issue_accept, issue_valid, issue_payload_valid, issue_read_done, issue_capture_done;
   slot_t issue_x_slot, issue_y_slot;
   payload_t issue_payload;
   logic fill_slot_request, fill_slot_grant, fill_discard, fill_write_done;
@@ -123,6 +123,7 @@ module cps_datapath_tb;
   int blocks_checked = 0;
   int first_cycles [$];
   int read_done_count = 0;
+  int capture_done_count = 0;
   int hold_cycles = 0;
   int hold_checks = 0;
   int latency_worst = 0;
@@ -246,6 +247,7 @@ module cps_datapath_tb;
       lane_prev[i] = lane_state[i];
       capture_prev[i] = bank_capture[i];
     end
+    if (issue_capture_done) capture_done_count++;
     if (issue_read_done) begin
       read_done_count++;
       if (evict_after_read >= 0) begin
@@ -1032,6 +1034,7 @@ module cps_datapath_tb;
     if (bsr_credits != 8) fail($sformatf("cluster holds %0d return credits at the end", bsr_credits));
     if (beats_received != 128 * blocks_checked) fail("beat count");
     if (read_done_count != blocks_checked) fail($sformatf("issue_read_done pulses %0d for %0d blocks", read_done_count, blocks_checked));
+    if (capture_done_count != blocks_checked) fail($sformatf("issue_capture_done pulses %0d for %0d blocks", capture_done_count, blocks_checked));
     $display("evict_start to first hbm_evict_valid: slot %0d..%0d cycles, drained return %0d..%0d cycles",
              evict_wait_best[1], evict_wait_worst[1], evict_wait_best[0], evict_wait_worst[0]);
     $display("all returns: %0d written, last beat to return_write_done %0d..%0d cycle(s)", return_done_count, return_latency_best, return_latency);

@@ -19,6 +19,7 @@ module return_slot_even (
   input cps_pkg::handle_t  issue_x_handle,
   input cps_pkg::handle_t  issue_y_handle,
   input logic              issue_read_done,
+  input logic              issue_capture_done,
   input logic              any_ready,
   input logic              ready_now,
   input logic [7:0]        ready_banks,
