@@ -139,6 +139,9 @@ files = [
   "tb/cps_tb_hbm.sv",
   "tb/cps_tb_tag_check.sv",
   "tb/cps_tb_slot_check.sv",
+  "tb/cps_tb_victim_check.sv",
+  "tb/cps_tb_grant_check.sv",
+  "tb/cps_tb_meet_check.sv",
   "tb/cps_tb_probes.sv"
 ]
 inc = ["tb"]
@@ -152,6 +155,9 @@ plusargs = [
   "+test=arith32",
   "+test=slots",
   "+test=hbm",
-  "+test=partner"
+  "+test=partner",
+  "+test=stale_tag",
+  "+test=early_victim",
+  "+test=starved_entry"
 ]
 timescale = "1ns/1ps"

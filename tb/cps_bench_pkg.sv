@@ -16,6 +16,16 @@ package cps_bench_pkg;
   // Cycle count of clk, advanced once an edge by the top
   longint unsigned cycle;
 
+  // Bound on the wait of the oldest ready entry in cycles that could take a grant, 0 for none
+  int grant_wait_limit = 0;
+
+  // Figures of the scheduler probes, which only the probed bench binds
+  bit probes_bound = 1'b0;
+  longint unsigned tags_met = 0;
+  longint unsigned write_read_pairs = 0;
+  int held_ready_longest = 0;
+  longint unsigned kept_out_claims = 0;
+
   // Error record, the run stops at error_limit
   int errors;
   int error_limit = 12;

@@ -299,6 +299,24 @@ module cps_tb;
     end
   end
 
+  // Port cycles of the results and blocks of each handle
+  longint unsigned result_cycles [128][$];
+  longint unsigned block_cycles [128][$];
+
+  always @(posedge clk) begin
+    if (rst_n && bsr_valid && bsr_last)
+      result_cycles[bsr_handle].push_back(cycle);
+    if (rst_n && bsi_valid && bsi_first)
+      block_cycles[bsi_handle].push_back(cycle);
+  end
+
+  function automatic void clear_port_cycles();
+    for (int handle = 0; handle < 128; handle++) begin
+      result_cycles[handle].delete();
+      block_cycles[handle].delete();
+    end
+  endfunction
+
   // Print the port state for a fault report
   function automatic void show_ports();
     $display("ports at cycle %0d: cmd_ready %0d cmd_rsp_valid %0d bsi_valid %0d bsi_handle %0d bsr_credit %0d",
@@ -1487,6 +1505,137 @@ module cps_tb;
     crowded_partner_command(1'b1);
   endtask
 
+  // Wait until a result for the handle is ready in the cluster
+  task automatic wait_result_ready(int handle);
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk);
+      for (int index = 0; index < u_cluster.RESULTS; index++)
+        if (u_cluster.result_used[index] && u_cluster.result_handle[index] == 7'(handle)
+            && u_cluster.result_ready[index] <= cycle)
+          found = 1'b1;
+    end
+  endtask
+
+  // Fail a run whose case the scheduler probes did not see, when they are bound
+  function automatic void expect_case(bit reached, string what);
+    if (!probes_bound)
+      $display("%s: no scheduler probes in this build, case not confirmed", test);
+    else if (!reached)
+      fail($sformatf("case not reached: %s", what));
+  endfunction
+
+  // Stale set tag. The compare at eight blocks writes T_1 at ops 1, 9 and 13, and op 14 reads it right after op 13.
+  // T_1 of op 9 is the last source of op 12, whose grant lets ops 13 and 14 in. That result is held in the cluster
+  // and the fill of A_7, the last operand, in the fabric. Both are then let go so that their last beats are written
+  // in one cycle: the fill streams first and the return is granted a cycle after it, so the fill leaves one beat out.
+  // Blocks 7 to 4 give the new T_1 = 1 and blocks 3 and 2 the old T_1 = 2, so a reader of the old value answers 2.
+  task automatic test_stale_tag();
+    int dst;
+    int a;
+    int b;
+    int t1;
+    int t1_blocks;
+    dst = 16;
+    a = 8;
+    b = 0;
+    pool_size = 0;
+    program_pool(dst, a, b, 8, 64);
+    t1 = pool[1];
+    u_cluster.latency_min = 300;
+    u_cluster.latency_max = 300;
+    u_hbm.hold_fill_of[a + 7] = 1'b1;
+    clear_port_cycles();
+    t1_blocks = u_cluster.blocks_of[t1];
+    fork
+      run_command(OPCODE_CMP, 8, dst, a, b, 64'h00c5, 64'h4005);
+      begin
+        // Hold the result of op 9 until every other block is back
+        wait (u_cluster.blocks_of[t1] == t1_blocks + 2);
+        u_cluster.hold_of[t1] = 1'b1;
+        wait_result_ready(t1);
+        wait_cycles(400);
+
+        // Let the fill of A_7 and the result of op 9 go together
+        $display("stale_tag: fill of A_7 and result of op 9 (T_1, handle %0d) let go at cycle %0d", t1, cycle);
+        u_hbm.gap_beat = 64;
+        u_hbm.hold_fill_of[a + 7] = 1'b0;
+        wait_cycles(2);
+        u_cluster.hold_of[t1] = 1'b0;
+      end
+    join
+
+    // Check that op 14 issued after the result of op 13
+    if (result_cycles[t1].size() != 3 || block_cycles[dst].size() != 2) begin
+      fail($sformatf("T_1 returned %0d results and D_0 took %0d blocks, the case needs 3 and 2",
+                     result_cycles[t1].size(), block_cycles[dst].size()));
+    end else begin
+      $display("stale_tag: new T_1 landed at cycle %0d, op 14 issued at cycle %0d", result_cycles[t1][2],
+               block_cycles[dst][1]);
+      if (block_cycles[dst][1] <= result_cycles[t1][2])
+        fail("op 14 issued before the new T_1 it reads had landed");
+    end
+    expect_case(tags_met != 0, "no fill and return completed in one cycle");
+    expect_case(write_read_pairs != 0, "no writer and reader of the returned handle entered within two cycles");
+  endtask
+
+  // Early read victim. A multiply at eight blocks runs with a slow fabric behind one-entry queues, a cluster that
+  // takes no input while two results wait, and credit stalls. Every slot then fills with handles that waiting entries
+  // read while a ready entry waits for the issue and a handle is still wanted from HBM. The run draws its timing from
+  // its own seed, 8, which reaches that state, and runs the fabric and the cluster at full rate after 20,000 cycles.
+  task automatic test_early_victim();
+    void'($urandom(8));
+    u_hbm.req_ready_percent = 30;
+    u_hbm.fill_valid_percent = 40;
+    u_hbm.evict_ready_percent = 30;
+    u_hbm.fill_latency = 20;
+    u_hbm.done_delay_min = 10;
+    u_hbm.done_delay_max = 80;
+    u_hbm.fill_queue_limit = 1;
+    u_hbm.evict_queue_limit = 1;
+    u_cluster.return_gap_percent = 30;
+    u_cluster.result_limit = 2;
+    u_cluster.latency_min = 800;
+    u_cluster.latency_max = 2500;
+    plan_stalls(40, '{0, 64, 127}, 300);
+    pool_size = 0;
+    program_pool(31, 23, 15, 8, 64);
+    fork
+      run_command(OPCODE_MUL, 8, 31, 23, 15, random_value(), random_value());
+      begin
+        wait_cycles(20000);
+        $display("early_victim: fabric and cluster at full rate from cycle %0d", cycle);
+        u_hbm.req_ready_percent = 100;
+        u_hbm.fill_valid_percent = 100;
+        u_hbm.evict_ready_percent = 100;
+        u_hbm.fill_queue_limit = 4;
+        u_hbm.evict_queue_limit = 4;
+        u_cluster.return_gap_percent = 0;
+        u_cluster.result_limit = u_cluster.RESULTS;
+        u_cluster.latency_min = 300;
+        u_cluster.latency_max = 700;
+        u_cluster.clear_stalls();
+      end
+    join
+    $display("early_victim: every slot held with a ready entry waiting for up to %0d cycles", held_ready_longest);
+    expect_case(held_ready_longest >= 64, "every slot held with a ready entry waiting for 64 cycles");
+  endtask
+
+  // Starved oldest entry. An operand added to itself at 16 blocks, with the cluster at a latency of 1,000 cycles,
+  // keeps fills, results and evicts of finished results coming while entries wait ready. The oldest ready entry must be
+  // granted within BEATS + 3 cycles in which the issue could take a grant.
+  task automatic test_starved_entry();
+    u_cluster.latency_min = 1000;
+    u_cluster.latency_max = 1000;
+    pool_size = 0;
+    program_pool(64, 0, 0, 16, 64);
+    grant_wait_limit = BEATS + 3;
+    run_command(OPCODE_ADD, 16, 64, 0, 0, random_value(), random_value());
+    grant_wait_limit = 0;
+    expect_case(kept_out_claims != 0, "no claim kept out of the banks of the oldest ready entry");
+  endtask
+
   initial begin
     test = "workload";
     seed = 1;
@@ -1544,6 +1693,9 @@ module cps_tb;
       "slots": test_slots();
       "hbm": test_hbm();
       "partner": test_partner();
+      "stale_tag": test_stale_tag();
+      "early_victim": test_early_victim();
+      "starved_entry": test_starved_entry();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(100);

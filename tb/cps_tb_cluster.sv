@@ -40,6 +40,9 @@ module cps_tb_cluster
   bit return_hold = 1'b0;
   bit newest_first = 1'b0;
 
+  // Hold back the results of single handles
+  bit hold_of [128];
+
   // Planned credit stalls: the beat number (since reset) that finds no credit, and the wait
   longint unsigned stall_beat [STALLS];
   int stall_wait [STALLS];
@@ -114,6 +117,7 @@ module cps_tb_cluster
     for (int handle = 0; handle < 128; handle++) begin
       blocks_of[handle] = 0;
       half_rate_of[handle] = 0;
+      hold_of[handle] = 1'b0;
     end
     results_returned = 0;
     stalls_done = 0;
@@ -199,6 +203,10 @@ module cps_tb_cluster
     blocks_received++;
   endfunction
 
+  function automatic bit returnable(int index);
+    return result_used[index] && result_ready[index] <= cycle && !hold_of[result_handle[index]];
+  endfunction
+
   // Pick a result to return, at random among those ready
   function automatic int pick_result();
     int count;
@@ -207,7 +215,7 @@ module cps_tb_cluster
     count = 0;
     oldest = -1;
     for (int index = 0; index < RESULTS; index++)
-      if (result_used[index] && result_ready[index] <= cycle) begin
+      if (returnable(index)) begin
         count++;
         if (oldest < 0 || result_ready[index] < result_ready[oldest])
           oldest = index;
@@ -220,14 +228,13 @@ module cps_tb_cluster
       int newest;
       newest = -1;
       for (int index = 0; index < RESULTS; index++)
-        if (result_used[index] && result_ready[index] <= cycle
-            && (newest < 0 || result_ready[index] > result_ready[newest]))
+        if (returnable(index) && (newest < 0 || result_ready[index] > result_ready[newest]))
           newest = index;
       return newest;
     end
     choice = $urandom_range(count - 1);
     for (int index = 0; index < RESULTS; index++)
-      if (result_used[index] && result_ready[index] <= cycle) begin
+      if (returnable(index)) begin
         if (choice == 0)
           return index;
         choice--;

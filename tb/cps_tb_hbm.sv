@@ -33,6 +33,12 @@ module cps_tb_hbm
   int evict_queue_limit = 4;
   int fill_stall_limit = 64;
 
+  // Withhold the beats of single handles' fills, from their first beat
+  bit hold_fill_of [128];
+
+  // Leave one cycle without a fill beat before this beat number of the next fill, once
+  int gap_beat = -1;
+
   // Committed contents, visible to fills
   beat_t memory [128][BEATS];
 
@@ -89,6 +95,7 @@ module cps_tb_hbm
       dirty[handle] = 1'b0;
       fill_pending[handle] = 0;
       evict_pending[handle] = 0;
+      hold_fill_of[handle] = 1'b0;
     end
     void'($value$plusargs("fill_queue=%d", fill_queue_limit));
     clear_queues();
@@ -288,7 +295,12 @@ module cps_tb_hbm
 
       // Present the next fill beat, holding a waiting one
       if (!(hbm_fill_valid && !hbm_fill_ready)) begin
-        if (fill_count != 0 && cycle >= fill_time[fill_head] && chance(fill_valid_percent)) begin
+        if (fill_count != 0 && gap_beat >= 0 && fill_beat == gap_beat) begin
+          gap_beat = -1;
+          hbm_fill_valid <= 1'b0;
+          hbm_fill_data <= {8{$urandom()}};
+        end else if (fill_count != 0 && cycle >= fill_time[fill_head]
+                     && !(fill_beat == 0 && hold_fill_of[fill_handle[fill_head]]) && chance(fill_valid_percent)) begin
           hbm_fill_valid <= 1'b1;
           hbm_fill_data <= fill_data[fill_head][fill_beat];
         end else begin

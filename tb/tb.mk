@@ -2,7 +2,8 @@
 
 BENCH_WORK ?= build/bench
 BENCH_FILES := tb/cps_bench_pkg.sv tb/cps_tb.sv tb/cps_tb_axi.sv tb/cps_tb_cluster.sv tb/cps_tb_command.sv tb/cps_tb_hbm.sv
-PROBE_FILES := tb/cps_tb_tag_check.sv tb/cps_tb_slot_check.sv tb/cps_tb_probes.sv
+PROBE_FILES := tb/cps_tb_tag_check.sv tb/cps_tb_slot_check.sv tb/cps_tb_victim_check.sv tb/cps_tb_grant_check.sv \
+  tb/cps_tb_meet_check.sv tb/cps_tb_probes.sv
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-initial unique --x-assign unique -O1 -j 4 --top-module cps_tb -Itb
 
