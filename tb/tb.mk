@@ -7,7 +7,8 @@ PROBE_FILES := tb/cps_tb_tag_check.sv tb/cps_tb_slot_check.sv tb/cps_tb_victim_c
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-initial unique --x-assign unique -O1 -j 4 --top-module cps_tb -Itb
 
-.PHONY: test-tag-check unit-datapath formal-return-slot backlog-peak
+.PHONY: test-tag-check test-model-cases test-stale-tag-check test-early-victim-check test-starved-entry-check \
+  unit-datapath formal-return-slot backlog-peak
 
 # Build the bench with the scheduler probes around the RTL folder $(1), into $(2)
 define probed_bench
@@ -33,6 +34,39 @@ test-tag-check:
 	  echo "FAIL: the tag_to_ready probe passed tests/cases/tag_ready_delayed.patch, log in $(BENCH_WORK)/tag_case/run.log"; \
 	  exit 1; \
 	fi
+
+# Apply the patch $(2) to a copy of rtl/ in case folder $(1), run test $(3) and expect a BENCH FAIL line matching $(4)
+# The run keeps going past the usual error limit, since other probes may fail on the same patch first.
+define expect_bench_fail
+	@rm -rf $(BENCH_WORK)/$(1)
+	@mkdir -p $(BENCH_WORK)/$(1)
+	@echo "Applying $(2) to a copy of rtl/"
+	cp -r rtl $(BENCH_WORK)/$(1)/rtl
+	patch -s -p1 -d $(BENCH_WORK)/$(1) < $(2)
+	@echo "Building the bench with the probes, log in $(BENCH_WORK)/$(1)/obj.log"
+	$(call probed_bench,$(BENCH_WORK)/$(1)/rtl,$(BENCH_WORK)/$(1)/obj)
+	@echo "Running test=$(3) on the copy"
+	@$(BENCH_WORK)/$(1)/obj/Vcps_tb +test=$(3) +period_ns=1 +error_limit=100000 > $(BENCH_WORK)/$(1)/run.log 2>&1; \
+	if grep -q "BENCH FAIL.*$(4)" $(BENCH_WORK)/$(1)/run.log; then \
+	  echo "PASS: $(notdir $(2)) refused: $$(grep -m1 'BENCH FAIL.*$(4)' $(BENCH_WORK)/$(1)/run.log)"; \
+	else \
+	  tail -5 $(BENCH_WORK)/$(1)/run.log; \
+	  echo "FAIL: test=$(3) passed $(2), log in $(BENCH_WORK)/$(1)/run.log"; \
+	  exit 1; \
+	fi
+endef
+
+# Remove the rule behind each protocol model counterexample in a copy of the RTL and expect its run to fail
+test-model-cases: test-stale-tag-check test-early-victim-check test-starved-entry-check
+
+test-stale-tag-check:
+	$(call expect_bench_fail,stale_tag_case,tests/cases/insert_ready_pending.patch,stale_tag,op 14 issued before the new T_1)
+
+test-early-victim-check:
+	$(call expect_bench_fail,early_victim_case,tests/cases/breaker_ignores_ready.patch,early_victim,given up with a clear tag)
+
+test-starved-entry-check:
+	$(call expect_bench_fail,starved_entry_case,tests/cases/arbiter_ignores_ready_banks.patch,starved_entry,oldest ready entry .* waited .* limit)
 
 # Build and run the datapath unit testbench
 DATAPATH_FILES := rtl/cps_pkg.sv rtl/cps_datapath.sv rtl/cps_issue.sv rtl/cps_bank.sv rtl/cps_xbar.sv rtl/cps_lane.sv \
