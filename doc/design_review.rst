@@ -37,7 +37,7 @@ planned do not exist yet.
    R2-3, "Results stay in slots after the response, and operands rewritten in HBM are read from stale slot copies.", serious, The response waits until destinations are written back and every slot copy is released., "``arith8`` (operands rewritten between commands), ``residency`` model"
    R2-4, A fill that follows an evict of the same handle can return old data., serious, "New input ``hbm_evict_done``, and the handle stays in its evicting state until it arrives.", "``slots``, ``residency`` model"
    R2-5, "Credits sent just after reset can be lost, and the starting counts are undefined.", serious, "Both counts start at zero, the macro sends its eight return credits from 16 cycles after its reset, and the cluster sends its issue credits after reset.", "``reset_core``, ``residency`` model"
-   M-1, "A result's set tag waits behind another tag while a writer and then a reader of its handle are inserted. The late tag marks the reader ready on the freed slot, which holds the old version.", serious, A set tag is dropped when its handle no longer resides in the tag's slot., "``residency`` model, bench case (planned)"
-   M-2, "The full-slot deadlock is declared while a fill tag is still queued, and the tag then readies an entry whose other source was just given up.", serious, "A read handle is taken as a victim only with no slot free, no unread handle resident, no entry ready, no issue in flight and no tag queued.", "``residency`` model, bench case (planned)"
+   M-1, "A result's set tag waits behind another tag while a writer and then a reader of its handle are inserted. The late tag marks the reader ready on the freed slot, which holds the old version.", serious, A set tag is dropped when its handle no longer resides in the tag's slot., "``residency`` model, ``stale_tag``"
+   M-2, "The full-slot deadlock is declared while a fill tag is still queued, and the tag then readies an entry whose other source was just given up.", serious, "A read handle is taken as a victim only with no slot free, no unread handle resident, no entry ready, no issue in flight and no tag queued.", "``residency`` model, ``early_victim``"
    M-3, "A grant is accepted while the block in flight has three reads left, and the new block's first read meets its last reads.", serious, "``issue_accept`` only while the block in flight has at most one read left.", "``pipeline`` model, ``stall``"
-   M-4, "Evicts and results take the bank of the oldest ready entry one after another, each as the bank is released, and the entry starves.", moderate, "Fills, returns and evicts keep out of the banks of the oldest ready entry.", "``pipeline`` model, bench case (planned)"
+   M-4, "Evicts and results take the bank of the oldest ready entry one after another, each as the bank is released, and the entry starves.", moderate, "Fills, returns and evicts keep out of the banks of the oldest ready entry.", "``pipeline`` model, ``starved_entry``"

@@ -242,17 +242,19 @@ prevented by a rule above, and each becomes a testbench run.
        The late set tag marks the reader ready on the freed slot, which holds
        the old version (21 steps).
      - 1
-     - Complete a fill and a return in one cycle, insert a writer and a reader
-       of the returned handle within two cycles, and check that the reader
-       issues only after the new result lands and reads the new value.
+     - ``stale_tag`` completes a fill and a return in one cycle, inserts a
+       writer and a reader of the returned handle two cycles apart, and checks
+       that the reader issues only after the new result lands and reads the new
+       value.
    * - Early read victim
      - The full-slot deadlock is declared while a fill tag is still queued. The
        tag then makes an entry ready whose other source was just given up
        (19 steps, 4 handles).
      - 2
-     - Fill both slots with read handles so that the last fill tag meets
-       another tag, and check that no clear tag is sent for a source of an
-       entry that becomes ready.
+     - ``early_victim`` holds the issue while every slot fills with handles
+       that waiting entries read and a handle is still wanted from HBM, and
+       checks that no clear tag is sent for a source of an entry that is ready
+       or becomes ready.
    * - Grant into a busy read stage
      - A grant for a block in another bank is accepted while the block in
        flight has three reads left, and the new first read meets its last
@@ -266,8 +268,9 @@ prevented by a rule above, and each becomes a testbench run.
        ready entry one after another, each in the cycle the bank is released,
        and the entry waits past the bound.
      - 8
-     - Keep fills and results arriving for the bank of a ready entry, and
-       check that the entry is granted within the bound.
+     - ``starved_entry`` keeps fills, results and evicts arriving while entries
+       wait ready, and checks that the oldest ready entry is granted within
+       ``BEATS + 3`` cycles in which the issue could take a grant.
 
 Each model was also shown to catch a fault put in on purpose, in a copy
 outside the repository.

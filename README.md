@@ -139,8 +139,8 @@ It runs the reference model's tests, the four-state simulation, the flow
 through placement with its floorplan, scan and flow checks and their failing
 cases, the scan shift simulation, `signoff run --early` on the placed
 database, and `signoff run --only lock,design,bench,mutants,coverage`, as well
-as the datapath unit testbench and the tag check's failing case. Other
-targets:
+as the datapath unit testbench and the failing cases of the tag check and of
+the three protocol model counterexample runs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -154,6 +154,7 @@ targets:
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
 | `make own-checks` | scan shift, clock tree, Vt mix and outline checks (set `CHECKS_DATABASE`) |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
+| `make test-model-cases` | the `stale_tag`, `early_victim` and `starved_entry` bench runs, each on a copy of the RTL with a deliberate bug that it must refuse |
 
 A stage reruns only when the content of its inputs changes. To build the
 views of a final database copied from another build, without remaking it,
