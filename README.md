@@ -110,6 +110,21 @@ figure:
   the denser M7 straps, not yet measured; at the typical corner s10 read
   18.4 mV, which is 2.92% of 0.63 V;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
+- the protocol models' counterexample runs (`stale_tag`, `early_victim`,
+  `starved_entry`) are weaker than the models: removing the RTL's guard for
+  M-1 (an insert waits for an empty tag queue) fails no run, so the failing
+  case of `stale_tag` reproduces the counterexample's outcome instead;
+  `early_victim` reaches its full-slot case through a fixed seed, not by
+  steering; the three runs are in the probed bench only, since the
+  sign-off bench allows twelve runs; and the model's bound of `BEATS + 3`
+  accepting cycles for the oldest ready entry holds in `starved_entry` but
+  not in general in the RTL (141 to 463 cycles in the arith8, arith32,
+  stall, reset_axi, partner, slots and hbm runs, where an evict had claimed
+  the bank first); doc/models.rst also says that stale set tags are dropped,
+  while the specification has inserts wait for an empty tag queue;
+- the return slot choice's wait of up to 6 cycles for a result that follows
+  another rests on a reading of the RTL, and the 9-cycle wait of a fill's
+  beat for its slot is the longest measured, not a bound;
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree, 6,209 in s10's final netlist (s1 7,133);
   where they sit was not broken down for s10;
