@@ -80,6 +80,7 @@
       "+test=arith32",
       "+test=slots",
       "+test=hbm",
+      "+test=evict_hold",
       "+test=partner"
     ],
     "timescale": "1ns/1ps"

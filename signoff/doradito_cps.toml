@@ -152,6 +152,7 @@ plusargs = [
   "+test=arith32",
   "+test=slots",
   "+test=hbm",
+  "+test=evict_hold",
   "+test=partner"
 ]
 timescale = "1ns/1ps"

@@ -299,6 +299,43 @@ module cps_tb;
     end
   end
 
+  // Time each evict from its request to its first beat, against evict_start_limit when a run sets it
+  // The macro sends the next evict request only after the last beat of the stream before, so one evict is timed at
+  // a time.
+  int evict_start_limit;
+  int evict_start_worst;
+  int evict_starts;
+  bit evict_start_due;
+  longint unsigned evict_request_cycle;
+
+  initial begin
+    evict_start_limit = 0;
+    evict_start_worst = 0;
+    evict_starts = 0;
+    evict_start_due = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      evict_start_due <= 1'b0;
+    end else if (hbm_req_valid && hbm_req_ready && hbm_req_evict) begin
+      evict_start_due <= 1'b1;
+      evict_request_cycle <= cycle;
+    end else if (evict_start_due) begin
+      int span;
+      span = int'(cycle - evict_request_cycle);
+      if (hbm_evict_valid) begin
+        evict_start_due <= 1'b0;
+        evict_starts <= evict_starts + 1;
+        if (span > evict_start_worst)
+          evict_start_worst <= span;
+      end else if (evict_start_limit > 0 && span == evict_start_limit + 1) begin
+        fail($sformatf("no beat of the evict requested at cycle %0d within %0d cycles", evict_request_cycle,
+                       evict_start_limit));
+      end
+    end
+  end
+
   // Print the port state for a fault report
   function automatic void show_ports();
     $display("ports at cycle %0d: cmd_ready %0d cmd_rsp_valid %0d bsi_valid %0d bsi_handle %0d bsr_credit %0d",
@@ -1240,6 +1277,83 @@ module cps_tb;
     rewrite_commands();
   endtask
 
+  // Cut the credits just after the last read of a block, once in every block from the tenth on, while the
+  // cluster gives no credit with a result out. The word of that read stays in its bank under the hold, so an evict
+  // placed on the bank too early would wait for the whole hold and a result drained behind it would hang the
+  // slice. Every evict must start within EVICT_START_LIMIT cycles of its request, and each command must end within
+  // COMMAND_LIMIT cycles.
+  localparam int EVICT_START_LIMIT = 16;
+  localparam int COMMAND_LIMIT = 150000;
+
+  task automatic held_command(int opcode, int n, int cut_wait);
+    int dst;
+    int a;
+    int b;
+    int ops;
+    int block_base;
+    int cut_base;
+    longint unsigned beat_base;
+    longint unsigned start;
+    bit done;
+    if (!counts_known) begin
+      fail("the credit cuts need the op counts of the reference model");
+      return;
+    end
+    place_command(n, dst, a, b);
+
+    // Plan the cuts so that the last credited beat is beat 123 or 124 of the block, when its last read is in the
+    // bank output or capture register
+    ops = int'(expected_counts[opcode * 64 + n][15:0]);
+    block_base = u_cluster.blocks_received;
+    beat_base = u_cluster.beats_seen;
+    cut_base = u_cluster.stalls_done;
+    u_cluster.clear_stalls();
+    for (int block = 10; block < ops && block < 256; block++)
+      u_cluster.add_stall(beat_base + 128 * block + 124 + block % 2, cut_wait);
+
+    // Run the command, with the cluster giving no credit while a result is out from the tenth block on
+    start = cycle;
+    done = 1'b0;
+    fork
+      begin
+        run_command(opcode, n, dst, a, b, random_value(), random_value());
+        done = 1'b1;
+      end
+      begin
+        wait (u_cluster.blocks_received - block_base >= 10 || done);
+        u_cluster.credit_when_idle = 1'b1;
+        $display("evict_hold: ten blocks issued, no credit from cycle %0d while a result is out", cycle);
+      end
+      begin
+        while (!done && cycle - start < COMMAND_LIMIT)
+          @(posedge clk);
+        if (!done) begin
+          fail($sformatf("%s %0d not complete after %0d cycles", opcode_name(opcode), n, COMMAND_LIMIT));
+          show_ports();
+          finish_run();
+        end
+      end
+    join
+    u_cluster.credit_when_idle = 1'b0;
+    u_cluster.clear_stalls();
+    $display("evict_hold: %s %0d done in %0d cycles, %0d cuts passed, %0d evicts so far, first beats within %0d cycles",
+             opcode_name(opcode), n, cycle - start, u_cluster.stalls_done - cut_base, evict_starts,
+             evict_start_worst);
+    if (u_cluster.stalls_done - cut_base < ops - 10)
+      fail($sformatf("only %0d of %0d planned credit cuts reached", u_cluster.stalls_done - cut_base, ops - 10));
+  endtask
+
+  task automatic test_evict_hold();
+    u_hbm.fill_latency = 20;
+    u_hbm.done_delay_min = 1;
+    u_hbm.done_delay_max = 20;
+    u_cluster.latency_min = 100;
+    u_cluster.latency_max = 300;
+    evict_start_limit = EVICT_START_LIMIT;
+    held_command(OPCODE_ADD, 16, 100);
+    held_command(OPCODE_ADD, 16, 100);
+  endtask
+
   // Fill an empty slot set while the issue has no credit, then check that the pairs issue at full rate. At most
   // eleven fills land before the check, so when a source is placed at least two slots are free outside the
   // banks of the held and oldest ready blocks, and one of them lies outside the bank of its only partner.
@@ -1543,6 +1657,7 @@ module cps_tb;
       "arith32": test_arith32();
       "slots": test_slots();
       "hbm": test_hbm();
+      "evict_hold": test_evict_hold();
       "partner": test_partner();
       default: fail($sformatf("unknown test %s", test));
     endcase

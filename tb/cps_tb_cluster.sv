@@ -36,6 +36,9 @@ module cps_tb_cluster
   bit spacing_sweep = 1'b0;
   int spacing = 0;
 
+  // Give no credit while a result is out, like a cluster of a few engines
+  bit credit_when_idle = 1'b0;
+
   // Hold every result back, then return the newest first
   bit return_hold = 1'b0;
   bit newest_first = 1'b0;
@@ -347,7 +350,8 @@ module cps_tb_cluster
         credit_limit = 64'hffff_ffff_ffff;
 
       // Send one credit a cycle unless the test withholds them
-      if (!in_reset && !credit_hold && credits_owed > 0 && credits_given < credit_limit) begin
+      if (!in_reset && !credit_hold && credits_owed > 0 && credits_given < credit_limit
+          && !(credit_when_idle && results_held != 0)) begin
         bsi_credit <= 1'b1;
         credits_owed--;
         credits_given++;
