@@ -159,6 +159,7 @@ plusargs = [
   "+test=arith32",
   "+test=slots",
   "+test=hbm",
+  "+test=evict_hold",
   "+test=partner",
   "+test=stale_tag",
   "+test=early_victim",
