@@ -22,34 +22,38 @@ def peak_entries(ops, readers_stall=True):
         producers.append([writer[handle] for handle in (op.src_x, op.src_y) if handle in writer])
         writer[op.dest] = len(producers) - 1
 
-    # Collect an op and everything its sources were computed from
-    def issued_with(index):
-        found = {index}
+    issued = set()
+
+    # Mark an op and everything its sources were computed from as issued
+    def issue_with(index):
         stack = [index]
         while stack:
-            for producer in producers[stack.pop()]:
-                if producer not in found:
-                    found.add(producer)
-                    stack.append(producer)
-        return found
+            op_index = stack.pop()
+            if op_index not in issued:
+                issued.add(op_index)
+                stack.extend(producers[op_index])
 
-    def reads(op, handle):
-        return handle in (op.src_x, op.src_y)
-
-    issued = set()
+    readers = {}
+    writers = {}
     peak = 0
     for k, op in enumerate(ops):
-        for earlier in range(k):
-            before = ops[earlier]
-            if before.dest == op.dest:
-                issued |= issued_with(earlier)
-            elif reads(before, op.dest) and (readers_stall or reads(op, op.dest)):
-                issued |= issued_with(earlier)
-            elif not readers_stall and reads(op, before.dest):
-                for older in range(earlier):
-                    if reads(ops[older], before.dest):
-                        issued |= issued_with(older)
+        dest_read = op.dest in (op.src_x, op.src_y)
+        for earlier in writers.get(op.dest, []):
+            issue_with(earlier)
+        if readers_stall or dest_read:
+            for earlier in readers.get(op.dest, []):
+                issue_with(earlier)
+        else:
+            for handle in {op.src_x, op.src_y}:
+                if writers.get(handle):
+                    last_writer = writers[handle][-1]
+                    for older in readers.get(handle, []):
+                        if older < last_writer:
+                            issue_with(older)
         peak = max(peak, k + 1 - len(issued))
+        writers.setdefault(op.dest, []).append(k)
+        for handle in {op.src_x, op.src_y}:
+            readers.setdefault(handle, []).append(k)
     return peak
 
 
