@@ -90,12 +90,15 @@ issue hold, an op insert, beat 0 of a fill, beat 0 of a result and a victim
 (dropped or evicted). The tables are the backlog (age order, two sources with
 ready bits and slots), the tag queue and tag register, the grant register, the
 encode stage, the read stage with the beats left, the owner of each bank, the
-slot contents, and the residency of each handle. A tag in the register in
-cycle t sets or clears the ready bits at the end of t. The select in cycle t
-uses the ready bits of t, grants the oldest ready entry whose banks are free,
-and claims its banks in the same cycle. Fill and return slots are granted in
+word of a last read still held in each bank, the slot contents, and the
+residency of each handle. A tag in the register in cycle t sets or clears the
+ready bits at the end of t. The select in cycle t uses the ready bits of t,
+grants the oldest ready entry whose banks are free, and claims its banks in the
+same cycle. Fill and return slots are granted in
 the same cycle by the same arbiter, after the select. The issue hold freezes
-the encode and read stages and the read of the source banks.
+the encode and read stages and the read of the source banks. The word of a
+block's last read leaves its bank after two cycles without a hold, and an evict
+sends its request only once no such word is left in its bank.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -115,11 +118,14 @@ the encode and read stages and the read of the source banks.
 
 The model checks that a tag has reached every ready bit it was compared with
 one cycle later, that no bank is owned by two streams or accessed twice in a
-cycle, that an issue read always finds its source handle in the slot, that the
+cycle, that an issue read always finds its source handle in the slot, that an
+evict never reads a bank that still holds the word of an issue read, that the
 first read of a block never meets the last read of the block before, that a
 result arriving one cycle after a grant stays out of the granted bank, that
 tags meeting in one cycle are both applied without overflowing the queue, and
-that the oldest ready entry is granted within ``BEATS + 3`` accepting cycles.
+that the oldest ready entry is granted within ``BEATS + 3`` accepting cycles
+without a hold. Held cycles are not counted, because an evict held back by an
+issue word waits for the same hold.
 
 Results
 -------
@@ -144,15 +150,17 @@ Results
      - 353 s on 3 threads
      - no error
    * - ``pipeline``
-     - 689,464
-     - 155 to 235 s on 15 threads
+     - 1,344,349
+     - 890 s on 4 threads
      - no error
 
 The three residency runs were last made after idle victims were taken ahead
 of demand, on three threads. On three threads the first and the last run take
 longer than the five-minute limit of ``make model``, which is set for 15
 threads. Before that change the runs took 11,659,754 and 3,348,024 states and
-at most 142 s on 15 threads.
+at most 142 s on 15 threads. The pipeline run was last made after the evict
+request was held back by an issue word, on four threads. Before that change it
+took 689,464 states and 155 to 235 s on 15 threads.
 
 What the models leave out
 -------------------------
@@ -203,8 +211,9 @@ specification of the handle map and the dependency engine.
 #. A slot given up with a clear tag is fenced, and is not granted to a fill or
    result until the clear tag has been applied.
 #. An evict of a dirty handle claims its bank before its HBM request is sent,
-   and a victim is only taken in a bank that no stream owns, so the evict
-   stream never waits on a held issue.
+   and a victim is only taken in a bank that no stream owns. The request waits
+   until no word of an issue read is left in the bank, and a drain may go
+   first, so the evict stream never waits on a held issue.
 #. A fill for a handle in EVICT_WAIT is never requested. The fill request
    waits for ``hbm_evict_done``.
 #. ``issue_accept`` is high in cycle N only when the grant and encode stages

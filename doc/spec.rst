@@ -132,6 +132,13 @@ sent. Bank writes reach the macro one cycle after their request, which the
 two-cycle gap between a bank's release and its next access absorbs. The evict
 stream keeps its bank until the cycle after the fabric takes its last beat.
 
+The issue releases its source banks when the last read of a block reaches the
+macro. A credit hold can keep the word of that read in the bank's skid or
+capture register, so an evict that claims such a bank sends its HBM request
+only once the word has moved into the lanes, and a drained result may use the
+evict stream first. A fill or return may write the bank before then, because a
+write leaves that word in place.
+
 The select ignores banks owned by the issue read and grants only while
 ``issue_accept`` is high, that is, while the block in flight has at most one read
 left. The next block's first read therefore follows the last read of the block

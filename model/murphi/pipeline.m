@@ -18,6 +18,7 @@ type
   entry_index_t: 0..BACKLOG-1;
   side_t: 0..1;
   beat_t: 0..2*BEATS;
+  drain_t: 0..2;
   owner_t: enum { NONE, FILL_WRITE, RETURN_WRITE, EVICT_READ };
 
   source_t: record
@@ -70,10 +71,14 @@ var
   encode: issue_stage_t;
   read: issue_stage_t;
 
-  -- Write and evict streams
+  -- Cycles without a hold until the last read's word leaves each bank
+  drain: array [bank_t] of drain_t;
+
+  -- Write and evict streams, the evict's request sent
   fill: stream_t;
   result: stream_t;
   evict: stream_t;
+  evict_sent: boolean;
 
   -- Checks
   last_tag: tag_t;
@@ -155,6 +160,7 @@ begin
   end;
   for b: bank_t do
     owner[b] := NONE;
+    drain[b] := 0;
   end;
   for i: entry_index_t do
     undefine backlog[i];
@@ -179,6 +185,7 @@ begin
   result.active := false;
   undefine evict;
   evict.active := false;
+  evict_sent := false;
   starve := 0;
   return_refused := false;
 end;
@@ -208,6 +215,7 @@ var insert: boolean;
     selected: boolean;
     chosen: entry_index_t;
     accept: boolean;
+    next_drain: array [bank_t] of drain_t;
     next_read: issue_stage_t;
     next_encode: issue_stage_t;
     next_grant: issue_stage_t;
@@ -248,6 +256,14 @@ begin
     end;
   end;
 
+  -- Move the words of earlier reads on unless held
+  next_drain := drain;
+  if !hold then
+    for b: bank_t do
+      if drain[b] > 0 then next_drain[b] := drain[b] - 1; end;
+    end;
+  end;
+
   -- Read source banks unless held
   next_read := read;
   if read.valid & !hold then
@@ -261,6 +277,8 @@ begin
     end;
     next_read.left := read.left - 1;
     if next_read.left = 0 then
+      next_drain[bank_of(read.slot[0])] := 2;
+      next_drain[bank_of(read.slot[1])] := 2;
       undefine next_read;
       next_read.valid := false;
     end;
@@ -310,10 +328,13 @@ begin
     undefine next_grant.left;
   end;
 
-  -- Count cycles the oldest ready entry waits with the issue accepting
+  -- Count cycles without a hold that the oldest ready entry waits with the issue accepting
+  -- A held cycle leaves the count as it is, because an evict held back by an issue word waits for the same hold.
   if entry_ready(0) & accept & !(selected & chosen = 0) then
-    assert starve < STARVE_LIMIT "oldest ready entry starved";
-    starve := starve + 1;
+    if !hold then
+      assert starve < STARVE_LIMIT "oldest ready entry starved";
+      starve := starve + 1;
+    end;
   else
     starve := 0;
   end;
@@ -331,7 +352,12 @@ begin
     contents[result.slot] := result.handle;
     result.left := result.left - 1;
   end;
-  if evict.active then
+  -- Send the evict request once no issue word is left in its bank, then read
+  if evict.active & !evict_sent & drain[bank_of(evict.slot)] = 0 then
+    evict_sent := true;
+  end;
+  if evict.active & evict_sent then
+    assert drain[bank_of(evict.slot)] = 0 "evict read meets an issue word held in its bank";
     assert !accessed[bank_of(evict.slot)] "two accesses to one bank in a cycle";
     accessed[bank_of(evict.slot)] := true;
     evict.left := evict.left - 1;
@@ -359,6 +385,7 @@ begin
     owner[bank_of(evict.slot)] := NONE;
     undefine evict;
     evict.active := false;
+    evict_sent := false;
   end;
 
   -- Take a victim, its slot fenced until the clear tag lands
@@ -508,6 +535,7 @@ begin
   end;
 
   read := next_read;
+  drain := next_drain;
   encode := next_encode;
   grant := next_grant;
 end;
@@ -532,3 +560,5 @@ cover "return kept out of a bank claimed by a grant" return_refused;
 cover "tags meet" tag_count > 0;
 cover "first read follows last read" grant.valid & read.valid & read.left = 1;
 cover "oldest ready entry waits" starve > 0;
+cover "evict request held back by a held issue word"
+  evict.active & !evict_sent & exists b: bank_t do drain[b] = 2 end;
