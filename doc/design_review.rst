@@ -16,7 +16,7 @@ planned do not exist yet.
    DR-1, "The last credit is spent. A hold taken from the registered count keeps sending an uncredited beat each held cycle, and the read in flight on ``rd_out`` is lost at the gated capture register.", serious, "Hold loaded from the next-cycle count, ``bsi_valid`` low while held, skid register behind each read bank, per-block registers not gated.", "``stall``, credits ending at block boundaries, mid-block and on the last beats"
    DR-2, "A grant in cycle 3 owns its bank only from cycle 5, so a return arriving in cycle 4 takes a slot there and two streams share one bank. A fill and a return can also take one slot together.", serious, "One arbiter grants every claim. The select waits while a fill, return or evict may claim, nothing else is claimed in the cycle a grant is encoded, and fills and returns claim before their first write.", "``latency`` (returns at every spacing after a grant), ``pipeline`` model"
    DR-3, "With all slots full and every waiting entry also waiting on a handle in HBM, the map deadlocks, or an entry issues from a slot that now holds another handle.", serious, "Readiness follows residency. Tags set or clear, evicting a read handle clears, colliding tags queue.", "``residency`` model, ``slots``"
-   DR-4, "A held issue keeps its two banks, a return finds free slots only there, the return FIFO fills and no credit ever comes back.", serious, A return with no slot drains into the evict stream., "``residency`` model (finite cluster buffer), ``hbm``"
+   DR-4, "A held issue keeps its two banks, a return finds free slots only there, the return FIFO fills and no credit ever comes back.", serious, A return with no slot drains into the evict stream., "``residency`` model (finite cluster buffer), ``hbm``, ``evict_hold``"
    DR-5, "The pool sat in the AXI domain. An AXI reset alone in mid-command hands out a handle whose result is still pending, or empties the pool.", serious, "The core domain owns all command state. Core register accesses wait for the core, and ``cmd_ready`` is low in core reset.", "``reset_core``, ``reset_axi``"
    DR-6, "Lowest-free-slot allocation puts both sources of a block in one bank, and an 8-block add runs near 256 cycles a block.", serious, "Prefer a bank with both slots free, else avoid the banks of resident partners.", "``workload`` (132 cycles a block against 128, open), ``partner``"
    DR-7, "An SRAM clock offset of 50 ps sized at SS shrinks to 30 ps at FF, and every SRAM input misses hold, needing about 11,000 hold buffers.", serious, "Offset of at least 50 ps at FF, about 80 ps at SS.", Clock check on the first clock tree (planned)
@@ -42,3 +42,4 @@ planned do not exist yet.
    M-3, "A grant is accepted while the block in flight has three reads left, and the new block's first read meets its last reads.", serious, "``issue_accept`` only while the block in flight has at most one read left.", "``pipeline`` model, ``stall``"
    M-4, "Evicts and results take the bank of the oldest ready entry one after another, each as the bank is released, and the entry starves.", moderate, "Fills, returns and evicts keep out of the banks of the oldest ready entry.", "``pipeline`` model, ``starved_entry``"
    R3-1, "A 32-block ADD under a credit hold fills the backlog to 47 entries and stops. No command keeps more than 47 operations waiting, so entries 47 to 63 are never written and the depth hides no more latency than 47 entries would.", moderate, "None within the 128-handle map. A writer that may enter past its destination's readers reaches 63 entries for ADD and SUB and 34 for MUL, and only renaming every write fills the backlog (specification, Core area). Listed as a miss.", "``arith32`` (STATUS bound), ``tb/backlog_peak.py``, run record w4"
+   R3-2, "A credit hold keeps the last read's word of a block in its bank, so the bank stays busy. An evict claimed on that bank waits for the whole hold, a result that finds no slot waits to drain behind it, the return credits stop, and a cluster that gives no credit while its results are out hangs the slice.", serious, "The HBM request of an evict on such a bank waits until the word has left the capture registers, and a drain may go ahead of it. Fills and returns may still write the bank, since a write leaves the held word in place.", "``evict_hold``, ``pipeline`` model"
