@@ -128,6 +128,14 @@ figure:
   stall, reset_axi, partner, slots and hbm runs, where an evict had claimed
   the bank first); doc/models.rst also says that stale set tags are dropped,
   while the specification has inserts wait for an empty tag queue;
+- the evict hold fix: under a long credit hold an evict on the held bank
+  still waits for the hold to end before its HBM request goes out (only the
+  drain behind it no longer waits); the new path from `issue_capture_done`
+  to the map's request logic is timed only at placement so far (run s11);
+  the pipeline model now counts starvation only over cycles without a hold,
+  holds twice as many states (1,344,349, 890 s on four threads) and was not
+  run under `make model`'s five-minute limit; the bench runs take about 48 s
+  in all, over the 40 s that keeps gatesim and mutants quick;
 - the return slot choice's wait of up to 6 cycles for a result that follows
   another rests on a reading of the RTL, and the 9-cycle wait of a fill's
   beat for its slot is the longest measured, not a bound;
