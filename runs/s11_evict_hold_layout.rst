@@ -47,9 +47,32 @@ had left them, read -16.2 ps and -0.06 ns on the same grid. Placement moves
 the worst slack by some 10 ps between such small RTL changes. Global placement ended at an overflow of 0.194 as in earlier
 runs.
 
+Clock tree
+----------
+
+``make cts`` took 4,495 s::
+
+   worst slack max -122.75
+   tns max -28097.61
+   worst hold slack at the fast corner 2.39
+
+.. csv-table::
+   :header: Figure, c10 (release run s10), s11
+   :widths: 40, 30, 30
+
+   Worst setup slack after the tree, -116.8 ps, -122.8 ps
+   Total negative slack after the tree, -12.51 ns, -28.10 ns
+   Worst hold slack at FF, +1.4 ps, +2.4 ps
+   Least SRAM clock lead at FF, , "50.3 ps (payload SRAM)"
+
+The worst endpoints are the enables of the return FIFO's leaf clock gates
+(entry 6). Setup is repaired on the global routes in the next stage.
+All ten SRAMs lead their launching registers by at least 50.3 ps at FF in the
+stage's own report. Global routing was running at this commit.
+
 Not yet done
 ------------
 
-The clock tree, routing, the repair and ECO stages, the final database and the
+Detailed routing, the repair and ECO stages, the final database and the
 whole sign-off run. The static drop at the SS corner, the router's view of the
 denser M7 straps and every timing figure after the tree are therefore open.

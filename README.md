@@ -6,8 +6,8 @@ core clock at the SS corner. **It is not signed off.** The RTL has changed since
 release run s10: an evict whose bank still holds the last issue word under a
 credit hold now waits and lets a result's drain pass it (commit 9a5e08d), and
 the grid has twice as many M7 straps for the drop at 0.63 V. The layout of
-this design, run s11 (runs/s11_evict_hold_layout.rst), has reached placement
-only, so every layout and sign-off figure below is of s10's layout of the
+this design, run s11 (runs/s11_evict_hold_layout.rst), has reached the clock
+tree (setup -122.8 ps, hold +2.4 ps at FF), so every layout and sign-off figure below is of s10's layout of the
 earlier RTL. The whole sign-off
 run of the release run s10 (runs/s10_release_run.rst), `make signoff` in a
 fresh clone at commit 1cd2d44 on the final database of commit 8ee88e3,
