@@ -4,7 +4,11 @@ FLOW_DESIGN := doradito_cps
 FLOW_BUILD ?= build/$(FLOW_DESIGN)
 FLOW_RTL ?= rtl
 FLOW_THREADS := 8
-export FLOW_BUILD FLOW_RTL
+# The detailed router's stages run on more threads: they take most of the flow's time, and nothing runs beside
+# them, since one of them takes up to 32 GB.
+ROUTE_THREADS := 14
+ROUTE_STAGES := route repair eco
+export FLOW_BUILD FLOW_RTL ROUTE_THREADS
 
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 YOSYS := yosys
@@ -51,7 +55,7 @@ $(FLOW_BUILD)/views.inputs: $(views_inputs) FORCE
 # Hash stage inputs
 $(FLOW_BUILD)/%.inputs:
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's|$(FLOW_BUILD)/||'; echo "threads $(FLOW_THREADS)"; } > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's|$(FLOW_BUILD)/||'; echo "threads $(FLOW_THREADS)$(if $(filter $*,$(ROUTE_STAGES)), route $(ROUTE_THREADS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Run a stage with its log

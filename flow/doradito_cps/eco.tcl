@@ -286,7 +286,7 @@ end_incremental_route eco $wide_rules
 if {$changed > 0} {
   set trunk_nets [trunk_nets_with_wires]
   set obstructions [hold_wires $trunk_nets]
-  set_thread_count $threads
+  set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
   release_wires $trunk_nets $obstructions
 }

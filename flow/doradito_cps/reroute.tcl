@@ -39,7 +39,7 @@ dict for {inst status} $locked { $inst setPlacementStatus $status }
 set obstructions [hold_wires $trunk_nets]
 
 puts "Reroute: seed $seed for the order of nets"
-set_thread_count $threads
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed
 release_wires $trunk_nets $obstructions
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

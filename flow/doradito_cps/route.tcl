@@ -14,7 +14,7 @@ source flow/doradito_cps/route_layers.tcl
 set seed $::env(ROUTE_SEED)
 nudge_instances $::env(ROUTE_NUDGES)
 puts "Route: seed $seed for the order of nets"
-set_thread_count $threads
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1 -or_seed $seed
 write_db $build_dir/route_detailed.odb
 
