@@ -103,14 +103,16 @@ proc setup_vt_swaps {margin hold_guard slvt_cap} {
 # limit moves to the leaf net of the nearest register under the same clock gate that sits within the target of
 # the mean. An early one with no such net gets a delay buffer ahead of its clock pin instead, shared with the other
 # early ones of its leaf net, as in the clock stage. The changed leaf nets are routed again with the other changed
-# nets.
+# nets. The set holds the scan chains' first and last registers too, as sign-off's does: run s10 failed sign-off
+# on the last register of scan chain 13, 53.3 ps early at SS, which a set of the four data port groups left out.
 proc port_register_clock_pins {} {
+  set patterns {hbm_* bsi_* bsr_* cmd_* scan_in* scan_out*}
   set names {}
-  foreach pin [get_fanout -from [get_ports -filter "direction == input" {hbm_* bsi_* bsr_* cmd_*}] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [get_ports -filter "direction == input" $patterns] -endpoints_only -flat] {
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
     if {[llength $clock_pin]} { lappend names [get_full_name $clock_pin] }
   }
-  foreach pin [get_fanin -to [get_ports -filter "direction == output" {hbm_* bsi_* bsr_* cmd_*}] -startpoints_only -flat] {
+  foreach pin [get_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -flat] {
     if {[get_property $pin name] eq "CLK"} { lappend names [get_full_name $pin] }
   }
   return [lsort -unique $names]
