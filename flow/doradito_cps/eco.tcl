@@ -252,6 +252,17 @@ global_route -start_incremental
 # The limit leaves 5 ps to sign-off's 50 ps for the routing of the changed leaf nets.
 set moved [move_port_registers 45 15 20 BUFx2_ASAP7_75t_SL]
 
+# Repair the nets still over their slew limit, on their extracted parasitics
+# The repair stage repairs slew on the global routes, and the detailed routes detour further: run s10's final
+# database had 83 pins over the limit at SS after it, the worst at 428 ps. repair_design here repairs only the
+# nets over a limit; rsz::repair_net_cmd, which the repair stage calls after repair_design, crashed when called
+# first (SIGFPE in a trial on s11's global-routed database). The new nets have no parasitics until the final
+# extraction (EST-0027), so the final stage's electrical reports measure the result.
+set slew_nets [dict size [slew_violator_nets]]
+repair_design
+puts "ECO: $slew_nets nets over their slew limit on the extracted parasitics,\
+  [dict size [slew_violator_nets]] after repair_design"
+
 # Swap thresholds on the failing setup paths, in the functional case
 # The margin covers the step to the final extraction; the SLVT cap stays under the specification's 25%.
 set setup_before [lindex [setup_state 0] 0]

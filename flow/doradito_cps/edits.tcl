@@ -79,6 +79,20 @@ proc drop_changed_wires {cells} {
   return [dict size $touched]
 }
 
+# Nets over their slew limit
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set net [get_nets -quiet -of_objects [get_pins [lindex $line 0]]]
+    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+  }
+  return $nets
+}
+
 # Take the trunk's wide-wire rule off for an incremental global route, and put it back
 # The global routing stage routes the trunk without the rule and keeps those guides (route_global.tcl), so the
 # incremental routes of the repair and ECO stages see the trunk as that stage did. The detailed routing stages

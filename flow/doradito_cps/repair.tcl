@@ -72,20 +72,6 @@ proc remove_clock_buffer {name} {
 }
 set sram_delays [sram_delay_removals $sram_lead_target]
 
-# Nets over their slew limit
-proc slew_violator_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set nets [dict create]
-  foreach line [split $report \n] {
-    if {![string match *VIOLATED* $line]} continue
-    set net [get_nets -quiet -of_objects [get_pins [lindex $line 0]]]
-    if {$net ne ""} { dict set nets [get_full_name $net] $net }
-  }
-  return $nets
-}
-
 # Note the nets over their slew limit in the extracted parasitics
 set extracted_violators [slew_violator_nets]
 puts "Repair: [dict size $extracted_violators] nets over their slew limit in the extracted parasitics"
