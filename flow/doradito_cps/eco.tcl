@@ -230,6 +230,74 @@ proc move_port_registers {limit target radius delay_master} {
   return [expr {$moved + $delayed}]
 }
 
+# Registers that launch into an SRAM too soon after its clock
+# The design review's hold rule wants every SRAM clock pin at least 50 ps ahead of the registers that launch into
+# it, at FF. The clock stage sets the leads and the repair stage takes SRAM clock delay buffers out where one falls
+# short, but run s10's final database left banks 4 and 6 at 48.9 and 48.2 ps, with no delay buffer left to take
+# out. A launching register under the target gets delay buffers ahead of its clock pin, shared with the other such
+# registers of its leaf net, added one at a time while the latest of them still leads by less than the target.
+# The new nets have no parasitics until the final extraction, so each step counts only the buffer's own delay.
+# Port registers are left out: a delay there would move them off the clock's mean arrival, which sign-off bounds.
+proc sram_launcher_lead {name pins} {
+  return [expr {[lindex [clock_latencies $pins fast] 0] - [lindex [clock_latencies [get_pins $name/clk] fast] 0]}]
+}
+proc delay_sram_launchers {target delay_master most} {
+  set block [ord::get_db_block]
+  set ports [port_register_clock_pins]
+  set ports_left 0
+  set master [[ord::get_db] findMaster $delay_master]
+  set index 0
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
+    set groups [dict create]
+    set group_pins [dict create]
+    foreach pin [launch_clock_pins $inputs] {
+      set lead [sram_launcher_lead $name [list $pin]]
+      if {$lead >= $target} continue
+      if {[get_full_name $pin] in $ports} {
+        incr ports_left
+        continue
+      }
+      set term [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+      dict lappend groups [[$term getNet] getName] $term
+      dict lappend group_pins [[$term getNet] getName] $pin
+    }
+    if {![dict size $groups]} continue
+    puts [format "SRAM launchers: %s leads by %.1f ps at FF, %d registers on %d leaf nets under %.0f ps" $name \
+      [sram_launcher_lead $name [launch_clock_pins $inputs]] [llength [concat {*}[dict values $groups]]] \
+      [dict size $groups] $target]
+    dict for {net_name terms} $groups {
+      set pins [dict get $group_pins $net_name]
+      set xs [lmap term $terms { lindex [[$term getInst] getLocation] 0 }]
+      set ys [lmap term $terms { lindex [[$term getInst] getLocation] 1 }]
+      set input [$block findNet $net_name]
+      for {set step 0} {$step < $most && [sram_launcher_lead $name $pins] < $target} {incr step} {
+        set buffer [odb::dbInst_create $block $master sram_eco_delay_$index]
+        set output [odb::dbNet_create $block sram_eco_delay_${index}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+        $buffer setPlacementStatus PLACED
+        foreach term $terms {
+          $term disconnect
+          $term connect $output
+        }
+        set input $output
+        incr index
+      }
+      puts [format "SRAM launchers: %d registers of %s behind %d delay buffers, leading by %.1f ps" [llength $terms] \
+        $net_name $step [sram_launcher_lead $name $pins]]
+      incr delayed [llength $terms]
+    }
+  }
+  puts "SRAM launchers: $delayed registers delayed by $index buffers, $ports_left port registers under the target left"
+  return $delayed
+}
+
 set ::clock_tree_built 1
 load_corners repair
 set_propagated_clock [all_clocks]
@@ -251,6 +319,10 @@ global_route -start_incremental
 # Move the port registers that sit far from the mean
 # The limit leaves 5 ps to sign-off's 50 ps for the routing of the changed leaf nets.
 set moved [move_port_registers 45 15 20 BUFx2_ASAP7_75t_SL]
+
+# Delay the registers that launch into an SRAM with less than the hold rule's lead, leaving 5 ps for the
+# routing of the changed leaf nets
+set sram_delayed [delay_sram_launchers 55 BUFx2_ASAP7_75t_SL 3]
 
 # Repair the nets still over their slew limit, on their extracted parasitics
 # The repair stage repairs slew on the global routes, and the detailed routes detour further: run s10's final
