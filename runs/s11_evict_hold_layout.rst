@@ -4,8 +4,10 @@ New layout of the evict hold fix, s11
 s11 is the layout of the RTL with the evict hold fix (commit 9a5e08d) and the
 power grid with M7 straps every 10.8 um (commit 4bf4353). It started from an
 empty build folder at commit b2ce241, with ``make final`` on eight threads.
-Later commits change only the testbench and the documents, so a fresh clone
-rebuilds the same stages.
+Commits up to 1e17f8e change only the testbench and the documents, so a
+fresh clone rebuilds the same stages up to global routing. The detailed
+routing stages then run on 14 threads (commit 17a681f), and the ECO stage
+gains three edits (commits 497722c, 3b867d1 and cd93264, below).
 
 Reason
 ------
@@ -68,7 +70,67 @@ Clock tree
 The worst endpoints are the enables of the return FIFO's leaf clock gates
 (entry 6). Setup is repaired on the global routes in the next stage.
 All ten SRAMs lead their launching registers by at least 50.3 ps at FF in the
-stage's own report. Global routing was running at this commit.
+stage's own report.
+
+Global routing
+--------------
+
+``make final`` went on from the clock tree's database in a later session
+(commit 1e17f8e, every stage before it unchanged). Global routing took
+6,979 s on eight threads, 29 minutes of it in the router, the rest in the
+setup and hold repair on the global routes::
+
+   route_global done in 6979 s
+   Total          9364417       2901519           30.98%             0 /  0 /  0
+   global_route_before_repair: 127112 cells, 18873.9 um2 of cells
+   worst slack max -110.04
+   global_route: 128418 cells, 19142.5 um2 of cells
+   worst slack max -27.63
+   tns max -669.59
+   worst hold slack at the fast corner -6.617900698356306
+
+.. csv-table::
+   :header: Figure, s11 global routes
+   :widths: 50, 30
+
+   Overflow, 0 on every layer
+   "Setup WNS at SS before and after the stage's repair", "-110.0 ps, -27.6 ps (TNS -0.67 ns)"
+   Hold WNS at FF after the repair, -6.6 ps
+   Cells, "128,418 (19,142.5 um2)"
+   "``clk`` latest register at SS, skew", "394.5 ps, 77.3 ps"
+   "``axi_clk`` latest register at SS", 358.5 ps
+   "SRAM clock lead at FF, least", "28.0 ps (payload SRAM), 39.0 ps (issue table)"
+
+The leads on the global routes fall below the tree stage's: the payload SRAM
+at 28.0 ps and the issue table at 39.0 ps, bank 1 at 45.6 ps. The repair
+stage takes SRAM clock delay buffers out where a lead falls short on the
+extracted parasitics, and the ECO stage now delays launching registers under
+55 ps (commit cd93264).
+
+Changes ahead of detailed routing
+---------------------------------
+
+These commits went in while global routing ran, and change only the stages
+after it:
+
+.. csv-table::
+   :header: Commit, Change, Reason
+   :widths: 12, 44, 44
+
+   17a681f, "The route, repair and ECO stages' detailed router on 14 threads, the count in their input hashes", "The three took 6,357, 5,024 and 4,972 s of s10 on eight threads, with nothing beside them"
+   497722c, "The ECO stage's port register set holds the scan chains' first and last registers (1,480 on s11's global routes)", "s10 failed sign-off's port skew on the last register of scan chain 13"
+   3b867d1, "The ECO stage runs repair_design on the extracted parasitics", "s10's final database had 83 pins over the slew limit at SS"
+   cd93264, "The ECO stage delays launching registers under 55 ps of SRAM clock lead at FF, port registers left out", "s10 left banks 4 and 6 at 48.9 and 48.2 ps, under the design review's 50 ps"
+
+The three ECO edits come from the ``next`` branch of run e4
+(:doc:`e4_eco_next_trial`), which was lost with its machine, and were written
+again. Each was tried on its own before the stage ran, on s11's
+global-routed database with estimated parasitics: the slew repair with a
+200 ps limit (no net was over the real one there; 520 nets, 994 buffers),
+and the launcher delays on leads that differ from the global routing stage's
+own report (444 registers behind 88 buffers). A first form of the slew
+repair, which called the repair stage's per-net repair without repair_design
+ahead of it, crashed the session (SIGFPE) and was replaced.
 
 Not yet done
 ------------
