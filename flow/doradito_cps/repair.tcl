@@ -107,7 +107,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 # Every failing endpoint is repaired: with the worst one alone (-repair_tns 0) run s5's 742 failing endpoints
 # went from -97.9 ps to -26.8 ps, and 107 were left failing, the worst at an endpoint that was never repaired.
-repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
+# Buffers are not removed: removing one joins the global routes of its two nets, and on nets whose routes were
+# restored from the detailed routing's guides the join found no segment at the buffer's pin and stopped the stage
+# (GRT-0703, run s11, at the first move).
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -skip_buffer_removal
 # The hold margin covers the step to the final extraction, which read run s3's +5.1 ps at FF as -9.8 ps once the
 # changed nets were routed again.
 unset_case_analysis [get_ports $scan_enable_port]
