@@ -132,6 +132,94 @@ own report (444 registers behind 88 buffers). A first form of the slew
 repair, which called the repair stage's per-net repair without repair_design
 ahead of it, crashed the session (SIGFPE) and was replaced.
 
+Detailed routing
+----------------
+
+``make final`` went on in the same session at commit f86fdaf. Detailed
+routing took 8,954 s on 14 threads, peak 26.0 GB, and ended with no
+violation after 22 iterations (66,142 after the first, 21,790 after the
+second, 64 after the tenth, 2 from the sixteenth to the twentieth)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1678714 um.
+   Total number of vias = 1977659.
+   Stage route written to build/doradito_cps/route.odb after 8954 s
+
+.. image:: runs_s11_route.png
+   :width: 240
+
+The repair stage's extraction (215 s when run again) then timed the routed
+database::
+
+   repair_before: 1146190 cells, 48102.3 um2 of cells
+   worst slack max -97.25
+   tns max -8810.87
+   worst hold slack at the fast corner -6.192518744771435
+
+.. csv-table::
+   :header: Figure, s11 global routes, s11 extracted after detailed routing
+   :widths: 40, 30, 30
+
+   Worst setup slack at SS, -27.6 ps, -97.2 ps
+   Total negative slack at SS, -0.67 ns, -8.81 ns
+   Failing setup endpoints, , 397
+   Worst hold slack at FF, -6.6 ps, -6.2 ps
+   "SRAM clock lead at FF, least", "28.0 ps (payload SRAM)", "33.1 ps (payload SRAM), 43.0 ps (issue table), 47.8 ps (bank 1)"
+
+The worst endpoint is ``u_sched.dependency.grant_q[38]``. s5 read -97.9 ps
+at the same step and s10 -107.0 ps, which s10's repair stage brought to
++0.3 ps.
+
+Static drop at SS on the routed database
+----------------------------------------
+
+While the repair stage ran, sign-off's power and ir checks ran on the routed
+database (``signoff run --only power,ir -j 4``, 926 s and 1,719 s), from a
+copy of ``signoff/doradito_cps.toml`` in the build folder whose only change
+was ``odb`` set to ``route.odb``. The checks judge the power corner that the
+configuration names, SS::
+
+   PASS  power        4 of 4 items passed, 926 s
+   PASS  ir           2 of 2 items passed, 1719 s
+   drop/VSS  2.3521 % (at most 3), 14.8 mV at u_sched.dependency.payload_memory.u_macro (99.512, 319.296)
+   drop/VDD  2.4817 % (at most 3), 15.6 mV at u_sched.dependency.payload_memory.u_macro (99.512, 319.68)
+   total     128.3 mW on the run test=workload, mode func, corner SS
+
+.. csv-table::
+   :header: Figure, "s10 (typical corner, 21.6 um M7 pitch)", "s11 routed database (SS, 10.8 um M7 pitch)"
+   :widths: 40, 30, 30
+
+   Drop on VDD, "18.4 mV (2.92% of 0.63 V)", "15.6 mV (2.48% of 0.63 V)"
+   Drop on VSS, "17.9 mV (2.84% of 0.63 V)", "14.8 mV (2.35% of 0.63 V)"
+   Worst point, payload SRAM, payload SRAM
+   Power on the workload, "136.2 mW (TT)", "128.3 mW (SS), 82.7 mW of it in the SRAMs"
+
+Both checks note that the SRAM power is the specification's per-macro
+figure, so the drop is an estimate. The routed database lacks the repair and
+ECO stages' cells; the whole sign-off run measures the final database.
+
+Repair stage stopped at its first move
+--------------------------------------
+
+The first start of the repair stage (commit f86fdaf) took out bank 1's one
+SRAM clock delay buffer, repaired slew on the global routes and stopped at
+the first move of the setup repair::
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -97.247 |   -77184.2 |    -8812.3 |    397 | u_sched.dependency.grant_q\[38\]$_SDFF_PP0_/D
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: repair.tcl, 110 GRT-0703
+
+The first move of the repair's sequence takes a buffer out. The global
+router then joins the routes of the buffer's two nets at the buffer's pins,
+and GRT-0703 is its report that one of the routes has no segment ending at
+the pin's grid cell. The 1,001 warnings of the stage's parasitics estimate on
+the global routes (EST-0026, a pin with no route) show that the routes that
+the stage starts from miss pins on some nets; which net's join stopped the
+stage was not traced. The ECO stage's setup repair already skips buffer
+removal. Commit 560f3b2 makes the repair stage's setup repair skip it too;
+the stage's other moves (threshold swap, size-up, pin swap, buffering,
+cloning) stay.
+
 Not yet done
 ------------
 
