@@ -71,7 +71,7 @@ on the kit's typical-only SRAM views are estimates.
 | Outline | 1.4 times as tall as wide, 53% utilization | 239.760 x 334.800 um (1.396), die 80,271.6 um2 against the locked 80,300 um2 (check_outline and sign-off figures) | s10, 8ee88e3 |
 | Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan, and every pin of the s1 abstract on its edge (view read-back) | CI, 6d44e1a; s1, d86cb04 |
 | Layers | signals M1 to M7, power M8 and M9 | routed with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline); sign-off routing check 6 of 6 | s10, 8ee88e3 |
-| Static IR drop | at most 3% per rail, 18.9 mV at 0.63 V | 18.4 mV on VDD (2.92% of 0.63 V) and 17.9 mV on VSS (2.84%), worst at the payload SRAM, judged at the typical corner and 0.7 V (sign-off ir check in the whole run; estimate, since the SRAM power is the specification's per-macro figure); sign-off now judges the drop at the SS corner, and the grid has M7 straps every 10.8 um instead of 21.6 um, not yet measured on a routed layout | s10, 1cd2d44 |
+| Static IR drop | at most 3% per rail, 18.9 mV at 0.63 V | at the SS corner on s11's routed database, before its repair and ECO stages: 15.6 mV on VDD (2.48% of 0.63 V) and 14.8 mV on VSS (2.35%), worst at the payload SRAM, with M7 straps every 10.8 um (sign-off power and ir checks alone; estimate, since the SRAM power is the specification's per-macro figure); s10 read 18.4 mV on VDD at the typical corner | s11, routed database (route stage at f86fdaf) |
 | Power | reported | 136.2 mW at TT on the workload, 82.7 mW of it in the SRAMs, every pin annotated (sign-off power check in the whole run; estimate) | s10, 1cd2d44 |
 | Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,346 cells at synthesis (sign-off size check), 130,870 in the final netlist | s10, 8ee88e3 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the release run's final database and read back in full: every pin of the abstract on its edge and layer and in the stream, all four timing models read, flat timing of the views equal to the flow's (setup +1.3 ps, hold +15.5 ps at SS), sampled port arcs within 0.5 ps of flat timing | s10, 8ee88e3 |
@@ -93,28 +93,26 @@ figure:
   register of lane 0 (s10; s6 58.8 ps on 13). The register is the last of
   scan chain 13, and the ECO stage, which delays early port registers to
   within 45 ps in its own view, did not count the scan chains' ends as port
-  registers. The stage on branch `next` counts them (the 1,478 registers
-  that sign-off counts), and check_clock now reads the same set and the
-  same -53.3 ps on s10's final database;
+  registers. The stage now counts them (commit 497722c; 1,480 registers on
+  s11's global routes), and check_clock reads the same set as sign-off and
+  the same -53.3 ps on s10's final database;
 - the slew limit on 83 pins of 20 nets at SS (s10), long nets that detailed
-  routing left; the ECO stage on branch `next` repairs slew before its
-  threshold swaps, and its trial on s10's repaired database (run e4,
-  runs/e4_eco_next_trial.rst) buffered 93 nets with 78 buffers, but none of
-  its four starts finished detailed routing, so it has no final figure;
+  routing left; the ECO stage now runs repair_design on its extracted
+  parasitics before its threshold swaps (commit 3b867d1), first run in s11;
 - the clock insertion delay on `clk`, 400.1 ps at the latest register
   against 350 ps on s10's final database (389.9 ps on s8's), after three
   trunk designs; the trunk's long arms on M6 and M7 set it;
 - the SRAM clock lead of banks 4 and 6 on s10's final database, 48.9 and
-  48.2 ps at FF against DR-7's 50 ps; the same ECO stage on `next` puts the
-  early launching registers behind a delay buffer (62.2 and 55.9 ps in a
-  trial on s10's final database), not yet run through routing;
+  48.2 ps at FF against DR-7's 50 ps; the ECO stage now puts launching
+  registers under 55 ps of lead at FF behind a delay buffer (commit
+  cd93264), first run in s11;
 - the workload figure, 132 cycles per block against 128;
 - the backlog's use: no command keeps more than 47 operations waiting, so 17
   of the 64 entries never serve the function (runs/w4_backlog_use.rst; only
   renaming every write would fill the backlog);
-- the static drop at the SS corner and 0.63 V, which sign-off now judges, with
-  the denser M7 straps, not yet measured; at the typical corner s10 read
-  18.4 mV, which is 2.92% of 0.63 V;
+- the static drop at the SS corner and 0.63 V on the final database; sign-off's
+  ir check on s11's routed database, before the repair and ECO stages, read
+  15.6 mV on VDD (2.48%) and 14.8 mV on VSS (2.35%) at the payload SRAM;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - the protocol models' counterexample runs (`stale_tag`, `early_victim`,
   `starved_entry`) are weaker than the models: removing the RTL's guard for
@@ -142,10 +140,12 @@ figure:
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree, 6,209 in s10's final netlist (s1 7,133);
   where they sit was not broken down for s10;
-- the ECO and repair stages' detailed routing reroutes every net from its
-  guides, not only the changed ones (s10 record); taking the guides off the
-  nets that kept their wires left the router at 1,857 violations after 13
-  passes in run e4, so that change was reverted;
+- the ECO and repair stages' detailed routing keeps the wires of the nets
+  that kept them, but its iterations still cover the whole die, so each
+  takes about as long as the first routing (s10 record; the s10 record's
+  reading that every net is routed again was wrong); taking the guides off
+  the nets that kept their wires left the router at 1,857 violations after
+  13 passes in run e4, so that change was reverted;
 - commands in flight (run w2), held on a branch since they gain only about
   two cycles a block on a sustained stream; placed on the branch in run p7
   (130,372 cells, setup -45.4 ps at placement against p6's -14.0 ps, worst
