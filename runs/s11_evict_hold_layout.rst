@@ -220,6 +220,32 @@ removal. Commit 560f3b2 makes the repair stage's setup repair skip it too;
 the stage's other moves (threshold swap, size-up, pin swap, buffering,
 cloning) stay.
 
+Repair stage
+------------
+
+The second start (commit 560f3b2) ran through in 2,805 s, extraction
+included::
+
+   Repair: 1 SRAM clock delay buffers taken out
+   Repair: 1 nets over their slew limit on the global routes
+   final |       0 |     200 |       62 |      1 |    27 |    +0.0% |    0.028 |   -72656.4 |        0.0 |      0 | u_sched.dependency.grant_q\[20\]$_SDFF_PP0_/D
+   [INFO RSZ-0032] Inserted 380 hold buffers.
+   Repair: 3327 nets to route again
+   Edits: 0 tracks over capacity after the incremental global route (limit 10)
+   repair_global: 130013 cells, 19263.8 um2 of cells
+   worst slack max 0.03
+
+.. csv-table::
+   :header: Figure, s10's repair stage, s11's repair stage
+   :widths: 40, 30, 30
+
+   Setup at SS before and after, "-107.0 ps, +0.3 ps", "-97.2 ps, +0.03 ps"
+   "Setup repair's changes", , "62 buffers, 200 cells resized (137 to a lower threshold), 27 pin swaps, 1 clone"
+   Hold at FF before the hold repair, "1,602 endpoints", "-16.4 ps on 1,573 endpoints"
+   Hold buffers, 532, 380
+   Nets to route again, "3,339", "3,327"
+   Cells after the stage, , "130,013 (19,263.8 um2)"
+
 Not yet done
 ------------
 
