@@ -330,8 +330,11 @@ set sram_delayed [delay_sram_launchers 55 BUFx2_ASAP7_75t_SL 3]
 # nets over a limit; rsz::repair_net_cmd, which the repair stage calls after repair_design, crashed when called
 # first (SIGFPE in a trial on s11's global-routed database). The new nets have no parasitics until the final
 # extraction (EST-0027), so the final stage's electrical reports measure the result.
+# A stop in repair_design, as the repair stage's on the global routes (RSZ-0074), leaves the stage's other edits.
 set slew_nets [dict size [slew_violator_nets]]
-repair_design
+if {[catch {repair_design} message]} {
+  puts "ECO: repair_design stopped at $message"
+}
 puts "ECO: $slew_nets nets over their slew limit on the extracted parasitics,\
   [dict size [slew_violator_nets]] after repair_design"
 
