@@ -375,7 +375,7 @@ if {$changed > 0} {
   set trunk_nets [trunk_nets_with_wires]
   set obstructions [hold_wires $trunk_nets]
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   release_wires $trunk_nets $obstructions
 }
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
