@@ -535,7 +535,10 @@ level, so the whole 3% applies between its M9 pins and every cell rail and
 macro pin. For the analysis each slot bank draws 6 mW and each smaller macro
 3 mW. The macros then draw 54 mW, about 86 mA at 0.63 V, of which 76 mA falls
 in the bank rows of the southern 60%. Cell power comes from the activity of the
-sustained workload run and is an estimate until the routed design is analysed.
+sustained workload run. On run s11's routed database, before its repair and
+ECO stages, sign-off read a static drop at the SS corner of 15.6 mV on VDD
+(2.48% of 0.63 V) and 14.8 mV on VSS (2.35%), worst at the payload SRAM; the
+figure is an estimate, since the macros draw the power given here.
 
 Sizes and margins
 -----------------

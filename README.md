@@ -6,9 +6,13 @@ core clock at the SS corner. **It is not signed off.** The RTL has changed since
 release run s10: an evict whose bank still holds the last issue word under a
 credit hold now waits and lets a result's drain pass it (commit 9a5e08d), and
 the grid has twice as many M7 straps for the drop at 0.63 V. The layout of
-this design, run s11 (runs/s11_evict_hold_layout.rst), has reached the clock
-tree (setup -122.8 ps, hold +2.4 ps at FF), so every layout and sign-off figure below is of s10's layout of the
-earlier RTL. The whole sign-off
+this design, run s11 (runs/s11_evict_hold_layout.rst), is routed in detail
+with no router violation; its repair stage took setup at SS from -97.2 ps on
+the extracted parasitics to +0.03 ps in its own view, and the routing of the
+repair's changes, the ECO stage, the final database and the whole sign-off
+run are still to come. Sign-off's ir check on s11's routed database is the
+only s11 figure in the table below; every other layout and sign-off figure
+is of s10's layout of the earlier RTL. The whole sign-off
 run of the release run s10 (runs/s10_release_run.rst), `make signoff` in a
 fresh clone at commit 1cd2d44 on the final database of commit 8ee88e3,
 ended with `SIGNOFF FAIL doradito_cps (not signed off): 25 passed; failed: clocks;
@@ -129,7 +133,8 @@ figure:
 - the evict hold fix: under a long credit hold an evict on the held bank
   still waits for the hold to end before its HBM request goes out (only the
   drain behind it no longer waits); the new path from `issue_capture_done`
-  to the map's request logic is timed only at placement so far (run s11);
+  to the map's request logic is met only in the s11 repair stage's own view
+  (every endpoint at +0.03 ps or better at SS), not yet on a final database;
   the pipeline model now counts starvation only over cycles without a hold,
   holds twice as many states (1,344,349, 890 s on four threads) and was not
   run under `make model`'s five-minute limit; the bench runs take about 48 s
