@@ -246,9 +246,34 @@ included::
    Nets to route again, "3,339", "3,327"
    Cells after the stage, , "130,013 (19,263.8 um2)"
 
+Routing of the repair's changes
+-------------------------------
+
+The reroute stage started at 16:13 on 14 threads, with the clock trunk held.
+Its violations fell as in s10's until the tenth iteration and then slowed,
+while each iteration took longer with one worker running alone (CPU time
+close to elapsed time):
+
+.. csv-table:: Router violations and elapsed time of each iteration
+   :header: Iterations, Violations, Elapsed (min)
+
+   0 to 4, "29,815, 5,638, 4,348, 1,946, 1,000", "15, 13, 7, 9, 6"
+   5 to 9, "637, 459, 376, 281, 255", "4, 4, 3, 3, 6"
+   10 to 15, "197, 175, 138, 136, 115, 104", "7, 9, 12, 16, 31, 42"
+
+s10's routing of its repair had 25 violations after the tenth iteration
+and none after the nineteenth (:doc:`s10_release_run`). At landing the
+sixteenth iteration had run for more than 30 minutes, at 97 violations.
+The stage writes no report of its violations before it ends, so where they
+lie and why one worker runs so long was not found. The ECO stage's router
+now writes its violations every ten iterations (commit 7bf76ec); the
+reroute stage's was left as it is, since a change to its script would make
+the running stage start again.
+
 Not yet done
 ------------
 
-Detailed routing, the repair and ECO stages, the final database and the
-whole sign-off run. The static drop at the SS corner, the router's view of the
-denser M7 straps and every timing figure after the tree are therefore open.
+The end of the reroute stage, the ECO stage, the final database and the
+whole sign-off run. Every s11 figure after the repair stage (port skew,
+slew, SRAM clock lead and insertion delay on the final database, and the
+static drop with the repair and ECO stages' cells) is therefore open.
