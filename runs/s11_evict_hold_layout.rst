@@ -250,7 +250,7 @@ Routing of the repair's changes
 -------------------------------
 
 The reroute stage started at 16:13 on 14 threads, with the clock trunk held.
-Its violations fell as in s10's until the tenth iteration and then slowed,
+Its violations fell as in s10's until the tenth iteration and then stalled,
 while each iteration took longer with one worker running alone (CPU time
 close to elapsed time):
 
@@ -259,11 +259,14 @@ close to elapsed time):
 
    0 to 4, "29,815, 5,638, 4,348, 1,946, 1,000", "15, 13, 7, 9, 6"
    5 to 9, "637, 459, 376, 281, 255", "4, 4, 3, 3, 6"
-   10 to 15, "197, 175, 138, 136, 115, 104", "7, 9, 12, 16, 31, 42"
+   10 to 14, "197, 175, 138, 136, 115", "7, 9, 12, 16, 31"
+   15 to 17, "104, 97, 111", "42, 55, 0.6"
 
 s10's routing of its repair had 25 violations after the tenth iteration
-and none after the nineteenth (:doc:`s10_release_run`). At landing the
-sixteenth iteration had run for more than 30 minutes, at 97 violations.
+and none after the nineteenth (:doc:`s10_release_run`). Here the count
+stayed near 100 from the fifteenth iteration on, and the eighteenth stood
+at 100 after 12 minutes when the session ended the stage, unfinished: the
+run was not converging, and it left no database.
 The stage writes no report of its violations before it ends, so where they
 lie and why one worker runs so long was not found. The ECO stage's router
 now writes its violations every ten iterations (commit 7bf76ec); the

@@ -8,9 +8,10 @@ credit hold now waits and lets a result's drain pass it (commit 9a5e08d), and
 the grid has twice as many M7 straps for the drop at 0.63 V. The layout of
 this design, run s11 (runs/s11_evict_hold_layout.rst), is routed in detail
 with no router violation; its repair stage took setup at SS from -97.2 ps on
-the extracted parasitics to +0.03 ps in its own view, and the routing of the
-repair's changes, the ECO stage, the final database and the whole sign-off
-run are still to come. Sign-off's ir check on s11's routed database is the
+the extracted parasitics to +0.03 ps in its own view, but the routing of the
+repair's changes stalled near 100 violations after 18 iterations and did not
+finish, so the ECO stage, the final database and the whole sign-off run are
+still to come. Sign-off's ir check on s11's routed database is the
 only s11 figure in the table below; every other layout and sign-off figure
 is of s10's layout of the earlier RTL. The whole sign-off
 run of the release run s10 (runs/s10_release_run.rst), `make signoff` in a
