@@ -265,7 +265,7 @@ close to elapsed time):
 s10's routing of its repair had 25 violations after the tenth iteration
 and none after the nineteenth (:doc:`s10_release_run`). Here the count
 stayed near 100 from the fifteenth iteration on, and the eighteenth stood
-at 100 after 12 minutes when the session ended the stage, unfinished: the
+at 100 after 12 minutes when the stage was stopped at landing: the
 run was not converging, and it left no database.
 The stage writes no report of its violations before it ends, so where they
 lie and why one worker runs so long was not found. The ECO stage's router
