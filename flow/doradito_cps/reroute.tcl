@@ -14,7 +14,12 @@ source flow/doradito_cps/route_layers.tcl
 # with no access point inside a worker's window (DRT-1231), flow/lib/route_attempts.sh runs this stage again
 # with the next seed and the stopping instances to move. Run s5 stopped in its third iteration on the same two
 # pins with no seed and with seed 1.
-set seed $::env(ROUTE_SEED)
+# This stage's seeds run one above the attempt's number. With seed 1, run s11's routing of the repair's changes
+# fell to 197 violations after iteration 10 and then stalled: 104, 97 and 111 after iterations 15 to 17, each
+# iteration ending on one worker that ran alone for 31 to 55 minutes. It was stopped in iteration 18 at 100
+# violations. A repeat at the same thread count routes the same way, and that run wrote no interim report, so
+# where the violations stayed was not found.
+set seed [expr {$::env(ROUTE_SEED) + 1}]
 set block [ord::get_db_block]
 
 # Hold the clock trunk as it is
@@ -40,7 +45,9 @@ set obstructions [hold_wires $trunk_nets]
 
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1 -or_seed $seed
+# The violations are written after every iteration (repair_drc.rpt-N.rpt), so that a slow tail can be located
+# while the stage runs.
+detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 1 -verbose 1 -or_seed $seed
 release_wires $trunk_nets $obstructions
 filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
