@@ -9,17 +9,12 @@ load_corners repair_global
 set_propagated_clock [all_clocks]
 source flow/doradito_cps/route_layers.tcl
 
-# Route the changed nets and fill again
-# The router keeps the wires of the nets that the repair left alone and routes the others. After a stop on a pin
-# with no access point inside a worker's window (DRT-1231), flow/lib/route_attempts.sh runs this stage again
-# with the next seed and the stopping instances to move. Run s5 stopped in its third iteration on the same two
-# pins with no seed and with seed 1.
-# This stage's seeds run one above the attempt's number. With seed 1, run s11's routing of the repair's changes
-# fell to 197 violations after iteration 10 and then stalled: 104, 97 and 111 after iterations 15 to 17, each
-# iteration ending on one worker that ran alone for 31 to 55 minutes. It was stopped in iteration 18 at 100
-# violations. A repeat at the same thread count routes the same way, and that run wrote no interim report, so
-# where the violations stayed was not found.
-set seed [expr {$::env(ROUTE_SEED) + 1}]
+# Route every net again from its guides and fill again
+# The router routes every net but the held trunk from the guides of the repair's incremental global routing.
+# After a stop on a pin with no access point inside a worker's window (DRT-1231), flow/lib/route_attempts.sh runs
+# this stage again with the next seed and the stopping instances to move. Run s5 stopped in its third iteration
+# on the same two pins with no seed and with seed 1.
+set seed $::env(ROUTE_SEED)
 set block [ord::get_db_block]
 
 # Hold the clock trunk as it is
@@ -42,6 +37,25 @@ nudge_instances $::env(ROUTE_NUDGES) 40
 dict for {inst status} $locked { $inst setPlacementStatus $status }
 
 set obstructions [hold_wires $trunk_nets]
+
+# Drop the wires of every net but the held trunk's
+# With the unchanged nets' wires kept, run s11's routing of the repair's changes fell to 197 violations after
+# iteration 10 and then stalled near 100 from iteration 15 on, each iteration ending on one worker that ran alone
+# for 31 to 55 minutes; it was stopped in iteration 18. A repeat at seed 2 gave the same counts after each of its
+# first five iterations, so the seed does not change this router's course. The violations of those iterations lay
+# mostly in the dependency engine (x 40 to 100 um, y 220 to 300 um), where the repair put 115 new cells and changed
+# 70 among kept wires. The route stage, which routes every net from its global guides, met 0 violations after 22
+# iterations on the same layout.
+set kept_names [lmap net $trunk_nets { $net getName }]
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $kept_names} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr dropped
+}
+puts "Reroute: wires of $dropped nets dropped, [llength $kept_names] trunk nets kept"
 
 puts "Reroute: seed $seed for the order of nets"
 set_thread_count $::env(ROUTE_THREADS)
