@@ -242,9 +242,18 @@ included::
    Setup at SS before and after, "-107.0 ps, +0.3 ps", "-97.2 ps, +0.03 ps"
    "Setup repair's changes", , "62 buffers, 200 cells resized (137 to a lower threshold), 27 pin swaps, 1 clone"
    Hold at FF before the hold repair, "1,602 endpoints", "-16.4 ps on 1,573 endpoints"
-   Hold buffers, 532, 380
+   Hold buffers (resizer's count), 532, 380
    Nets to route again, "3,339", "3,327"
    Cells after the stage, , "130,013 (19,263.8 um2)"
+
+The resizer's count of hold buffers is not the number of cells it added. A
+comparison of instance names between the routed and the repaired database
+(a probe script outside the flow, run on both ``.odb`` files) finds 1,596
+new instances: 1,523 ``hold*`` buffers (all BUFx2 in RVT), 62
+``rebuffer*``, 8 ``wire*``, 2 ``load_slew*`` and 1 clone; the bank 1 delay
+buffer and the fillers are gone, and 56 kept cells moved in the
+legalisation. s10's 532 was read from the same message, so its cell count
+is not known either.
 
 Routing of the repair's changes
 -------------------------------
@@ -267,11 +276,36 @@ and none after the nineteenth (:doc:`s10_release_run`). Here the count
 stayed near 100 from the fifteenth iteration on, and the eighteenth stood
 at 100 after 12 minutes when the stage was stopped at landing: the
 run was not converging, and it left no database.
-The stage writes no report of its violations before it ends, so where they
-lie and why one worker runs so long was not found. The ECO stage's router
-now writes its violations every ten iterations (commit 7bf76ec); the
-reroute stage's was left as it is, since a change to its script would make
-the running stage start again.
+The stage wrote no report of its violations before it ended, so where
+they lay was not read in that start.
+
+A second start (commit 4bb0f7a) took seed 2 for the router's order of nets
+and wrote the violations after every iteration. Its counts after
+iterations 0 to 5 were those of seed 1 to the last violation (29,815,
+5,638, 4,348, 1,946, 1,000 and 637), so ``-or_seed`` alone does not change
+this router's course, and the start was stopped in iteration 6. Its
+reports show where the tail forms:
+
+.. csv-table:: Violations of the second start after iterations 1, 3 and 5
+   :header: Iteration, Violations, "Beside a trunk obstruction (M6, M7)", "In x 40 to 100 um, y 220 to 300 um"
+
+   1, "5,638", "1,571", "3,026"
+   3, "1,946", 770, "1,159"
+   5, 637, 160, 470
+
+The trunk's obstructions are cleared in step with the rest. The violations
+that stay lie in the dependency engine, 86 of iteration 5's in one 5 um
+square at x 70 um, y 280 um, on nets of the placement buffers that fan its
+state out (``place22818``, BUFx10, 25 loads over 30 x 58 um;
+``place22943``, BUFx10, 31 loads) and on a new BUFx16f of the repair's
+slew step (``load_slew34196``, 46 loads). The repair put 115 new cells and
+changed 70 in that box, among kept wires, where 16,649 cells cover 49% of
+the area.
+
+The third start (commit 5bc7c43) drops the wire of every net but the 26
+held trunk nets (126,665 nets), so that the router routes them all from
+the guides of the repair's incremental global routing, as the route
+stage does from its global routes, which met 0 violations on this layout.
 
 Not yet done
 ------------
