@@ -302,15 +302,46 @@ slew step (``load_slew34196``, 46 loads). The repair put 115 new cells and
 changed 70 in that box, among kept wires, where 16,649 cells cover 49% of
 the area.
 
-The third start (commit 5bc7c43) drops the wire of every net but the 26
-held trunk nets (126,665 nets), so that the router routes them all from
-the guides of the repair's incremental global routing, as the route
-stage does from its global routes, which met 0 violations on this layout.
+The third start (commit 5bc7c43) dropped the wire of every net but the 26
+held trunk nets (126,665 nets), so that the router routed them all from
+the guides of the repair's incremental global routing, as the route stage
+does from its global routes, which met 0 violations on this layout. It
+came down to 7 violations after iterations 15 and 16, and the router's
+later iterations then rose again to 392 and, after falling to 55, to 853.
+It was stopped at landing in iteration 27 (449 violations after
+iteration 26), after 4 h 0 min, and left no database:
+
+.. csv-table:: Third start: violations and elapsed time of each iteration
+   :header: Iterations, Violations, Elapsed (min)
+
+   0 to 5, "72,003, 10,208, 6,545, 2,052, 767, 351", "27.7, 26.3, 12.6, 5.0, 2.1, 1.8"
+   6 to 11, "255, 158, 112, 79, 47, 29", "2.1, 1.7, 1.6, 2.2, 1.1, 1.0"
+   12 to 17, "26, 15, 13, 7, 7, 392", "0.8, 0.6, 0.4, 0.4, 0.3, 2.0"
+   18 to 23, "243, 196, 134, 111, 97, 77", "22.0, 11.3, 15.4, 9.0, 7.7, 9.6"
+   24 to 26, "55, 853, 449", "2.3, 1.4, 47.7"
+
+The seven violations left after iteration 16 (``repair_drc.rpt-16.rpt``)
+are six on M3 and one on V3: four M3 spacings of 3 to 15 nm to a ``VDD`` or
+``VSS`` shape, one short and its cut spacing between ``net31477`` and
+``_109983_``, and one short to ``VDD``. Six of them lie in x 55 to 75 um,
+y 260 to 290 um of the dependency engine, the box where the first and
+second starts stalled; the seventh is at x 119 um, y 246 um. Each later rise
+came back to that box: all of iteration 26's 449 violations lie in x 55 to
+80 um, y 255 to 290 um.
+Why the router cannot clear a few M3 wires beside the supply shapes there,
+while the route stage could before the repair, was not found this session.
 
 Not yet done
 ------------
 
-The end of the reroute stage, the ECO stage, the final database and the
-whole sign-off run. Every s11 figure after the repair stage (port skew,
-slew, SRAM clock lead and insertion delay on the final database, and the
-static drop with the repair and ECO stages' cells) is therefore open.
+A routed repaired database. Neither keeping the unchanged nets' wires
+(first and second starts) nor routing every net again (third start)
+cleared the dependency engine's box at x 55 to 80 um, y 255 to 290 um. The
+next start needs a change there ahead of routing, in the repair stage or
+in the placement: the repair's 115 new and 70 changed cells in the box,
+the repair's BUFx16f ``load_slew34196`` with 46 loads in it, and the
+supply shapes on M3 beside the stuck wires are the leads, none of them
+tested. After that come the ECO stage, the final database and the whole
+sign-off run. Every s11 figure after the repair stage (port skew, slew,
+SRAM clock lead and insertion delay on the final database, and the static
+drop with the repair and ECO stages' cells) is therefore open.

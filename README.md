@@ -9,8 +9,10 @@ the grid has twice as many M7 straps for the drop at 0.63 V. The layout of
 this design, run s11 (runs/s11_evict_hold_layout.rst), is routed in detail
 with no router violation; its repair stage took setup at SS from -97.2 ps on
 the extracted parasitics to +0.03 ps in its own view, but the routing of the
-repair's changes stalled near 100 violations after 18 iterations and did not
-finish, so the ECO stage, the final database and the whole sign-off run are
+repair's changes has not been finished: with the unchanged nets' wires kept
+it stalled near 100 violations, and with every net routed again it came down
+to 7 and rose again, each time in one box of the dependency engine (x 55 to
+80 um, y 255 to 290 um), so the ECO stage, the final database and the whole sign-off run are
 still to come. Sign-off's ir check on s11's routed database is the
 only s11 figure in the table below; every other layout and sign-off figure
 is of s10's layout of the earlier RTL. The whole sign-off
