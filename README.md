@@ -148,8 +148,11 @@ figure:
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree, 6,209 in s10's final netlist (s1 7,133);
   where they sit was not broken down for s10;
-- the ECO and repair stages' detailed routing keeps the wires of the nets
-  that kept them, but its iterations still cover the whole die, so each
+- the repair stage's detailed routing routes every net but the held trunk
+  again from its guides (commit 5bc7c43, since it stalled in s11 with the
+  kept wires), and has not yet finished on s11 (see the top of this file);
+  the ECO stage's detailed routing keeps the wires of the nets that kept
+  them, but its iterations still cover the whole die, so each
   takes about as long as the first routing (s10 record; the s10 record's
   reading that every net is routed again was wrong); taking the guides off
   the nets that kept their wires left the router at 1,857 violations after
@@ -192,7 +195,7 @@ the three protocol model counterexample runs. Other targets:
 | `make reference` | the reference model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
 | `make size` | cells and flops by unit, from a synthesis that keeps the hierarchy (the table in doc/spec.rst, Core area) |
-| `make cts`, `route_global`, `route`, `repair`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of the changed nets, the timing ECO on the repaired database's own parasitics (port registers moved or delayed towards their clock's mean arrival, threshold swaps and size-up on the failing setup paths, hold buffers, detailed routing of the changed nets), and the final database and GDS |
+| `make cts`, `route_global`, `route`, `repair`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of every net again (the clock trunk held), the timing ECO on the repaired database's own parasitics (port registers moved or delayed towards their clock's mean arrival, threshold swaps and size-up on the failing setup paths, hold buffers, detailed routing of the changed nets), and the final database and GDS |
 | `make views` | the hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
 | `make check-views`, `test-check-views` | the read-back alone, and its failing cases |
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
