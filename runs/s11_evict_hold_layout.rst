@@ -341,7 +341,10 @@ next start needs a change there ahead of routing, in the repair stage or
 in the placement: the repair's 115 new and 70 changed cells in the box,
 the repair's BUFx16f ``load_slew34196`` with 46 loads in it, and the
 supply shapes on M3 beside the stuck wires are the leads, none of them
-tested. After that come the ECO stage, the final database and the whole
+tested. The grid has no M3 stripe (``flow/doradito_cps/pdn.tcl``: rails on
+M1 and M2 every 0.54 um, joined to M5 stripes every 5.4 um), so those
+shapes are read to be the M3 pads of the rails' via stacks up to M5; that
+was read from the script and not checked on the database. After that come the ECO stage, the final database and the whole
 sign-off run. Every s11 figure after the repair stage (port skew, slew,
 SRAM clock lead and insertion delay on the final database, and the static
 drop with the repair and ECO stages' cells) is therefore open.
