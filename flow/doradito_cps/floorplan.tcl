@@ -105,6 +105,15 @@ foreach x [list [expr {[lindex $column_x 0] + $bank_width}] [expr {[lindex $colu
   $blockage setMaxDensity 65
 }
 
+# Keep the dependency engine's select logic below full density
+# The detailed router's last violations lay there, west of the die's middle above the banks: in run s2 at x 52 to
+# 81 um, y 209 to 257 um; in run s7 at x 65 to 75 um, y 225 to 245 um, where the age matrix and its select logic
+# have 2.9 times the die's pins per um2; and in run s11, whose routing of the repair's changes did not clear x 55
+# to 80 um, y 255 to 290 um. Placement stops at 65% over the box that holds all three, as in the channels.
+set blockage [odb::dbBlockage_create $block [expr {round(50 * $dbu)}] [expr {round(210 * $dbu)}] \
+  [expr {round(85 * $dbu)}] [expr {round(295 * $dbu)}]]
+$blockage setMaxDensity 65
+
 # Cut rows around the macros and insert taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $bank_halo -halo_width_y $bank_halo
 

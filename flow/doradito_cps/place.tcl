@@ -29,8 +29,8 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize and connect the supplies of new cells
-# The legalizer treats the partial blockages of the channels as full ones, so they are removed once global
-# placement has spread the cells.
+# The legalizer treats the partial blockages of the channels and the dependency engine as full ones, so they are
+# removed once global placement has spread the cells.
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
 }
