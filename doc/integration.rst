@@ -202,23 +202,18 @@ Power and IR drop
 The power and the static drop are estimates, since the SRAMs have no power
 model of their own and draw the specification's 6 mW per slot bank and 3 mW per
 smaller macro. The drop budget is 3% of the 0.63 V supply of the SS corner
-(18.9 mV), and sign-off judges power and drop at that corner. On run s11's
-routed database, whose grid has twice as many M7 straps as run s10's, it read
-128.3 mW on the sustained workload, 82.7 mW of it in the SRAMs, and a worst
-static drop of 15.6 mV on VDD (2.48% of 0.63 V) and 14.8 mV on VSS (2.35%), at
-the payload SRAM. That database lacks the cells of the repair and ECO stages
-(the repair stage alone adds 1.2% to the cell count), and the final database
-has not been measured yet. Run s10's final database was judged at the typical corner and
-0.7 V (18.4 mV on VDD).
+(18.9 mV), and sign-off judges power and drop at that corner. No final
+database has been measured at that corner: the figures at SS below are of
+run s11's routed database, before its repair and ECO stages, and the
+delivered database of run s10 was judged at the typical corner only.
 
 .. csv-table::
-   :header: Figure, Value, Run
+   :header: Figure, Value, Database
    :widths: 40, 30, 30
 
-   "Power on the workload, SS corner", "128.3 mW, 82.7 mW of it the SRAMs (estimate)", "s11 routed database, sign-off power check alone"
-   "Static drop VDD / VSS, SS corner, M7 straps every 10.8 um", "15.6 mV / 14.8 mV, 2.48% / 2.35% of 0.63 V (estimate)", "s11 routed database, sign-off ir check alone"
-   "Power on the workload, typical corner", "136.2 mW, 82.7 mW of it the SRAMs (estimate)", "s10 whole run (1cd2d44), sign-off power"
-   "Static drop VDD / VSS, typical corner, M7 straps every 21.6 um", "18.4 mV / 17.9 mV (estimate)", "s10 whole run (1cd2d44), sign-off ir"
+   "Static drop VDD / VSS at SS, M7 straps every 10.8 um", "15.6 mV / 14.8 mV, 2.48% / 2.35% of 0.63 V, worst at the payload SRAM (estimate)", "s11 routed database, sign-off ir check alone"
+   "Power on the workload at SS", "128.3 mW, 82.7 mW of it in the SRAMs (estimate)", "s11 routed database, sign-off power check alone"
+   "Power on the workload at the typical corner", "136.2 mW (estimate)", "s10 final database, whole sign-off run (1cd2d44)"
 
 Every flop is LVT, and SLVT serves the clock buffers and the data paths that
 need it. At most 25% of the cells may be SLVT.

@@ -524,21 +524,19 @@ straps are:
    M1 and M2, "horizontal, on the cell rails", 0.018, 0.54
 
 M8 and M9 carry no signals, so their straps are dense. M6 straps are spread
-to leave that layer to signals. M7 straps stand every 10.8 um, twice as dense
-as in runs s1 to s10, because the drop is judged at the 0.63 V supply of the SS
-corner and is worst at the payload SRAM. A grid with M8 and M9 every 43.2 um
-and M5 every 10.8 um dropped 4.8% in run s1, worst at the payload SRAM, which
-stood above the last M8 strap (runs/g1_grid_pitch.rst). Static IR
-drop must stay within 3% per rail, which is 18.9 mV at 0.63 V, so sign-off
-judges the drop and the power at the SS corner. The macro is one
-level, so the whole 3% applies between its M9 pins and every cell rail and
-macro pin. For the analysis each slot bank draws 6 mW and each smaller macro
-3 mW. The macros then draw 54 mW, about 86 mA at 0.63 V, of which 76 mA falls
-in the bank rows of the southern 60%. Cell power comes from the activity of the
-sustained workload run. On run s11's routed database, before its repair and
-ECO stages, sign-off read a static drop at the SS corner of 15.6 mV on VDD
-(2.48% of 0.63 V) and 14.8 mV on VSS (2.35%), worst at the payload SRAM; the
-figure is an estimate, since the macros draw the power given here.
+to leave that layer to signals. M7 straps stand every 10.8 um, since the drop
+is worst at the payload SRAM, where they shorten the path from its M4 supply
+pins to M8. Static IR drop must stay within 3% per rail, which is 18.9 mV at
+0.63 V, so sign-off judges the drop and the power at the SS corner. The macro
+is one level, so the whole 3% applies between its M9 pins and every cell rail
+and macro pin. For the analysis each slot bank draws 6 mW and each smaller
+macro 3 mW. The macros then draw 54 mW, about 86 mA at 0.63 V, of which 76 mA
+falls in the bank rows of the southern 60%. Cell power comes from the activity
+of the sustained workload run. No final database of this grid has been
+measured; sign-off's ir check on run s11's routed database, before its repair
+and ECO stages, read 15.6 mV on VDD (2.48% of 0.63 V) and 14.8 mV on VSS
+(2.35%) at the SS corner, worst at the payload SRAM, an estimate since the
+macros draw the power given here.
 
 Sizes and margins
 -----------------

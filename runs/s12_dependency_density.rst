@@ -1,0 +1,79 @@
+Layout of the evict hold mend with the dependency engine held to 65%, s12
+=========================================================================
+
+s12 is the second layout of the current RTL (the evict hold mend of commit
+9a5e08d, merged in b2ce241) on the grid with M7 straps every 10.8 um. It
+differs from run s11 (:doc:`s11_evict_hold_layout`) in one floorplan
+change, commit 5e36835: a partial placement blockage at 65% over x 50 to
+85 um, y 210 to 295 um of the dependency engine, as over the crossbar
+channels. It started from an empty build folder, since the build folder of
+s11 was lost with its machine, with ``make route`` on eight threads.
+
+Reason
+------
+
+The detailed router's last violations have lain in one part of the
+dependency engine, west of the die's middle above the banks, in three
+layouts: in run s2 at x 52 to 81 um, y 209 to 257 um
+(:doc:`s3_closure`, Congestion), in run s7 at x 65 to 75 um, y 225 to
+245 um, where the age matrix and its select logic had 2.9 times the die's
+pins per um2 (:doc:`s7_trunk_layers`), and in run s11, whose routing of
+the repair stage's changes did not clear x 55 to 80 um, y 255 to 290 um in
+three starts. The box of the blockage holds all three. Global placement
+fills 35% of the box's sites with fixed dummy cells and spreads the rest of
+its cells to its target density over what is left, so the cells' share of
+the box falls. The placement stage removes the blockage with the
+channels' before legalisation, so the legaliser does not see it.
+
+Placement
+---------
+
+::
+
+   synth done in 432 s
+      118250  3.9E+04 cells
+   place done in 569 s
+   place: 121621 cells, 18049.3 um2 of cells
+   worst slack max -31.11
+   tns max -2028.78
+
+Cell area and signal pins by box on the placed database
+(``scripts/box_density.tcl``, which sums the cells whose centres lie in each
+box, fillers, taps and macros left out, and their connected signal pins):
+
+.. csv-table::
+   :header: "Box (um)", Cells, "Cell area / box", "Signal pins per um2"
+   :widths: 30, 15, 20, 20
+
+   "55-80 x 255-290 (s11's stuck box)", "2,273", 0.361, 10.2
+   "50-85 x 210-295 (the blockage)", "6,246", 0.297, 8.2
+   "65-75 x 225-245 (s7's patch)", 408, 0.322, 7.6
+   "40-100 x 220-300", "13,984", 0.399, 11.9
+   "15-50 x 210-295 (west of the blockage)", "11,123", 0.517, 14.6
+   "85-120 x 210-295 (east of the blockage)", "9,790", 0.476, 13.0
+   whole die, "121,621", 0.225, 5.7
+
+On s11's repaired database, after the clock tree and three repairs
+(130,013 cells), 16,649 cells covered 49% of x 40 to 100 um, y 220 to
+300 um; that count was not made in the same way and after placement, so it
+cannot be set beside the 39.9% here. s11's placed database is gone with
+its build folder, so no box was measured on it. The cells that left the
+blockage's box sit west and east of it, where the west box holds 51.7% of
+its area. The script counts signal pins
+only, so its pins per um2 cannot be set beside s7's, which counted every
+pin.
+
+.. csv-table::
+   :header: Figure, s11, s12
+   :widths: 40, 30, 30
+
+   Cells at synthesis, "118,250", "118,250"
+   Cells placed, "121,062", "121,621"
+   Worst setup slack at placement, -22.4 ps, -31.1 ps
+   Total negative slack at placement, -0.77 ns, -2.03 ns
+
+The failing endpoints are the handle map's states and slot flags
+(``u_sched.residency.state_q``, ``slot_used_q``), as in every placement since
+run p4. Spreading the dependency engine cost 8.7 ps of worst slack and
+1.26 ns of total negative slack at placement; the clock tree and global
+routing stages repair setup after it.

@@ -2,39 +2,26 @@
 
 Doradito-CPS is the carry-propagation scheduler slice of a TFHE integer
 accelerator, built as one flat ASAP7 hard macro (`doradito_cps`) for a 1.0 GHz
-core clock at the SS corner. **It is not signed off.** The RTL has changed since the
-release run s10: an evict whose bank still holds the last issue word under a
-credit hold now waits and lets a result's drain pass it (commit 9a5e08d), and
-the grid has twice as many M7 straps for the drop at 0.63 V. The layout of
-this design, run s11 (runs/s11_evict_hold_layout.rst), is routed in detail
-with no router violation; its repair stage took setup at SS from -97.2 ps on
-the extracted parasitics to +0.03 ps in its own view, but the routing of the
-repair's changes has not been finished: with the unchanged nets' wires kept
-it stalled near 100 violations, and with every net routed again it came down
-to 7 and rose again, each time in one box of the dependency engine (x 55 to
-80 um, y 255 to 290 um), so the ECO stage, the final database and the whole sign-off run are
-still to come. Sign-off's ir check on s11's routed database is the
-only s11 figure in the table below; every other layout and sign-off figure
-is of s10's layout of the earlier RTL. The whole sign-off
-run of the release run s10 (runs/s10_release_run.rst), `make signoff` in a
-fresh clone at commit 1cd2d44 on the final database of commit 8ee88e3,
-ended with `SIGNOFF FAIL doradito_cps (not signed off): 25 passed; failed: clocks;
-open: electrical, goals`, and its own checks failed on check_clock. Its final database has 0 router violations and meets
-setup and hold at SS, TT and FF in the functional and shift modes in
-sign-off's slack check (setup +1.3 ps at SS, hold +9.5 ps at FF), after the
-timing ECO stage swapped 569 cells to a lower threshold on the failing
-paths (SLVT 7.6% of cells). It passes sign-off's rtl, lvs, drc, grid and
-equivalence checks. It misses: the skew at the port registers by 3.3 ps at
-SS (53.3 ps against 50 ps, one of 1,478 registers), the slew limit on 83
-pins of 20 nets at SS, the insertion delay cap on `clk` (400.1 ps at the
-latest register against 350 ps), the SRAM clock lead of banks 4 and 6
-(48.9 and 48.2 ps at FF against DR-7's 50 ps) and the workload goal (132
-cycles a block against 128). Each has its cause and next step below and in
-`signoff/pending`. `signoff run signoff/doradito_cps.toml --release` on the
-same database, at commit decb921, ended with `SIGNOFF FAIL doradito_cps (not
-signed off): 26 passed; failed: clocks, electrical, goals` (11,025 s), since
-a release run takes no open item. Release 1.0 (commit 84d3238, tag
-`release-1.0`, doc/release.rst) hands off the views of this database.
+core clock at the SS corner. **It is not signed off.**
+
+The last finished layout is run s10 (runs/s10_release_run.rst): the final
+database of commit 8ee88e3, built from the RTL of commit f9a0ded. Its whole
+sign-off run, `make signoff` in a fresh clone at commit 1cd2d44, ended with
+`SIGNOFF FAIL doradito_cps (not signed off): 25 passed; failed: clocks; open:
+electrical, goals`, and `signoff run signoff/doradito_cps.toml --release` on
+the same database (commit decb921) with `SIGNOFF FAIL doradito_cps (not
+signed off): 26 passed; failed: clocks, electrical, goals`. Release 1.0
+(commit 84d3238, doc/release.rst) hands off that database's views. The
+figures in the table below are s10's unless a row names another run.
+
+The current RTL has no finished layout. It differs from s10's in one mend:
+an evict whose bank still holds the last issue word under a credit hold
+waits, and a result's drain passes it (commit 9a5e08d). The current grid
+has M7 straps every 10.8 um, twice as many as s10's. Its layout, run s12
+(runs/s12_dependency_density.rst), started from synthesis at commit 5e36835
+with placement held to 65% over the part of the dependency engine where the
+routing of run s11's repair stage stalled (runs/s11_evict_hold_layout.rst),
+and has been placed; its clock tree is being built.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -49,10 +36,11 @@ at half the core clock.
 
 The RTL is frozen at the RTL of commit e5910a0, and after the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
-run record. Two changes have been made since: the handle map's slot policy for
-the workload goal (runs/w1_workload_slots.rst), and the removal of registers
+run record. Three changes have been made since: the handle map's slot policy
+for the workload goal (runs/w1_workload_slots.rst), the removal of registers
 that only held a constant or were never read, for the sign-off rtl check
-(runs/r1_constant_registers.rst).
+(runs/r1_constant_registers.rst), and the evict hold mend for a hang under a
+credit hold (runs/s11_evict_hold_layout.rst).
 
 ## Targets and results
 
@@ -86,40 +74,46 @@ on the kit's typical-only SRAM views are estimates.
 
 ## What is closed and what is open
 
-Closed: the function in every bench run (including the latency, stall and
-reset runs), the one-cycle tag to ready bit, coverage, the Vt mix, the pin
-edges and layers, the size (derived by unit in doc/spec.rst, Core area),
-setup and hold in every mode and corner, the rtl match of the final netlist,
-lvs and drc (sign-off's checks in s10's whole run), and the read-back of
-every hand-off view of s10.
+Closed on s10's layout (RTL of f9a0ded), by sign-off's checks in its whole
+run: setup and hold in every mode and corner, the rtl match of the final
+netlist, lvs, drc, the Vt mix, the pin edges and layers, and the read-back of
+every hand-off view. Closed on the current RTL in CI (`make test`): the
+function in every bench run (including the latency, stall, credit hold and
+reset runs), the one-cycle tag to ready bit, mutants and coverage. The size
+is derived by unit in doc/spec.rst, Core area.
 
 Open, with every miss of a check listed in `signoff/pending` with its
 figure:
 
+- a finished layout of the current RTL, and with it every layout and
+  sign-off figure of the evict hold mend: run s11 stopped in the
+  detailed routing of its repair stage's changes, and run s12 has been
+  placed; the mend's new path from `issue_capture_done` to the map's request
+  logic was met only in s11's repair stage's own view (every endpoint at
+  +0.03 ps or better at SS);
 - the skew at the port registers, 53.3 ps against 50 ps at SS on one
-  register of lane 0 (s10; s6 58.8 ps on 13). The register is the last of
-  scan chain 13, and the ECO stage, which delays early port registers to
-  within 45 ps in its own view, did not count the scan chains' ends as port
-  registers. The stage now counts them (commit 497722c; 1,480 registers on
-  s11's global routes), and check_clock reads the same set as sign-off and
-  the same -53.3 ps on s10's final database;
+  register of lane 0, the last of scan chain 13 (s10); the ECO stage counts
+  the scan chains' first and last registers as port registers since commit
+  497722c, which no final database has yet run;
 - the slew limit on 83 pins of 20 nets at SS (s10), long nets that detailed
-  routing left; the ECO stage now runs repair_design on its extracted
-  parasitics before its threshold swaps (commit 3b867d1), first run in s11;
+  routing left; the ECO stage runs repair_design on its extracted parasitics
+  since commit 3b867d1, which no final database has yet run;
 - the clock insertion delay on `clk`, 400.1 ps at the latest register
-  against 350 ps on s10's final database (389.9 ps on s8's), after three
-  trunk designs; the trunk's long arms on M6 and M7 set it;
-- the SRAM clock lead of banks 4 and 6 on s10's final database, 48.9 and
-  48.2 ps at FF against DR-7's 50 ps; the ECO stage now puts launching
-  registers under 55 ps of lead at FF behind a delay buffer (commit
-  cd93264), first run in s11;
+  against 350 ps (s10), set by the trunk's long arms on M6 and M7;
+- the SRAM clock lead of banks 4 and 6, 48.9 and 48.2 ps at FF against
+  DR-7's 50 ps (s10); the ECO stage puts launching registers under 55 ps of
+  lead at FF behind a delay buffer since commit cd93264, which no final
+  database has yet run;
 - the workload figure, 132 cycles per block against 128;
 - the backlog's use: no command keeps more than 47 operations waiting, so 17
-  of the 64 entries never serve the function (runs/w4_backlog_use.rst; only
-  renaming every write would fill the backlog);
-- the static drop at the SS corner and 0.63 V on the final database; sign-off's
-  ir check on s11's routed database, before the repair and ECO stages, read
-  15.6 mV on VDD (2.48%) and 14.8 mV on VSS (2.35%) at the payload SRAM;
+  of the 64 entries never serve the function (runs/w4_backlog_use.rst); a
+  writer let past its destination's readers would reach 63 entries for ADD
+  and SUB, and renaming every write the whole depth, both changes to the
+  architecture that have not been made;
+- the static drop at 0.63 V on a final database: the one figure at the SS
+  corner is of s11's routed database (table above). s10's final database
+  was judged only at the typical corner, and its database was lost with its
+  build folder, so its drop at SS was not measured;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - the protocol models' counterexample runs (`stale_tag`, `early_victim`,
   `starved_entry`) are weaker than the models: removing the RTL's guard for
@@ -133,30 +127,22 @@ figure:
   stall, reset_axi, partner, slots and hbm runs, where an evict had claimed
   the bank first); doc/models.rst also says that stale set tags are dropped,
   while the specification has inserts wait for an empty tag queue;
-- the evict hold fix: under a long credit hold an evict on the held bank
+- the evict hold mend: under a long credit hold an evict on the held bank
   still waits for the hold to end before its HBM request goes out (only the
-  drain behind it no longer waits); the new path from `issue_capture_done`
-  to the map's request logic is met only in the s11 repair stage's own view
-  (every endpoint at +0.03 ps or better at SS), not yet on a final database;
-  the pipeline model now counts starvation only over cycles without a hold,
-  holds twice as many states (1,344,349, 890 s on four threads) and was not
-  run under `make model`'s five-minute limit; the bench runs take about 48 s
-  in all, over the 40 s that keeps gatesim and mutants quick;
+  drain behind it does not wait); the pipeline model counts starvation only
+  over cycles without a hold, holds 1,344,349 states (890 s on four
+  threads) and does not run within `make model`'s five-minute limit; the
+  bench runs take about 48 s in all, over the 40 s that keeps gatesim and
+  mutants quick;
 - the return slot choice's wait of up to 6 cycles for a result that follows
   another rests on a reading of the RTL, and the 9-cycle wait of a fill's
   beat for its slot is the longest measured, not a bound;
 - the timing models' supply pins, listed as inputs;
 - the hold buffers after the tree, 6,209 in s10's final netlist (s1 7,133);
   where they sit was not broken down for s10;
-- the repair stage's detailed routing routes every net but the held trunk
-  again from its guides (commit 5bc7c43, since it stalled in s11 with the
-  kept wires), and has not yet finished on s11 (see the top of this file);
-  the ECO stage's detailed routing keeps the wires of the nets that kept
-  them, but its iterations still cover the whole die, so each
-  takes about as long as the first routing (s10 record; the s10 record's
-  reading that every net is routed again was wrong); taking the guides off
-  the nets that kept their wires left the router at 1,857 violations after
-  13 passes in run e4, so that change was reverted;
+- the ECO stage's detailed routing keeps the wires of the nets that kept
+  them, but its iterations cover the whole die, so each takes about as long
+  as the first routing (s10);
 - commands in flight (run w2), held on a branch since they gain only about
   two cycles a block on a sustained stream; placed on the branch in run p7
   (130,372 cells, setup -45.4 ps at placement against p6's -14.0 ps, worst
@@ -218,7 +204,7 @@ mark it as old:
 | `model/` | Python reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts by stage, and the hand-off views |
-| `scripts/` | own checks, the view read-back and the test suite |
+| `scripts/` | own checks, the view read-back, the test suite and a cell density probe by box |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, registers, commands, models, design review, integration and release notes |
 | `runs/` | run table and run records |
