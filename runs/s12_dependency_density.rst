@@ -77,3 +77,17 @@ The failing endpoints are the handle map's states and slot flags
 run p4. Spreading the dependency engine cost 8.7 ps of worst slack and
 1.26 ns of total negative slack at placement; the clock tree and global
 routing stages repair setup after it.
+
+The placed design's estimated congestion (``make images`` with
+``IMAGE_STAGE=place``; the wire-density estimate of the placement, before
+the clock tree and the repairs; the stage's clock latency picture did not
+finish in 15 minutes and was stopped):
+
+.. image:: runs_s12_place_congestion.png
+   :width: 300
+   :alt: Estimated congestion of run s12's placement
+
+The densest wires lie at x 74 to 89 um, y 249 to 290 um, across the east
+edge of the blockage's box, and at x 38 to 46 um, y 235 to 266 um, west of
+it; read from the picture at 0.34 um a pixel. s11's placement was not drawn
+this way, so the picture cannot be set beside it.
