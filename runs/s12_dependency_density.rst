@@ -37,31 +37,29 @@ Placement
    worst slack max -31.11
    tns max -2028.78
 
-Cell area and signal pins by box on the placed database
+Cell area and signal pins by box on the placed databases of s11 and s12
 (``scripts/box_density.tcl``, which sums the cells whose centres lie in each
-box, fillers, taps and macros left out, and their connected signal pins):
+box, fillers, taps and macros left out, and their connected signal pins).
+s11's placed database was built again for this in a build folder of its own
+from commit 233a335, the last commit before the change; it gave s11's
+figures to the cell (121,062 cells, -22.39 ps, -769.16 ps):
 
 .. csv-table::
-   :header: "Box (um)", Cells, "Cell area / box", "Signal pins per um2"
-   :widths: 30, 15, 20, 20
+   :header: "Box (um)", "s11 cells, area share, pins per um2", "s12 cells, area share, pins per um2"
+   :widths: 30, 35, 35
 
-   "55-80 x 255-290 (s11's stuck box)", "2,273", 0.361, 10.2
-   "50-85 x 210-295 (the blockage)", "6,246", 0.297, 8.2
-   "65-75 x 225-245 (s7's patch)", 408, 0.322, 7.6
-   "40-100 x 220-300", "13,984", 0.399, 11.9
-   "15-50 x 210-295 (west of the blockage)", "11,123", 0.517, 14.6
-   "85-120 x 210-295 (east of the blockage)", "9,790", 0.476, 13.0
-   whole die, "121,621", 0.225, 5.7
+   "55-80 x 255-290 (s11's stuck box)", "3,320, 0.507, 16.7", "2,273, 0.361, 10.2"
+   "50-85 x 210-295 (the blockage)", "10,322, 0.509, 14.5", "6,246, 0.297, 8.2"
+   "65-75 x 225-245 (s7's patch)", "723, 0.523, 16.5", "408, 0.322, 7.6"
+   "40-100 x 220-300", "15,953, 0.478, 13.5", "13,984, 0.399, 11.9"
+   "15-50 x 210-295 (west of the blockage)", "11,537, 0.531, 15.0", "11,123, 0.517, 14.6"
+   "85-120 x 210-295 (east of the blockage)", "9,885, 0.436, 12.8", "9,790, 0.476, 13.0"
+   whole die, "121,062, 0.224, 5.7", "121,621, 0.225, 5.7"
 
-On s11's repaired database, after the clock tree and three repairs
-(130,013 cells), 16,649 cells covered 49% of x 40 to 100 um, y 220 to
-300 um; that count was not made in the same way and after placement, so it
-cannot be set beside the 39.9% here. s11's placed database is gone with
-its build folder, so no box was measured on it. The cells that left the
-blockage's box sit west and east of it, where the west box holds 51.7% of
-its area. The script counts signal pins
-only, so its pins per um2 cannot be set beside s7's, which counted every
-pin.
+The blockage took the stuck box from 16.7 to 10.2 signal pins per um2 and
+from 50.7% to 36.1% cell area. The boxes west and east of it did not
+fill up in its place: the west box fell from 53.1% to 51.7%, and the east
+box rose from 43.6% to 47.6%.
 
 .. csv-table::
    :header: Figure, s11, s12
@@ -91,3 +89,36 @@ The densest wires lie at x 74 to 89 um, y 249 to 290 um, across the east
 edge of the blockage's box, and at x 38 to 46 um, y 235 to 266 um, west of
 it; read from the picture at 0.34 um a pixel. s11's placement was not drawn
 this way, so the picture cannot be set beside it.
+
+Clock tree
+----------
+
+``make route`` went on to the clock tree, which took 1,873 s (s11's took
+4,495 s on another machine of the same kind)::
+
+   cts: 128370 cells, 18944.3 um2 of cells
+   worst slack max -162.25
+   tns max -37457.49
+   [INFO RSZ-0032] Inserted 4532 hold buffers.
+   worst hold slack at the fast corner -0.4497513490727686
+
+.. csv-table::
+   :header: Figure, s11, s12
+   :widths: 40, 30, 30
+
+   Worst setup slack after the tree, -122.8 ps, -162.3 ps
+   Total negative slack after the tree, -28.10 ns, -37.46 ns
+   Worst hold slack at FF, +2.4 ps, -0.4 ps
+   Least SRAM clock lead at FF, "50.3 ps (payload SRAM)", "55.2 ps (bank 4)"
+
+The worst endpoints are the payload SRAM's address pins, from the
+dependency engine's grant registers (``grant_q[22]`` to ``addr_in[0]``,
+-162.3 ps), then the return FIFO's entry 3 clock gate enables (-111.0 ps,
+the worst endpoints of s11's tree) and the handle map's states (-78.5 ps).
+The payload SRAM's clock arrives at 261.8 ps at SS and the grant register's
+at 442.9 ps, so the path loses 181 ps to the SRAM's clock lead, which the
+tree stage set for hold at FF (84 ps there); its data path takes 912 ps
+from the register's clock pin through twelve cells, 99 ps of it on wires
+and 31 ps of that on the last net into the SRAM's pin (``report_checks`` on
+the stage's database with placement parasitics, in a session outside the
+flow).
