@@ -85,10 +85,18 @@ finish in 15 minutes and was stopped):
    :width: 300
    :alt: Estimated congestion of run s12's placement
 
-The densest wires lie at x 74 to 89 um, y 249 to 290 um, across the east
-edge of the blockage's box, and at x 38 to 46 um, y 235 to 266 um, west of
-it; read from the picture at 0.34 um a pixel. s11's placement was not drawn
-this way, so the picture cannot be set beside it.
+The same picture of s11's placement, built again from 233a335:
+
+.. image:: runs_s11_place_congestion.png
+   :width: 300
+   :alt: Estimated congestion of run s11's placement
+
+The densest wires lie in one tall patch over the dependency engine in both:
+x 68 to 92 um, y 239 to 320 um in s12, and x 55 to 96 um, y 246 to 314 um
+in s11, read from the pictures at 0.69 um a pixel. The estimate counts each
+net's bounding box, so it shows where wires pass, not where pins crowd: the
+blockage moved cells and their pins out of the box (table above), while
+the nets of the engine still cross it.
 
 Clock tree
 ----------
