@@ -130,3 +130,51 @@ from the register's clock pin through twelve cells, 99 ps of it on wires
 and 31 ps of that on the last net into the SRAM's pin (``report_checks`` on
 the stage's database with placement parasitics, in a session outside the
 flow).
+
+Global routing
+--------------
+
+Global routing with its repairs took 4,998 s on eight threads (s11 6,979 s
+on another machine)::
+
+   Total          9364576       3017164           32.22%             0 /  0 /  0
+   global_route_before_repair: 128370 cells, 18944.3 um2 of cells
+   worst slack max -117.67
+   [INFO RSZ-0038] Inserted 1455 buffers in 773 nets.
+   final |       0 |     743 |       17 |      0 |     2 |    +0.0% |  -17.862 |   -74693.9 |     -209.6 |     49 | u_datapath.g_lane\[5\].u_lane.product_sum\[20\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 207 hold buffers.
+   global_route: 130049 cells, 19288.6 um2 of cells
+   worst slack max -49.38
+   tns max -1650.12
+   worst hold slack at the fast corner -34.77854129704407
+   Global route: 59.9 um of trunk guides below M6 beyond one routing cell
+
+.. csv-table::
+   :header: Figure, s11 global routes, s12 global routes
+   :widths: 40, 30, 30
+
+   Overflow, 0 on every layer, "0 on every layer (32.22% of resources used, s11 30.98%)"
+   "Setup WNS at SS before and after the stage's repair", "-110.0 ps, -27.6 ps (TNS -0.67 ns)", "-117.7 ps, -49.4 ps (TNS -1.65 ns)"
+   Hold WNS at FF after the repair, -6.6 ps, -34.8 ps
+   Cells, "128,418 (19,142.5 um2)", "130,049 (19,288.6 um2)"
+   "``clk`` latest register at SS, skew", "394.5 ps, 77.3 ps", "440.6 ps, 120.4 ps"
+   "``axi_clk`` latest register at SS", 358.5 ps, 362.0 ps
+   "SRAM clock lead at FF, least", "28.0 ps (payload SRAM), 39.0 ps (issue table)", "41.9 ps (bank 0), 55.1 ps (bank 2)"
+
+The stage's own repair ended at -17.9 ps for setup and +10.0 ps for hold
+(its margin); the report after the detailed placement and the end of the
+incremental routing, which moved one cell 36 um, reads -49.4 ps and
+-34.8 ps. The worst setup endpoints are now the dependency engine's tag
+registers (``tag_handle_q[6]``, -49.4 ps) and the hold misses lie on bank
+4's and bank 5's capture and skid registers (-34.8 ps at
+``g_bank[4].captured_word[93]``'s scan input). The payload SRAM's address
+paths, the worst after the tree, are no longer among the worst 20. The
+repair stage after detailed routing repairs setup and hold on the extracted
+parasitics (s11: from -97.2 ps to +0.03 ps).
+
+The latest ``clk`` register is 46 ps later than on s11's global routes,
+while after the tree the two differed by 4.5 ps (445.4 ps in s12, 440.9 ps
+in s11's tree built again from 233a335). Whether the trunk's guides below
+M6 (59.9 um here) differ from s11's was not read, since s11's global routes
+are gone; it is a lead for the clock insertion figure of the final
+database.
