@@ -178,3 +178,24 @@ in s11's tree built again from 233a335). Whether the trunk's guides below
 M6 (59.9 um here) differ from s11's was not read, since s11's global routes
 are gone; it is a lead for the clock insertion figure of the final
 database.
+
+Detailed routing
+----------------
+
+``make route`` went on to detailed routing, which took 3,201 s on 14
+threads, peak 25.4 GB, and ended with no violation after 17 iterations
+(s11: 22 iterations, 8,954 s on another machine)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 1997622.
+   route: 1142973 cells, 48102.3 um2 of cells
+   Stage route written to build/doradito_cps/route.odb after 3152 s
+
+.. csv-table:: Router violations after each iteration
+   :header: Iterations, s11, s12
+
+   0 to 4, "66,142, 21,790, ...", "62,359, 15,880, 15,519, 2,195, 615"
+   5 to 9, , "328, 237, 151, 87, 33"
+   10 to 16, "64 after the tenth, 2 from the sixteenth to the twentieth, 0 after the twenty-second", "5, 5, 1, 1, 1, 1, 0"
+
+s11's record kept only the figures given in its column.
