@@ -199,3 +199,16 @@ threads, peak 25.4 GB, and ended with no violation after 17 iterations
    10 to 16, "64 after the tenth, 2 from the sixteenth to the twentieth, 0 after the twenty-second", "5, 5, 1, 1, 1, 1, 0"
 
 s11's record kept only the figures given in its column.
+
+The five violations after iteration 10 (``route_drc.rpt-10.rpt``) lie
+east of the blockage's box: three end-of-line keep-outs on M2 between
+``_037330_`` and ``net22805`` at x 89.7 um, y 256.1 um, and two M3
+spacings to supply shapes, ``_008389_`` to ``VSS`` at x 92.0 um,
+y 248.4 um and ``net23411`` to ``VDD`` at x 81.4 um, y 303.2 um. A probe
+of the routed database's ``VSS`` shapes (a session outside the flow) finds
+the one beside the first: the M2 to M5 via stack of an M5 strap at
+x 91.92 um, repeated every 0.54 um along the strap, whose V2 and V3 vias
+put M3 shapes at x 91.87 to 91.97 um. ``VSS`` has 16,755 M3 shapes and
+60,834 vias in all, so the M3 tracks under each M5 strap pair are
+interrupted every 0.27 um by one rail's stack or the other's. The
+router cleared all five by iteration 16.
