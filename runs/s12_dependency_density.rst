@@ -200,6 +200,13 @@ threads, peak 25.4 GB, and ended with no violation after 17 iterations
 
 s11's record kept only the figures given in its column.
 
+The routed layout without the supply grid (``make images`` with
+``IMAGE_STAGE=route``):
+
+.. image:: runs_s12_route.png
+   :width: 240
+   :alt: Routed layout of run s12
+
 The five violations after iteration 10 (``route_drc.rpt-10.rpt``) lie
 east of the blockage's box: three end-of-line keep-outs on M2 between
 ``_037330_`` and ``net22805`` at x 89.7 um, y 256.1 um, and two M3
