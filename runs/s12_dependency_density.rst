@@ -219,3 +219,47 @@ put M3 shapes at x 91.87 to 91.97 um. ``VSS`` has 16,755 M3 shapes and
 60,834 vias in all, so the M3 tracks under each M5 strap pair are
 interrupted every 0.27 um by one rail's stack or the other's. The
 router cleared all five by iteration 16.
+
+Repair stage
+------------
+
+``make repair`` went on from the routed database (extraction 149 s, repair
+2,965 s). The extracted parasitics read worse than s11's at the same step,
+and the setup repair did not reach zero::
+
+   repair_before: 1142973 cells, 48102.3 um2 of cells
+   worst slack max -108.10
+   tns max -10066.96
+   worst hold slack at the fast corner -38.140407651344866
+   Repair: 3 SRAM clock delay buffers taken out
+   final |       0 |     292 |       97 |      2 |    19 |    +0.0% |  -30.888 |   -75896.0 |     -213.5 |     17 | u_sched.residency.slot_used_q\[14\]$_SDFFE_PP0P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 3059 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 761 hold buffers.
+   Repair: 7309 nets to route again
+   Edits: 0 tracks over capacity after the incremental global route (limit 10)
+   repair_global: 133673 cells, 19558.3 um2 of cells
+   worst slack max -30.89
+   tns max -213.51
+
+.. csv-table::
+   :header: Figure, s11's repair stage, s12's repair stage
+   :widths: 40, 30, 30
+
+   "Setup at SS before and after", "-97.2 ps, +0.03 ps", "-108.1 ps, -30.9 ps (17 endpoints, TNS -0.21 ns)"
+   "Hold at FF before the stage", -6.2 ps, "-38.1 ps (3,059 endpoints under the 15 ps margin)"
+   "New cells (instance names against the routed database)", "1,596 (1,523 hold buffers)", "3,627 (3,518 hold buffers, 97 rebuffers, 6 wire and 4 slew buffers, 2 clones)"
+   Cells resized, , 273
+   Nets to route again, "3,327", "7,309"
+   "New cells in x 55 to 80 um, y 255 to 290 um", , 13
+   "New cells in x 40 to 100 um, y 220 to 300 um", 115, 110
+
+The new cells were counted by comparing instance names of
+``route.odb`` and ``repair_global.odb`` in a session outside the flow; 620
+of them lie in x 200 to 240 um, y 120 to 160 um, the east end of the
+bank rows, and 13 in s11's stuck box. The setup repair stopped at -30.9 ps on the
+handle map's slot flags (``u_sched.residency.slot_used_q[14]``), the worst
+endpoints of every placement since run p4; s11's repair met setup on the
+same RTL, so the spread of the dependency engine costs about 31 ps here.
+The ECO stage, which swaps thresholds and sizes up cells on the failing
+setup paths on the repaired database's own parasitics, comes next.
