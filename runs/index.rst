@@ -53,4 +53,4 @@ until the stage that measures them has run.
    e4, :doc:`e4_eco_next_trial`, "ECO stage of branch next on s10's repaired database (trial): edits done, detailed routing not finished (three starts stopped for memory, the fourth not converging at 1,857 violations)", -11.9 (stage's view), , +10.1 (stage's view), 0, "1,857 after 13 passes", , 
    w4, :doc:`w4_backlog_use`, "bench and model only (backlog use, no RTL change)", , , , , , , 
    s11, :doc:`s11_evict_hold_layout`, "detailed route, extracted (layout of the evict hold fix and the denser M7 grid, b2ce241; route at f86fdaf); repair stage at 560f3b2 met setup on the extracted parasitics (+0.03 ps); routing of its changes unfinished: stalled near 100 violations with the kept wires, and at 7 then rising again with every net routed again (5bc7c43), in one box of the dependency engine; sign-off ir check on the routed database: 2.48% VDD, 2.35% VSS at SS", -97.2, -8.81, -6.2 (FF), 0, 0 (router), "130,013 (after the repair stage)", "19,263.8 (after the repair stage)"
-   s12, :doc:`s12_dependency_density`, "placement (evict hold mend, dependency engine held to 65%, 5e36835)", -31.1, -2.03, , "0.195 (placer)", , "121,621", "18,049"
+   s12, :doc:`s12_dependency_density`, "repair stage and the routing of its changes, no router violation (evict hold mend, dependency engine held to 65%, 5e36835); repair stage left -30.9 ps at SS on 17 endpoints; ECO stage not run", -108.1 (extracted after routing), -10.07, -38.1 (FF), 0, 0 (router), "133,673 (after the repair stage)", "19,558.3 (after the repair stage)"

@@ -260,6 +260,44 @@ of them lie in x 200 to 240 um, y 120 to 160 um, the east end of the
 bank rows, and 13 in s11's stuck box. The setup repair stopped at -30.9 ps on the
 handle map's slot flags (``u_sched.residency.slot_used_q[14]``), the worst
 endpoints of every placement since run p4; s11's repair met setup on the
-same RTL, so the spread of the dependency engine costs about 31 ps here.
+same RTL and flow, and the blockage is the one change against it, so the
+spread of the dependency engine is read to cost about 31 ps here.
 The ECO stage, which swaps thresholds and sizes up cells on the failing
 setup paths on the repaired database's own parasitics, comes next.
+
+Routing of the repair's changes
+-------------------------------
+
+The reroute stage (every net but the 27 held trunk nets routed again from
+the repair's guides, as since commit 5bc7c43) took 4,003 s on 14 threads,
+peak 26.1 GB, and ended with no violation after 14 iterations::
+
+   Reroute: 27 trunk nets held, 546 instances beside their cell-layer shapes locked
+   Reroute: wires of 125871 nets dropped, 27 trunk nets kept
+   [INFO DRT-0199]   Number of violations = 0.
+   Stage repair written to build/doradito_cps/repair.odb after 3940 s
+
+.. csv-table:: Router violations after each iteration
+   :header: Iterations, "s11, third start", s12
+
+   0 to 4, "72,003, 10,208, 6,545, 2,052, 767", "73,195, 8,344, 5,329, 1,169, 475"
+   5 to 9, "351, 255, 158, 112, 79", "243, 149, 114, 112, 75"
+   10 to 13, "47, 29, 26, 15", "11, 4, 4, 0"
+   14 to 26, "13, 7, 7, 392, 243, ... 449 (stopped in iteration 27)",
+
+Iteration 4's 475 violations lay mostly at x 220 to 240 um, y 120 to
+160 um (159), where the repair put 620 new cells, and at x 80 to 100 um,
+y 240 to 280 um (159), east of the blockage's box; none is left. The
+``worst slack max 134.31`` line of the stage's summary is read on
+placement estimates without the extracted parasitics, so it is no
+timing figure; the ECO stage extracts the repaired database again.
+
+Not yet done
+------------
+
+The ECO stage on ``repair.odb``, the final database, the views and the
+whole sign-off run. The repair stage left setup at -30.9 ps at SS on 17
+endpoints in its own view, which the ECO stage's threshold swaps and
+size-up must take up; if they do not, the final database misses setup.
+The session ended before the ECO stage was started, and the build folder
+holds every stage's database up to ``repair.odb``.

@@ -21,7 +21,11 @@ has M7 straps every 10.8 um, twice as many as s10's. Its layout, run s12
 (runs/s12_dependency_density.rst), started from synthesis at commit 5e36835
 with placement held to 65% over the part of the dependency engine where the
 routing of run s11's repair stage stalled (runs/s11_evict_hold_layout.rst),
-and has been placed; its clock tree is being built.
+and has been routed in detail with no router violation (route stage
+3,201 s). Its repair stage left setup at -30.9 ps at SS on 17 endpoints of
+the handle map in its own view (s11's met it), and the detailed routing of
+its changes ended with no violation after 14 iterations. The ECO stage, the
+final database and the whole sign-off run are still to come.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -87,8 +91,9 @@ figure:
 
 - a finished layout of the current RTL, and with it every layout and
   sign-off figure of the evict hold mend: run s11 stopped in the
-  detailed routing of its repair stage's changes, and run s12 has been
-  placed; the mend's new path from `issue_capture_done` to the map's request
+  detailed routing of its repair stage's changes; run s12 is routed again
+  after its repair stage with no violation, but that stage left setup at
+  -30.9 ps at SS on 17 endpoints, and its ECO stage has not run; the mend's new path from `issue_capture_done` to the map's request
   logic was met only in s11's repair stage's own view (every endpoint at
   +0.03 ps or better at SS);
 - the skew at the port registers, 53.3 ps against 50 ps at SS on one
