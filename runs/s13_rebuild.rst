@@ -68,3 +68,27 @@ The latest ``clk`` register on the global routes (466.5 ps at SS) is
 26 ps later than s12's and 21 ps later than the tree stage's estimate of
 445.4 ps; bank 0's SRAM clock arrives at 346.0 ps at SS, over 100 ps after
 the other banks' (216 to 229 ps), so its lead at FF is the least (36.0 ps).
+
+Detailed routing
+----------------
+
+Detailed routing took 3,739 s on 14 threads, peak 25.6 GB, and ended with
+no violation after 17 iterations, as s12's did::
+
+   [INFO DRT-0267] cpu time = 09:09:29, elapsed time = 00:56:31, memory = 20112.02 (MB), peak = 25568.06 (MB)
+   route: 1142185 cells, 48102.3 um2 of cells
+   Stage route written to build/doradito_cps/route.odb after 3678 s
+
+.. csv-table:: Router violations after each iteration
+   :header: Iterations, s12, s13
+
+   0 to 4, "62,359, 15,880, 15,519, 2,195, 615", "63,304, 15,983, 16,030, 2,424, 1,024"
+   5 to 9, "328, 237, 151, 87, 33", "632, 347, 259, 212, 70"
+   10 to 16, "5, 5, 1, 1, 1, 1, 0", "17, 6, 6, 2, 2, 2, 0"
+
+The 17 violations after iteration 10 (``route_drc.rpt-10.rpt``) lie in two
+places: around x 92 um, y 249 to 269 um, east of the blockage's box, where
+s12's lay too (M3 spacing to the ``VSS`` and ``VDD`` via stacks under the M5
+straps at x 91.9 and 92.1 um, and a short on M5), and around x 130 to
+136 um, y 248 to 257 um (M1 and M3 spacing, an M4 short, end-of-line
+rules). The router cleared them by iteration 16.
