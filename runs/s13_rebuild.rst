@@ -92,3 +92,10 @@ s12's lay too (M3 spacing to the ``VSS`` and ``VDD`` via stacks under the M5
 straps at x 91.9 and 92.1 um, and a short on M5), and around x 130 to
 136 um, y 248 to 257 um (M1 and M3 spacing, an M4 short, end-of-line
 rules). The router cleared them by iteration 16.
+
+The routed layout without the supply grid (``make images`` with
+``IMAGE_STAGE=route``, scaled to 350 pixels wide):
+
+.. image:: runs_s13_route.png
+   :width: 240
+   :alt: Routed layout of run s13
