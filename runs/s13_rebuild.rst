@@ -99,3 +99,47 @@ The routed layout without the supply grid (``make images`` with
 .. image:: runs_s13_route.png
    :width: 240
    :alt: Routed layout of run s13
+
+Repair stage
+------------
+
+The repair stage (extraction 129 s, repair 4,042 s) met more of setup than
+s12's and buffered more hold misses::
+
+   repair_before: 1142185 cells, 48102.3 um2 of cells
+   worst slack max -135.32
+   tns max -13960.56
+   worst hold slack at the fast corner -53.09408489649989
+   Repair: 5 SRAM clock delay buffers taken out
+       final |       0 |     324 |      147 |      1 |    32 |    +0.0% |  -19.212 |   -76724.6 |      -64.6 |      5 | u_sched.residency.slot_used_q\[0\]$_SDFFE_PP0P_/D
+   [INFO RSZ-0046] Found 3388 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 950 hold buffers.
+   Repair: 9615 nets to route again
+   Edits: 2 tracks over capacity after the incremental global route (limit 10)
+   repair_global: 135378 cells, 19687.4 um2 of cells
+   worst slack max -19.21
+   tns max -64.63
+
+.. csv-table::
+   :header: Figure, s12's repair stage, s13's repair stage
+   :widths: 40, 30, 30
+
+   "Setup at SS before and after", "-108.1 ps, -30.9 ps (17 endpoints, TNS -0.21 ns)", "-135.3 ps, -19.2 ps (5 endpoints, TNS -0.06 ns)"
+   "Hold at FF before the stage", "-38.1 ps (3,059 endpoints)", "-53.1 ps (3,388 endpoints)"
+   "New cells (instance names against the routed database)", "3,627 (3,518 hold buffers)", "4,885 (4,719 hold buffers, 147 rebuffers, 17 wire and 1 slew buffers, 1 clone)"
+   SRAM clock delay buffers taken out, "3", "5 (3 of bank 0's, 2 of bank 2's)"
+   Nets to route again, "7,309", "9,615"
+   "New cells in x 40 to 100 um, y 220 to 300 um", 110, 122
+
+The new cells were counted by comparing instance names of ``route.odb``
+and ``repair_global.odb`` in a session outside the flow. The resizer's
+own line counts 950 hold buffers where 4,719 new cells carry its ``hold``
+prefix, as in s12 (761 against 3,518); the count by name is the one
+used here. The worst setup endpoints are again the handle map's slot
+flags (``u_sched.residency.slot_used_q[0]``, -19.2 ps). The repair took
+bank 0's and bank 2's SRAMs, whose clocks the global routes delayed most
+(346.0 and 314.9 ps at SS against 216 to 229 ps for the other banks),
+down to fewer delay buffers, since their lead at FF had fallen to 33.1 and
+45.5 ps. repair_design stopped at RSZ-0074 on 36 nets over the slew limit
+in the extracted parasitics, and the ECO stage repairs them again on its
+own extraction.
