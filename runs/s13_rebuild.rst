@@ -140,6 +140,6 @@ flags (``u_sched.residency.slot_used_q[0]``, -19.2 ps). The repair took
 bank 0's and bank 2's SRAMs, whose clocks the global routes delayed most
 (346.0 and 314.9 ps at SS against 216 to 229 ps for the other banks),
 down to fewer delay buffers, since their lead at FF had fallen to 33.1 and
-45.5 ps. repair_design stopped at RSZ-0074 on 36 nets over the slew limit
-in the extracted parasitics, and the ECO stage repairs them again on its
-own extraction.
+45.5 ps. The extracted parasitics had 36 nets over the slew limit;
+repair_design stopped at RSZ-0074, and the stage then read none over on
+the global routes. The ECO stage repairs slew again on its own extraction.
