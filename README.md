@@ -20,12 +20,14 @@ waits, and a result's drain passes it (commit 9a5e08d). The current grid
 has M7 straps every 10.8 um, twice as many as s10's. Its layout, run s12
 (runs/s12_dependency_density.rst), started from synthesis at commit 5e36835
 with placement held to 65% over the part of the dependency engine where the
-routing of run s11's repair stage stalled (runs/s11_evict_hold_layout.rst),
-and has been routed in detail with no router violation (route stage
-3,201 s). Its repair stage left setup at -30.9 ps at SS on 17 endpoints of
-the handle map in its own view (s11's met it), and the detailed routing of
-its changes ended with no violation after 14 iterations. The ECO stage, the
-final database and the whole sign-off run are still to come.
+routing of run s11's repair stage stalled (runs/s11_evict_hold_layout.rst).
+It reached the routing of its repair stage's changes, and its build folder
+was then lost. Run s13 (runs/s13_rebuild.rst) builds the same inputs again
+from synthesis. It matched s12 up to the clock tree and differs from the
+global routes on. It has been routed in detail with no router violation,
+and its repair stage left setup at -19.2 ps at SS on 5 endpoints of the
+handle map in its own view. The routing of the repair's changes, the ECO
+stage, the final database and the whole sign-off run are still to come.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -91,11 +93,13 @@ figure:
 
 - a finished layout of the current RTL, and with it every layout and
   sign-off figure of the evict hold mend: run s11 stopped in the
-  detailed routing of its repair stage's changes; run s12 is routed again
-  after its repair stage with no violation, but that stage left setup at
-  -30.9 ps at SS on 17 endpoints, and its ECO stage has not run; the mend's new path from `issue_capture_done` to the map's request
-  logic was met only in s11's repair stage's own view (every endpoint at
-  +0.03 ps or better at SS);
+  detailed routing of its repair stage's changes; run s12 was routed again
+  after its repair stage with no violation and then lost with its build
+  folder; run s13, the same inputs built again, left setup at -19.2 ps at SS
+  on 5 endpoints after its repair stage, and its ECO stage has not run; the
+  mend's new path from `issue_capture_done` to the map's request logic was
+  met only in s11's repair stage's own view (every endpoint at +0.03 ps or
+  better at SS);
 - the skew at the port registers, 53.3 ps against 50 ps at SS on one
   register of lane 0, the last of scan chain 13 (s10); the ECO stage counts
   the scan chains' first and last registers as port registers since commit
