@@ -299,5 +299,6 @@ The ECO stage on ``repair.odb``, the final database, the views and the
 whole sign-off run. The repair stage left setup at -30.9 ps at SS on 17
 endpoints in its own view, which the ECO stage's threshold swaps and
 size-up must take up; if they do not, the final database misses setup.
-The session ended before the ECO stage was started, and the build folder
-holds every stage's database up to ``repair.odb``.
+The session ended before the ECO stage was started, and the build folder,
+with every stage's database up to ``repair.odb``, was then lost with its
+machine. Run s13 (:doc:`s13_rebuild`) builds the same inputs again.
