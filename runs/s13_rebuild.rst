@@ -143,3 +143,12 @@ down to fewer delay buffers, since their lead at FF had fallen to 33.1 and
 45.5 ps. The extracted parasitics had 36 nets over the slew limit;
 repair_design stopped at RSZ-0074, and the stage then read none over on
 the global routes. The ECO stage repairs slew again on its own extraction.
+
+Routing of the repair's changes
+-------------------------------
+
+The routing of the repair's changes (every net but the held trunk, from
+the repair's guides) was running when this record was written: 76,672
+and then 8,551 violations after its first two iterations (s12: 73,195 and
+8,344), 43 minutes in. The ECO stage, the final database, the views and
+the whole sign-off run have not started.
