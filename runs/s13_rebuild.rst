@@ -148,7 +148,27 @@ Routing of the repair's changes
 -------------------------------
 
 The routing of the repair's changes (every net but the held trunk, from
-the repair's guides) was running when this record was written: 76,672
-and then 8,551 violations after its first two iterations (s12: 73,195 and
-8,344), 43 minutes in. The ECO stage, the final database, the views and
-the whole sign-off run have not started.
+the repair's guides) took 4,188 s on 14 threads, peak 26.0 GB, and ended
+with no violation after 22 iterations (s12: 14)::
+
+   [INFO DRT-0267] cpu time = 10:10:25, elapsed time = 01:03:42, memory = 21439.87 (MB), peak = 26007.38 (MB)
+   repair: 1134826 cells, 48102.3 um2 of cells
+   Stage repair written to build/doradito_cps/repair.odb after 4125 s
+
+.. csv-table:: Router violations after each iteration
+   :header: Iterations, s12, s13
+
+   0 to 4, "73,195, 8,344, 5,329, 1,169, 475", "76,672, 8,551, 5,784, 1,545, 528"
+   5 to 9, "243, 149, 114, 112, 75", "268, 117, 62, 65, 65"
+   10 to 14, "11, 4, 4, 0", "52, 27, 27, 2, 2"
+   15 to 21, , "2, 1, 38, 5, 4, 4, 0"
+
+The summary's ``worst slack max 139.62`` is read on placement estimates and
+is no timing figure.
+
+Not yet done
+------------
+
+The ECO stage on ``repair.odb`` started at the end of this record, after
+its extraction (142 s). The final database, the views and the whole
+sign-off run have not started.

@@ -26,8 +26,9 @@ was then lost. Run s13 (runs/s13_rebuild.rst) builds the same inputs again
 from synthesis. It matched s12 up to the clock tree and differs from the
 global routes on. It has been routed in detail with no router violation,
 and its repair stage left setup at -19.2 ps at SS on 5 endpoints of the
-handle map in its own view. The routing of the repair's changes, the ECO
-stage, the final database and the whole sign-off run are still to come.
+handle map in its own view, and the routing of the repair's changes ended
+with no violation after 22 iterations. The ECO stage, the final database
+and the whole sign-off run are still to come.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
