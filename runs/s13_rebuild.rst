@@ -166,9 +166,47 @@ with no violation after 22 iterations (s12: 14)::
 The summary's ``worst slack max 139.62`` is read on placement estimates and
 is no timing figure.
 
+ECO stage
+---------
+
+The ECO stage (extraction 142 s) timed the repaired database on its own
+parasitics. No port register could move to a leaf net nearer the mean, so
+175 early port registers went behind 19 delay buffers (worst offset
+-64.1 ps at SS before), and 10 registers that launched into SRAMs with
+less than 55 ps of lead at FF went behind 5 delay buffers. The threshold
+swaps and the size-up then met setup in the stage's own view::
+
+   Port registers: 0 of 1480 moved and 175 delayed, worst offset -64.1 ps before
+   SRAM launchers: 10 registers delayed by 5 buffers, 0 port registers under the target left
+   ECO: 19 nets over their slew limit on the extracted parasitics, 9 after repair_design
+   Vt swaps: 104 endpoints under 5 ps, worst -39.2 ps, 279 cells from R to L, SLVT share 7.5%
+   Vt swaps: 2 endpoints under 5 ps, worst -8.3 ps, 6 cells from L to SL, SLVT share 7.5%
+       final |       0 |       9 |        0 |      0 |     0 |    +0.0% |    5.148 |   -76183.8 |        0.0 |      0 | u_sched.residency.state_q\[50\]$_SDFFE_PP0P_/D
+   ECO: 340 cells swapped to a lower threshold, then sized, worst setup slack -39.2 ps before and met ps after
+   ECO: worst hold slack 0.3 ps before
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   ECO: 107 nets to route again
+
+.. csv-table:: ECO stage on the repaired database, its own extracted view
+   :header: Step, Change, Setup WNS at SS, Failing endpoints
+   :widths: 30, 30, 20, 20
+
+   "Before (after the port and SRAM delays)", "175 port and 10 SRAM launching registers delayed", -39.2 ps, "104 under +5 ps"
+   Threshold swaps, "314 R to L, 26 L to SL (SLVT 7.5%)", -8.3 ps, "2 under +5 ps"
+   Size-up, 9 cells, "+5.1 ps (met)", 0
+   Hold buffers, "9, worst hold slack +0.3 ps before and +10.1 ps after (resizer's table, margin 10 ps)", , 
+
+The repair stage had left -19.2 ps, so the delays of the port and SRAM
+launching registers cost up to about 20 ps on the paths those registers
+launch; the stage did not print the slack between the two steps. Nine
+nets stayed over their slew limit after repair_design (19 before); the
+final database's electrical reports, which were not reached, would
+measure them.
+
 Not yet done
 ------------
 
-The ECO stage on ``repair.odb`` started at the end of this record, after
-its extraction (142 s). The final database, the views and the whole
-sign-off run have not started.
+The ECO stage's detailed routing of its 107 changed nets, which routes
+every net again from its guides (about an hour in s10 and s12's stages),
+was running at the end of this record. The final database, the views and
+the whole sign-off run have not started.
