@@ -196,9 +196,9 @@ swaps and the size-up then met setup in the stage's own view::
    Size-up, 9 cells, "+5.1 ps (met)", 0
    Hold buffers, "9, worst hold slack +0.3 ps before and +10.1 ps after (resizer's table, margin 10 ps)", , 
 
-The repair stage had left -19.2 ps, so the delays of the port and SRAM
-launching registers cost up to about 20 ps on the paths those registers
-launch; the stage did not print the slack between the two steps. Nine
+The repair stage's own view had left -19.2 ps. The ECO stage reads its own
+extraction and prints no slack between the register delays and the swaps,
+so what the delays cost was not read. Nine
 nets stayed over their slew limit after repair_design (19 before); the
 final database's electrical reports, which were not reached, would
 measure them.
@@ -207,6 +207,6 @@ Not yet done
 ------------
 
 The ECO stage's detailed routing of its 107 changed nets, which routes
-every net again from its guides (about an hour in s10 and s12's stages),
+every net again from its guides (46 minutes of routing in s10),
 was running at the end of this record. The final database, the views and
 the whole sign-off run have not started.
