@@ -203,10 +203,23 @@ nets stayed over their slew limit after repair_design (19 before); the
 final database's electrical reports, which were not reached, would
 measure them.
 
+The ECO stage's routing of its 107 changed nets, with the trunk held,
+ended with no violation after 9 iterations (21 minutes of routing, peak
+33.9 GB; stage 3,790 s)::
+
+   [INFO DRT-0267] cpu time = 03:23:35, elapsed time = 00:21:46, memory = 31250.47 (MB), peak = 33922.45 (MB)
+   eco: 1134755 cells, 48102.3 um2 of cells
+   Stage eco written to build/doradito_cps/eco.odb after 3726 s
+
+.. csv-table:: Router violations after each iteration of the ECO's routing
+   :header: Iterations, Violations
+
+   0 to 4, "5,906, 682, 456, 166, 77"
+   5 to 8, "57, 29, 2, 0"
+
 Not yet done
 ------------
 
-The ECO stage's detailed routing of its 107 changed nets, which routes
-every net again from its guides (46 minutes of routing in s10),
-was running at the end of this record. The final database, the views and
-the whole sign-off run have not started.
+``make final`` wrote the final database at the end of this record and was
+extracting it. Its timing reports, the GDS, the views and the whole
+sign-off run had not been read or run.
