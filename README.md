@@ -28,9 +28,9 @@ global routes on. It has been routed in detail with no router violation,
 and its repair stage left setup at -19.2 ps at SS on 5 endpoints of the
 handle map in its own view, and the routing of the repair's changes ended
 with no violation after 22 iterations. Its ECO stage met setup in its own
-view (+5.1 ps at SS) with 340 threshold swaps and 9 cells sized up; the
-routing of the ECO's changes, the final database and the whole sign-off
-run are still to come.
+view (+5.1 ps at SS) with 340 threshold swaps and 9 cells sized up, and
+the routing of its changes ended with no violation. The final database's
+timing and the whole sign-off run are still to come.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -100,7 +100,7 @@ figure:
   after its repair stage with no violation and then lost with its build
   folder; run s13, the same inputs built again, left setup at -19.2 ps at SS
   on 5 endpoints after its repair stage, which its ECO stage met in its own
-  view before its routing, which had not finished; the
+  view (+5.1 ps) before routing its changes with no violation; the
   mend's new path from `issue_capture_done` to the map's request logic was
   met only in s11's repair stage's own view (every endpoint at +0.03 ps or
   better at SS);
