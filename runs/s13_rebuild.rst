@@ -217,9 +217,39 @@ ended with no violation after 9 iterations (21 minutes of routing, peak
    0 to 4, "5,906, 682, 456, 166, 77"
    5 to 8, "57, 29, 2, 0"
 
+Final database
+--------------
+
+``make final`` (functional session 477 s) extracted the ECO stage's
+database and timed it in the functional mode. Setup and hold are met at
+both corners in the flow's view::
+
+   func slow: setup WNS 3.5 ps, TNS 0.0 ps, hold WNS 11.8 ps
+   func fast: setup WNS 169.2 ps, TNS 0.0 ps, hold WNS 8.8 ps
+   clk      slow      21293     305.0     378.4     453.9     148.9
+   axi_clk  slow        190     363.7     371.3     377.8      14.2
+   Design area 43376 um^2 58% utilization.
+
+.. csv-table:: Final databases in the flow's own reports
+   :header: Figure, s10, s13
+   :widths: 40, 30, 30
+
+   Setup WNS at SS (func), +1.3 ps (sign-off), +3.5 ps
+   Hold WNS at SS and FF (func), "+15.5 ps, +9.5 ps (sign-off)", "+11.8 ps, +8.8 ps"
+   "Pins over the slew limit at SS (func)", 83 (sign-off), "3 (worst 365.5 ps against 320 ps, bank 2's ``captured_word[254]`` D pin)"
+   "``clk`` at SS: earliest, mean, latest register", "297.4, 362.8, 400.1 ps", "305.0, 378.4, 453.9 ps"
+   "``axi_clk`` latest register at SS", 343.2 ps, 377.8 ps
+   "SRAM clock lead at FF, least", "48.2 ps (bank 6)", "55.0 ps (bank 4)"
+
+The latest ``clk`` register (453.9 ps) misses the specification's 350 ps
+by more than s10's did. The shift session, the GDS, the views, the skew at
+the port registers and every other sign-off figure were not read in this
+record.
+
 Not yet done
 ------------
 
-``make final`` wrote the final database at the end of this record and was
-extracting it. Its timing reports, the GDS, the views and the whole
-sign-off run had not been read or run.
+The shift session of ``make final``, the GDS, the views and the whole
+sign-off run. Sign-off's power and ir checks were started alone on the
+final database (``signoff run --only power,ir -j 4``) at the end of this
+record, and had not ended.
