@@ -230,12 +230,12 @@ both corners in the flow's view::
    axi_clk  slow        190     363.7     371.3     377.8      14.2
    Design area 43376 um^2 58% utilization.
 
-.. csv-table:: Final databases in the flow's own reports
+.. csv-table:: Final databases (s13 from the flow's own reports)
    :header: Figure, s10, s13
    :widths: 40, 30, 30
 
    Setup WNS at SS (func), +1.3 ps (sign-off), +3.5 ps
-   Hold WNS at SS and FF (func), "+15.5 ps, +9.5 ps (sign-off)", "+11.8 ps, +8.8 ps"
+   Hold WNS at SS and FF (func), "+15.5 ps (flow), +9.5 ps (sign-off, every mode)", "+11.8 ps, +8.8 ps"
    "Pins over the slew limit at SS (func)", 83 (sign-off), "3 (worst 365.5 ps against 320 ps, bank 2's ``captured_word[254]`` D pin)"
    "``clk`` at SS: earliest, mean, latest register", "297.4, 362.8, 400.1 ps", "305.0, 378.4, 453.9 ps"
    "``axi_clk`` latest register at SS", 343.2 ps, 377.8 ps
