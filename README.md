@@ -29,8 +29,11 @@ and its repair stage left setup at -19.2 ps at SS on 5 endpoints of the
 handle map in its own view, and the routing of the repair's changes ended
 with no violation after 22 iterations. Its ECO stage met setup in its own
 view (+5.1 ps at SS) with 340 threshold swaps and 9 cells sized up, and
-the routing of its changes ended with no violation. The final database's
-timing and the whole sign-off run are still to come.
+the routing of its changes ended with no violation. Its final database
+meets setup (+3.5 ps at SS) and hold (+8.8 ps at FF) in the functional
+mode in the flow's own reports, with 3 pins over the slew limit at SS and
+the latest `clk` register at 453.9 ps. Its views and the whole sign-off
+run are still to come.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
