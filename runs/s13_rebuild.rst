@@ -241,15 +241,19 @@ both corners in the flow's view::
    "``axi_clk`` latest register at SS", 343.2 ps, 377.8 ps
    "SRAM clock lead at FF, least", "48.2 ps (bank 6)", "55.0 ps (bank 4)"
 
+The shift session (220 s) read::
+
+   shift slow: setup WNS 249.9 ps, TNS 0.0 ps, hold WNS 31.6 ps
+   shift fast: setup WNS 347.4 ps, TNS 0.0 ps, hold WNS 9.2 ps
+
 The latest ``clk`` register (453.9 ps) misses the specification's 350 ps
-by more than s10's did. The shift session, the GDS, the views, the skew at
-the port registers and every other sign-off figure were not read in this
-record.
+by more than s10's did. The views, the skew at the port registers and
+every other sign-off figure were not read in this record.
 
 Not yet done
 ------------
 
-The shift session of ``make final``, the GDS, the views and the whole
+The views (being written at the end of this record) and the whole
 sign-off run. Sign-off's power and ir checks were started alone on the
 final database (``signoff run --only power,ir -j 4``) at the end of this
 record, and had not ended.
