@@ -241,7 +241,7 @@ both corners in the flow's view::
    "``axi_clk`` latest register at SS", 343.2 ps, 377.8 ps
    "SRAM clock lead at FF, least", "48.2 ps (bank 6)", "55.0 ps (bank 4)"
 
-The shift session (220 s) read::
+The shift session (296 s) read::
 
    shift slow: setup WNS 249.9 ps, TNS 0.0 ps, hold WNS 31.6 ps
    shift fast: setup WNS 347.4 ps, TNS 0.0 ps, hold WNS 9.2 ps
