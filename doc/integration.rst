@@ -202,17 +202,17 @@ Power and IR drop
 The power and the static drop are estimates, since the SRAMs have no power
 model of their own and draw the specification's 6 mW per slot bank and 3 mW per
 smaller macro. The drop budget is 3% of the 0.63 V supply of the SS corner
-(18.9 mV), and sign-off judges power and drop at that corner. No final
-database has been measured at that corner: the figures at SS below are of
-run s11's routed database, before its repair and ECO stages, and the
-delivered database of run s10 was judged at the typical corner only.
+(18.9 mV), and sign-off judges power and drop at that corner. The figures
+at SS below are of run s13's final database, which has had no whole
+sign-off run. The delivered database of run s10 was judged at the typical
+corner only.
 
 .. csv-table::
    :header: Figure, Value, Database
    :widths: 40, 30, 30
 
-   "Static drop VDD / VSS at SS, M7 straps every 10.8 um", "15.6 mV / 14.8 mV, 2.48% / 2.35% of 0.63 V, worst at the payload SRAM (estimate)", "s11 routed database, sign-off ir check alone"
-   "Power on the workload at SS", "128.3 mW, 82.7 mW of it in the SRAMs (estimate)", "s11 routed database, sign-off power check alone"
+   "Static drop VDD / VSS at SS, M7 straps every 10.8 um", "15.7 mV / 14.9 mV, 2.50% / 2.37% of 0.63 V, worst at the payload SRAM (estimate)", "s13 final database, sign-off ir check alone"
+   "Power on the workload at SS", "129.7 mW (estimate)", "s13 final database, sign-off power check alone"
    "Power on the workload at the typical corner", "136.2 mW (estimate)", "s10 final database, whole sign-off run (1cd2d44)"
 
 Every flop is LVT, and SLVT serves the clock buffers and the data paths that

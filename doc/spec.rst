@@ -532,11 +532,10 @@ is one level, so the whole 3% applies between its M9 pins and every cell rail
 and macro pin. For the analysis each slot bank draws 6 mW and each smaller
 macro 3 mW. The macros then draw 54 mW, about 86 mA at 0.63 V, of which 76 mA
 falls in the bank rows of the southern 60%. Cell power comes from the activity
-of the sustained workload run. No final database of this grid has been
-measured; sign-off's ir check on run s11's routed database, before its repair
-and ECO stages, read 15.6 mV on VDD (2.48% of 0.63 V) and 14.8 mV on VSS
-(2.35%) at the SS corner, worst at the payload SRAM, an estimate since the
-macros draw the power given here.
+of the sustained workload run. Sign-off's ir check on run s13's final
+database read 15.7 mV on VDD (2.50% of 0.63 V) and 14.9 mV on VSS (2.37%)
+at the SS corner, worst at the payload SRAM, an estimate since the macros
+draw the power given here.
 
 Sizes and margins
 -----------------

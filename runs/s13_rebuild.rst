@@ -250,10 +250,25 @@ The latest ``clk`` register (453.9 ps) misses the specification's 350 ps
 by more than s10's did. The views, the skew at the port registers and
 every other sign-off figure were not read in this record.
 
+Static drop at SS
+-----------------
+
+Sign-off's power and ir checks ran alone on the final database
+(``signoff run signoff/doradito_cps.toml --only power,ir -j 4``, with an
+output folder of their own), at the SS corner that the configuration
+names::
+
+   PASS  power        4 of 4 items passed, 696 s
+   PASS  ir           2 of 2 items passed, 1363 s
+   drop/VSS  2.3656 % (at most 3), 14.9 mV at u_sched.dependency.payload_memory.u_macro (99.512, 319.296)
+   drop/VDD  2.4975 % (at most 3), 15.7 mV at u_sched.dependency.payload_memory.u_macro (99.512, 319.68)
+   total     129.7 mW on the run test=workload, mode func, corner SS
+
+The figures are estimates, since the SRAMs draw the specification's
+per-macro power. s11's routed database had read 15.6 and 14.8 mV.
+
 Not yet done
 ------------
 
 The views (being written at the end of this record) and the whole
-sign-off run. Sign-off's power and ir checks were started alone on the
-final database (``signoff run --only power,ir -j 4``) at the end of this
-record, and had not ended.
+sign-off run.

@@ -78,7 +78,7 @@ on the kit's typical-only SRAM views are estimates.
 | Outline | 1.4 times as tall as wide, 53% utilization | 239.760 x 334.800 um (1.396), die 80,271.6 um2 against the locked 80,300 um2 (check_outline and sign-off figures) | s10, 8ee88e3 |
 | Pin edges | HBM west, bootstrap east, command and AXI north, clock, reset and scan south | held by check_floorplan, and every pin of the s1 abstract on its edge (view read-back) | CI, 6d44e1a; s1, d86cb04 |
 | Layers | signals M1 to M7, power M8 and M9 | routed with 0 router violations, no pin above M7, supply straps on M8 and M9 (check_outline); sign-off routing check 6 of 6 | s10, 8ee88e3 |
-| Static IR drop | at most 3% per rail, 18.9 mV at 0.63 V | at the SS corner on s11's routed database, before its repair and ECO stages: 15.6 mV on VDD (2.48% of 0.63 V) and 14.8 mV on VSS (2.35%), worst at the payload SRAM, with M7 straps every 10.8 um (sign-off power and ir checks alone; estimate, since the SRAM power is the specification's per-macro figure); s10 read 18.4 mV on VDD at the typical corner | s11, routed database (route stage at f86fdaf) |
+| Static IR drop | at most 3% per rail, 18.9 mV at 0.63 V | at the SS corner on s13's final database: 15.7 mV on VDD (2.50% of 0.63 V) and 14.9 mV on VSS (2.37%), worst at the payload SRAM, with M7 straps every 10.8 um (sign-off power and ir checks alone, 1,363 s; estimate, since the SRAM power is the specification's per-macro figure); s10 read 18.4 mV on VDD at the typical corner | s13, final database (flow of 875aac1) |
 | Power | reported | 136.2 mW at TT on the workload, 82.7 mW of it in the SRAMs, every pin annotated (sign-off power check in the whole run; estimate) | s10, 1cd2d44 |
 | Size | derived by unit (doc/spec.rst, Core area), ten SRAMs; the sign-off size check allows 150,000 synthesized cells | 118,346 cells at synthesis (sign-off size check), 130,870 in the final netlist | s10, 8ee88e3 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built on the release run's final database and read back in full: every pin of the abstract on its edge and layer and in the stream, all four timing models read, flat timing of the views equal to the flow's (setup +1.3 ps, hold +15.5 ps at SS), sampled port arcs within 0.5 ps of flat timing | s10, 8ee88e3 |
@@ -126,10 +126,6 @@ figure:
   writer let past its destination's readers would reach 63 entries for ADD
   and SUB, and renaming every write the whole depth, both changes to the
   architecture that have not been made;
-- the static drop at 0.63 V on a final database: the one figure at the SS
-  corner is of s11's routed database (table above). s10's final database
-  was judged only at the typical corner, and its database was lost with its
-  build folder, so its drop at SS was not measured;
 - mutation survivors 21 and 97, both shown unobservable (runs/m1_mutants.rst);
 - the protocol models' counterexample runs (`stale_tag`, `early_victim`,
   `starved_entry`) are weaker than the models: removing the RTL's guard for
