@@ -267,8 +267,22 @@ names::
 The figures are estimates, since the SRAMs draw the specification's
 per-macro power. s11's routed database had read 15.6 and 14.8 mV.
 
+Hand-off views
+--------------
+
+``make views`` then wrote the views (functional session 239 s) and read
+every one back, with flat timing of the views equal to the flow's::
+
+   views: build/doradito_cps/views/doradito_cps_func.sdc at the slow corner: setup WNS 3.5 ps, TNS 0.0 ps, hold WNS 11.8 ps
+   views: build/doradito_cps/views/doradito_cps_func.sdc at the fast corner: setup WNS 169.2 ps, TNS 0.0 ps, hold WNS 8.8 ps
+   views: PASS: every view read back
+
+The whole ``make`` run took from 15:25 to 22:59 on the session's clock,
+about 7.6 h from an empty build folder.
+
 Not yet done
 ------------
 
-The views (being written at the end of this record) and the whole
-sign-off run.
+The whole sign-off run (``make signoff``, about 2.9 h on s10), which did
+not fit in the time left. Every other sign-off figure of s13 (the port
+register skew, the slew at sign-off, drc, lvs and the rest) is unread.

@@ -32,8 +32,8 @@ view (+5.1 ps at SS) with 340 threshold swaps and 9 cells sized up, and
 the routing of its changes ended with no violation. Its final database
 meets setup (+3.5 ps at SS) and hold (+8.8 ps at FF) in the functional
 mode in the flow's own reports, with 3 pins over the slew limit at SS and
-the latest `clk` register at 453.9 ps. Its views and the whole sign-off
-run are still to come.
+the latest `clk` register at 453.9 ps. Its views are written and read
+back. Its whole sign-off run is still to come.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
