@@ -53,6 +53,7 @@ step four_state bash tests/four_state/run.sh
 step unit_datapath make unit-datapath
 step tag_check_bad_input make test-tag-check
 step model_cases_bad_input make test-model-cases
+step pool_scan_bad_input make test-pool-scan-check
 step formal_return_slot make formal-return-slot
 step backlog_peak make backlog-peak
 step flow_place make place

@@ -1122,6 +1122,41 @@ module cps_tb;
     run_command(OPCODE_ADD, 8, 120, 0, 8, 1, 2);
   endtask
 
+  // Fill the pool around the given ranges, with one destination handle at the given index
+  task automatic program_pool_hit(int dst, int a, int b, int n, int hit_index, int hit_handle);
+    int count;
+    count = 0;
+    for (int handle = 127; handle >= 0 && count < 64; handle--) begin
+      if ((handle >= dst && handle < dst + n) || (handle >= a && handle < a + n) || (handle >= b && handle < b + n))
+        continue;
+      if (count == hit_index) begin
+        pool[count] = hit_handle;
+        u_axi.poke(REG_POOL + 12'(4 * count), 32'(hit_handle));
+        count++;
+      end
+      pool[count] = handle;
+      u_axi.poke(REG_POOL + 12'(4 * count), 32'(handle));
+      count++;
+    end
+    pool_size = count;
+    u_axi.poke(REG_POOL_COUNT, 32'(count));
+    expect_register(REG_POOL_COUNT, 32'(count), "POOL_COUNT");
+    expect_register(REG_POOL + 12'(4 * hit_index), 32'(hit_handle), "POOL entry in the destination range");
+  endtask
+
+  // Destination handles in the upper half of a budget's pool entries
+  // ADD of 20 blocks has a budget of 19 and CMP of 32 a budget of 32, so the hits at POOL[17] and POOL[31] refuse
+  // the command, and the hit at POOL[19] lies past the budget and lets it run.
+  task automatic pool_scan_commands();
+    $display("pool entries from index 16 on in the destination range");
+    program_pool_hit(0, 20, 40, 20, 17, 5);
+    run_command(OPCODE_ADD, 20, 0, 20, 40, random_value(), random_value());
+    program_pool_hit(0, 1, 33, 32, 31, 0);
+    run_command(OPCODE_CMP, 32, 0, 1, 33, random_value(), random_value());
+    program_pool_hit(0, 20, 40, 20, 19, 5);
+    run_command(OPCODE_ADD, 20, 0, 20, 40, random_value(), random_value());
+  endtask
+
   // Pool at the budget and one below it
   task automatic budget_commands();
     int dst;
@@ -1211,6 +1246,7 @@ module cps_tb;
     // Compare with an even tree depth, whose first leaf is D_0
     random_command(OPCODE_CMP, 12);
     error_commands();
+    pool_scan_commands();
 
     // CMP writes D_0 alone, so its range may end where operand a begins
     program_pool(31, 32, 40, 8, 64);

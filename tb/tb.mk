@@ -8,7 +8,7 @@ BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
   --x-initial unique --x-assign unique -O1 -j 4 --top-module cps_tb -Itb
 
 .PHONY: test-tag-check test-model-cases test-stale-tag-check test-early-victim-check test-starved-entry-check \
-  unit-datapath formal-return-slot backlog-peak
+  test-pool-scan-check unit-datapath formal-return-slot backlog-peak
 
 # Build the bench with the scheduler probes around the RTL folder $(1), into $(2)
 define probed_bench
@@ -67,6 +67,10 @@ test-early-victim-check:
 
 test-starved-entry-check:
 	$(call expect_bench_fail,starved_entry_case,tests/cases/arbiter_ignores_ready_banks.patch,starved_entry,oldest ready entry .* waited .* limit)
+
+# Scan only the first sixteen pool entries in a copy of the RTL and expect the arith8 run to fail
+test-pool-scan-check:
+	$(call expect_bench_fail,pool_scan_case,tests/cases/pool_scan_low_index.patch,arith8,error bit 0. expected 1)
 
 # Build and run the datapath unit testbench
 DATAPATH_FILES := rtl/cps_pkg.sv rtl/cps_datapath.sv rtl/cps_issue.sv rtl/cps_bank.sv rtl/cps_xbar.sv rtl/cps_lane.sv \
