@@ -33,8 +33,10 @@ repair_global_inputs := $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/extract.tcl $(FL
   $(FLOW_SCRIPTS)/edits.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 repair_inputs := $(FLOW_BUILD)/repair_global.odb $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/nudge.tcl \
   $(FLOW_SCRIPTS)/wire_types.tcl flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
-eco_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/edits.tcl \
-  $(FLOW_SCRIPTS)/wire_types.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+eco_global_inputs := $(FLOW_BUILD)/repair.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/edits.tcl \
+  $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
+eco_inputs := $(FLOW_BUILD)/eco_global.odb $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/nudge.tcl \
+  $(FLOW_SCRIPTS)/wire_types.tcl flow/lib/route_attempts.sh $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 final_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_COMMON)
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/corners.tcl \
   $(FLOW_COMMON)
@@ -48,6 +50,7 @@ $(FLOW_BUILD)/route_global.inputs: $(route_global_inputs) FORCE
 $(FLOW_BUILD)/route.inputs: $(route_inputs) FORCE
 $(FLOW_BUILD)/repair_global.inputs: $(repair_global_inputs) FORCE
 $(FLOW_BUILD)/repair.inputs: $(repair_inputs) FORCE
+$(FLOW_BUILD)/eco_global.inputs: $(eco_global_inputs) FORCE
 $(FLOW_BUILD)/eco.inputs: $(eco_inputs) FORCE
 $(FLOW_BUILD)/final.inputs: $(final_inputs) FORCE
 $(FLOW_BUILD)/views.inputs: $(views_inputs) FORCE
@@ -109,10 +112,15 @@ $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.inputs
 	$(call run_stage,reroute,bash flow/lib/route_attempts.sh $(FLOW_BUILD)/repair_nudges.txt env $(OPENROAD) \
 	  $(FLOW_SCRIPTS)/reroute.tcl)
 
-# Buffer the hold misses that the routing of the repair left, on the repaired database's own parasitics
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+# Mend the timing that the routing of the repair left, on the repaired database's own parasitics
+$(FLOW_BUILD)/eco_global.odb: $(FLOW_BUILD)/eco_global.inputs
 	$(call run_stage,eco_extract,EXTRACT_STAGE=repair $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl)
 	$(call run_stage,eco,$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
+
+# Route the ECO's changed nets in detail, in up to three attempts
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call run_stage,eco_route,bash flow/lib/route_attempts.sh $(FLOW_BUILD)/eco_nudges.txt env $(OPENROAD) \
+	  $(FLOW_SCRIPTS)/eco_route.tcl)
 
 # The shift session reads back the parasitics that the functional one extracted
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
@@ -156,13 +164,24 @@ test-check-views:
 	$(call expect_failure,views_late_as_early,VIEW_EDIT=tests/cases/views_late_as_early.tcl \
 	  $(OPENROAD) scripts/check_views.tcl,FAIL slow cmd_rsp_valid early)
 
+# Retry a routing stage after DRT-1231, and fail on a copy of the retry script that lists no stopping instance
+test-route-attempts:
+	bash tests/route_attempts/run.sh
+	@mkdir -p build/test
+	sed '/sed -n/d' flow/lib/route_attempts.sh > build/test/route_attempts_no_list.sh
+	@if ROUTE_ATTEMPTS_SCRIPT=build/test/route_attempts_no_list.sh bash tests/route_attempts/run.sh > build/test/route_attempts_no_list.log 2>&1; then \
+	  echo "FAIL: the route_attempts test passed a retry script that lists no stopping instance"; exit 1; \
+	else \
+	  echo "PASS: the route_attempts test refused a retry script that lists no stopping instance"; \
+	fi
+
 # Draw the layout, the estimated congestion and the clock tree of a stage (final unless IMAGE_STAGE is set)
 images:
 	IMAGE_STAGE=$(or $(IMAGE_STAGE),final) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit -threads $(FLOW_THREADS) \
 	  $(FLOW_SCRIPTS)/images.tcl
 
 # Stage targets
-.PHONY: synth size floorplan pdn place cts route_global route repair eco final views images check-views test-check-views flow-checks check-flow \
+.PHONY: synth size floorplan pdn place cts route_global route repair eco_global eco final views images check-views test-check-views test-route-attempts flow-checks check-flow \
   check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -172,6 +191,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route_global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
 repair: $(FLOW_BUILD)/repair.odb
+eco_global: $(FLOW_BUILD)/eco_global.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef

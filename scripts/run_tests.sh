@@ -56,6 +56,7 @@ step model_cases_bad_input make test-model-cases
 step pool_scan_bad_input make test-pool-scan-check
 step formal_return_slot make formal-return-slot
 step backlog_peak make backlog-peak
+step route_attempts make test-route-attempts
 step flow_place make place
 step check_flow make check-flow
 step check_floorplan make check-floorplan

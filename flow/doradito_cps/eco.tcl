@@ -5,12 +5,11 @@
 # write_data[4] SI, behind 45 ps of clock skew). This stage times the repaired database on its own extracted
 # parasitics, moves or delays the port registers that sit far from the clock's mean arrival, swaps the thresholds
 # of the cells on the failing setup paths, which leaves every wire in place, sizes up what still fails, buffers the
-# hold misses, and routes only the nets that these edits changed, with the trunk held.
+# hold misses, and drops the wires of the nets that these edits changed. eco_route.tcl routes them.
 source flow/doradito_cps/setup.tcl
 source flow/lib/stage.tcl
 source flow/doradito_cps/corners.tcl
 source flow/doradito_cps/edits.tcl
-source flow/doradito_cps/wire_types.tcl
 
 # Threshold voltage swaps for setup
 # A swap keeps the footprint and the pins, so the routed wires stay as they are. The swaps take the combinational
@@ -370,17 +369,5 @@ set changed [drop_changed_wires $cells]
 puts "ECO: $changed nets to route again"
 end_incremental_route eco $wide_rules
 
-# Route the changed nets with the trunk held
-if {$changed > 0} {
-  set trunk_nets [trunk_nets_with_wires]
-  set obstructions [hold_wires $trunk_nets]
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-  release_wires $trunk_nets $obstructions
-}
-filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-global_connect
-check_placement
-
-report_summary eco
-save_stage eco
+report_summary eco_global
+save_stage eco_global

@@ -184,8 +184,10 @@ It runs the reference model's tests, the four-state simulation, the flow
 through placement with its floorplan, scan and flow checks and their failing
 cases, the scan shift simulation, `signoff run --early` on the placed
 database, and `signoff run --only lock,design,bench,mutants,coverage`, as well
-as the datapath unit testbench and the failing cases of the tag check and of
-the three protocol model counterexample runs. Other targets:
+as the datapath unit testbench, the failing cases of the tag check, of the
+three protocol model counterexample runs and of the pool scan, and the retries
+of a detailed routing stage after the router stops on a pin with no access
+point. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -193,13 +195,15 @@ the three protocol model counterexample runs. Other targets:
 | `make reference` | the reference model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
 | `make size` | cells and flops by unit, from a synthesis that keeps the hierarchy (the table in doc/spec.rst, Core area) |
-| `make cts`, `route_global`, `route`, `repair`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of every net again (the clock trunk held), the timing ECO on the repaired database's own parasitics (port registers moved or delayed towards their clock's mean arrival, threshold swaps and size-up on the failing setup paths, hold buffers, detailed routing of the changed nets), and the final database and GDS |
+| `make cts`, `route_global`, `route`, `repair`, `eco_global`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of every net again (the clock trunk held), the timing ECO on the repaired database's own parasitics (port registers moved or delayed towards their clock's mean arrival, threshold swaps and size-up on the failing setup paths, hold buffers), detailed routing of the ECO's changed nets, and the final database and GDS |
 | `make views` | the hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
 | `make check-views`, `test-check-views` | the read-back alone, and its failing cases |
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
 | `make own-checks` | scan shift, clock tree, Vt mix and outline checks (set `CHECKS_DATABASE`) |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make test-model-cases` | the `stale_tag`, `early_victim` and `starved_entry` bench runs, each on a copy of the RTL with a deliberate bug that it must refuse |
+| `make test-pool-scan-check` | the `arith8` bench run on a copy of the RTL whose pool scan reads only the first sixteen entries, which it must refuse |
+| `make test-route-attempts` | the retries of a detailed routing stage after DRT-1231, on a stand-in router, and their failing case |
 
 A stage reruns only when the content of its inputs changes. To build the
 views of a final database copied from another build, without remaking it,
