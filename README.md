@@ -32,8 +32,15 @@ view (+5.1 ps at SS) with 340 threshold swaps and 9 cells sized up, and
 the routing of its changes ended with no violation. Its final database
 meets setup (+3.5 ps at SS) and hold (+8.8 ps at FF) in the functional
 mode in the flow's own reports, with 3 pins over the slew limit at SS and
-the latest `clk` register at 453.9 ps. Its views are written and read
-back. Its whole sign-off run is still to come.
+the latest `clk` register at 453.9 ps. Its views were written and read
+back, and its build folder was lost with its machine before a whole
+sign-off run. Since commit 61d22f3 the ECO's detailed routing is a stage
+of its own (`make eco`), run again with the stopping instances moved when
+the router stops on a pin with no access point, as the other detailed
+routing stages are, so s13's final database is not what the current flow
+builds. Run s14 (runs/s14_eco_route.rst) builds the current flow from
+synthesis. It gave s13's figures to the cell through global routing, and
+its detailed routing has started.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -103,10 +110,16 @@ figure:
   after its repair stage with no violation and then lost with its build
   folder; run s13, the same inputs built again, left setup at -19.2 ps at SS
   on 5 endpoints after its repair stage, which its ECO stage met in its own
-  view (+5.1 ps) before routing its changes with no violation; the
+  view (+5.1 ps) before routing its changes with no violation; run s14,
+  the current flow built again, reached detailed routing; the
   mend's new path from `issue_capture_done` to the map's request logic was
   met only in s11's repair stage's own view (every endpoint at +0.03 ps or
   better at SS);
+- the ECO's detailed routing as a stage of its own with retries after a
+  stop on a pin with no access point (DRT-1231): it has routed no
+  database yet; only its part before the router has run, on a copy of
+  s14's global-routed database with two listed instances, and the stop
+  reported from other machines was not reproduced here;
 - the skew at the port registers, 53.3 ps against 50 ps at SS on one
   register of lane 0, the last of scan chain 13 (s10); the ECO stage counts
   the scan chains' first and last registers as port registers since commit
@@ -144,8 +157,8 @@ figure:
   drain behind it does not wait); the pipeline model counts starvation only
   over cycles without a hold, holds 1,344,349 states (890 s on four
   threads) and does not run within `make model`'s five-minute limit; the
-  bench runs take about 48 s in all, over the 40 s that keeps gatesim and
-  mutants quick;
+  bench runs take about 48 s in all, and 62 s on s14's slower machine,
+  over the 40 s that keeps gatesim and mutants quick;
 - the return slot choice's wait of up to 6 cycles for a result that follows
   another rests on a reading of the RTL, and the 9-cycle wait of a fill's
   beat for its slot is the longest measured, not a bound;
