@@ -55,4 +55,4 @@ until the stage that measures them has run.
    s11, :doc:`s11_evict_hold_layout`, "detailed route, extracted (layout of the evict hold fix and the denser M7 grid, b2ce241; route at f86fdaf); repair stage at 560f3b2 met setup on the extracted parasitics (+0.03 ps); routing of its changes unfinished: stalled near 100 violations with the kept wires, and at 7 then rising again with every net routed again (5bc7c43), in one box of the dependency engine; sign-off ir check on the routed database: 2.48% VDD, 2.35% VSS at SS", -97.2, -8.81, -6.2 (FF), 0, 0 (router), "130,013 (after the repair stage)", "19,263.8 (after the repair stage)"
    s12, :doc:`s12_dependency_density`, "repair stage and the routing of its changes, no router violation (evict hold mend, dependency engine held to 65%, 5e36835); repair stage left -30.9 ps at SS on 17 endpoints; ECO stage not run", -108.1 (extracted after routing), -10.07, -38.1 (FF), 0, 0 (router), "133,673 (after the repair stage)", "19,558.3 (after the repair stage)"
    s13, :doc:`s13_rebuild`, "final database, flow's reports in the functional mode (s12's inputs built again from synthesis, 875aac1; global routes differ from s12's); ECO met setup; 3 pins over slew at SS; views read back; sign-off ir check 2.50% VDD, 2.37% VSS at SS; whole sign-off not run", +3.5, 0.0, "+11.8 (SS), +8.8 (FF)", 0, 0 (router), "1,134,755 with fillers", 
-   s14, :doc:`s14_eco_route`, "global routes (s13's inputs built again from synthesis at 0844a97, the same as 61d22f3 up to the repair stage; s13's figures to the cell); the ECO's routing now a stage of its own with retries after DRT-1231 (61d22f3), run up to its router on a copy of this database; detailed routing started", -51.2, -1.71, -53.7 (FF), 0, , "130,498", "19,324.4"
+   s14, :doc:`s14_eco_route`, "global routes (s13's inputs built again from synthesis at 0844a97, the same as 61d22f3 up to the repair stage; s13's figures to the cell); the ECO's routing now a stage of its own with retries after DRT-1231 (61d22f3), run up to its router on a copy of this database; detailed routing unfinished (s13's counts through iteration 2)", -51.2, -1.71, -53.7 (FF), 0, , "130,498", "19,324.4"

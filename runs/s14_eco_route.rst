@@ -83,11 +83,17 @@ were put back (9,504 LOCKED instances before and after) and
 ``check_placement`` passed. The probe did not run the router, and no
 database with kept wires has been through this part yet.
 
+Detailed routing
+----------------
+
+Detailed routing started after global routing and followed s13's course,
+about twice as slowly. After iterations 0 to 2 it held 63,304, 15,983 and
+16,030 violations, s13's counts, and it was still running at commit time.
+
 Not done
 --------
 
-The detailed routing stage started after global routing; the repair
-stage, the two ECO stages, the final database, the views and the whole
-sign-off run are still to come. The stop reported from the other machines
+The end of detailed routing, the repair stage, the two ECO stages, the
+final database, the views and the whole sign-off run are still to come. The stop reported from the other machines
 was not reproduced here, so the retry has not yet met a real DRT-1231 in
 the ECO's routing.

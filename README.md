@@ -40,7 +40,8 @@ the router stops on a pin with no access point, as the other detailed
 routing stages are, so s13's final database is not what the current flow
 builds. Run s14 (runs/s14_eco_route.rst) builds the current flow from
 synthesis. It gave s13's figures to the cell through global routing, and
-its detailed routing has started.
+its detailed routing was still running (s13's violation counts after its
+first three iterations).
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
