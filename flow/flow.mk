@@ -175,13 +175,18 @@ test-route-attempts:
 	  echo "PASS: the route_attempts test refused a retry script that lists no stopping instance"; \
 	fi
 
+# Break the core clock's latency down by tap and trace its earliest, median and latest registers, at a stage up
+# to the clock tree (cts unless CLOCK_STAGE is set)
+clock-paths:
+	CLOCK_STAGE=$(or $(CLOCK_STAGE),cts) $(OPENROAD) scripts/clock_paths.tcl
+
 # Draw the layout, the estimated congestion and the clock tree of a stage (final unless IMAGE_STAGE is set)
 images:
 	IMAGE_STAGE=$(or $(IMAGE_STAGE),final) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit -threads $(FLOW_THREADS) \
 	  $(FLOW_SCRIPTS)/images.tcl
 
 # Stage targets
-.PHONY: synth size floorplan pdn place cts route_global route repair eco_global eco final views images check-views test-check-views test-route-attempts flow-checks check-flow \
+.PHONY: synth size floorplan pdn place cts route_global route repair eco_global eco final views images clock-paths check-views test-check-views test-route-attempts flow-checks check-flow \
   check-floorplan test-check-floorplan FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb

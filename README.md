@@ -38,10 +38,11 @@ sign-off run. Since commit 61d22f3 the ECO's detailed routing is a stage
 of its own (`make eco`), run again with the stopping instances moved when
 the router stops on a pin with no access point, as the other detailed
 routing stages are, so s13's final database is not what the current flow
-builds. Run s14 (runs/s14_eco_route.rst) builds the current flow from
-synthesis. It gave s13's figures to the cell through global routing, and
-its detailed routing was still running (s13's violation counts after its
-first three iterations).
+builds. Runs s14 (runs/s14_eco_route.rst) and s15
+(runs/s15_clock_insertion.rst) build the current flow again from
+synthesis, each on a machine whose build folder did not outlast its
+session. Both gave s13's figures to the cell as far as they ran: s14 into
+detailed routing, s15 through the clock tree into global routing.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
@@ -71,7 +72,7 @@ on the kit's typical-only SRAM views are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | sign-off slack check in s10's whole run: 36 of 36 items, setup +1.3 ps at SS, hold +9.5 ps at FF, every mode and corner (met); flow's final report: hold +15.5 ps at SS in func, +39.2 and +12.2 ps in shift; first routed database in sign-off: setup -444 ps, hold -266 ps at SS | s10, 1cd2d44 (database of 8ee88e3); s1, d86cb04 |
 | AXI clock | 500 MHz, divided from clk | met on global routes | s2, 0a3864c |
-| Clock insertion delay | clk 350 ps, axi_clk 420 ps | extracted at SS on the final database: clk 297.4 ps earliest, 362.8 ps mean, 400.1 ps at the latest register (missed); axi_clk 343.2 ps latest (met); s8's final database read 389.9 ps, s5's and s6's 434.7 and 406.5 ps (flow's final report) | s10, 8ee88e3 |
+| Clock insertion delay | clk 350 ps, axi_clk 420 ps | current RTL, extracted at SS on s13's final database (flow's final report): clk 305.0 ps earliest, 378.4 ps mean, 453.9 ps at the latest register (missed); axi_clk 377.8 ps latest (met); no sign-off clocks check on it. Last finished layout (s10, RTL of f9a0ded): clk 297.4, 362.8 and 400.1 ps, axi_clk 343.2 ps | s13, 875aac1; s10, 8ee88e3 |
 | Skew at the port registers | within 50 ps of the mean arrival | 53.3 ps at SS on `clk` (1 of 1,478 port registers over: lane 0's `product_carry[20]` at 309.5 ps against a mean of 362.8 ps), the other 15 items of sign-off's clocks check met (TT, FF, `axi_clk`, clock pin slew), after the ECO stage delayed 89 early port registers (missed); s6 read 58.8 ps with 13 over | s10, 8ee88e3 (sign-off clocks check, 8,080 s, run on its own) |
 | Electrical limits | slew, capacitance and fanout within Liberty's and the SDC's limits | 83 pins over the slew limit at SS and 26 at TT and FF in each mode, on 20 nets, worst 0.428 ns against 0.32 ns; no capacitance miss (missed; sign-off electrical check); s5 read 227 pins at SS | s10, 8ee88e3 |
 | Hold buffers after the tree | no limit; reported | 6,209 cells named `hold*` in the final netlist (4.7% of 130,870 cells); s1 7,133 | s10, 8ee88e3 |
@@ -128,8 +129,20 @@ figure:
 - the slew limit on 83 pins of 20 nets at SS (s10), long nets that detailed
   routing left; the ECO stage runs repair_design on its extracted parasitics
   since commit 3b867d1, which no final database has yet run;
-- the clock insertion delay on `clk`, 400.1 ps at the latest register
-  against 350 ps (s10), set by the trunk's long arms on M6 and M7;
+- the clock insertion delay on `clk`, 453.9 ps at the latest register
+  against 350 ps on s13's final database (s10: 400.1 ps); on s15's clock
+  tree (placement estimates, `make clock-paths`) the trunk reaches its taps
+  at 260 to 292 ps, because its first stage is one 217 um wire over the
+  banks from a buffer legalized 32 um west of the pin, the SRAM twins load
+  the trunk's long nets (16 to 20 ps on every register), and the gated
+  registers of the taps over the banks take the clock gate's stage on top of
+  their leaf tree (the latest, bank 4's write data registers, at 445.4 ps);
+  five trial edits of the tree did not lower the latest register, and one
+  that took 19.6 ps off every register left the SRAMs short of their lead
+  (runs/s15_clock_insertion.rst);
+- the clock spine's repeater count drops the remainder of its division, so
+  the AXI spine has one repeater fewer than its 200 um step implies (the
+  core spine, 173 um, has one stage either way);
 - the SRAM clock lead of banks 4 and 6, 48.9 and 48.2 ps at FF against
   DR-7's 50 ps (s10); the ECO stage puts launching registers under 55 ps of
   lead at FF behind a delay buffer since commit cd93264, which no final
@@ -210,6 +223,7 @@ point. Other targets:
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saved under `build/doradito_cps/` |
 | `make size` | cells and flops by unit, from a synthesis that keeps the hierarchy (the table in doc/spec.rst, Core area) |
 | `make cts`, `route_global`, `route`, `repair`, `eco_global`, `eco`, `final` | clock tree, global routing with repair on the global routes, detailed routing, timing repair on the routed database with detailed routing of every net again (the clock trunk held), the timing ECO on the repaired database's own parasitics (port registers moved or delayed towards their clock's mean arrival, threshold swaps and size-up on the failing setup paths, hold buffers), detailed routing of the ECO's changed nets, and the final database and GDS |
+| `make clock-paths` | the core clock's latency at SS by tap, and the clock paths of its earliest, median and latest registers, in placement estimates (`CLOCK_STAGE`, `cts` by default; `cts_tree` is the tree before the SRAM clocks and hold repair) |
 | `make views` | the hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their read-back |
 | `make check-views`, `test-check-views` | the read-back alone, and its failing cases |
 | `make signoff` | everything up to the views, then the full `signoff run` and the own checks on the final layout (hours) |
