@@ -56,5 +56,5 @@ until the stage that measures them has run.
    s12, :doc:`s12_dependency_density`, "repair stage and the routing of its changes, no router violation (evict hold mend, dependency engine held to 65%, 5e36835); repair stage left -30.9 ps at SS on 17 endpoints; ECO stage not run", -108.1 (extracted after routing), -10.07, -38.1 (FF), 0, 0 (router), "133,673 (after the repair stage)", "19,558.3 (after the repair stage)"
    s13, :doc:`s13_rebuild`, "final database, flow's reports in the functional mode (s12's inputs built again from synthesis, 875aac1; global routes differ from s12's); ECO met setup; 3 pins over slew at SS; views read back; sign-off ir check 2.50% VDD, 2.37% VSS at SS; whole sign-off not run", +3.5, 0.0, "+11.8 (SS), +8.8 (FF)", 0, 0 (router), "1,134,755 with fillers", 
    s14, :doc:`s14_eco_route`, "global routes (s13's inputs built again from synthesis at 0844a97, the same as 61d22f3 up to the repair stage; s13's figures to the cell); the ECO's routing now a stage of its own with retries after DRT-1231 (61d22f3), run up to its router on a copy of this database; detailed routing unfinished (s13's counts through iteration 2)", -51.2, -1.71, -53.7 (FF), 0, , "130,498", "19,324.4"
-   s15, :doc:`s15_clock_insertion`, "clock tree (the current flow built again from synthesis at 155b5d6, s13's figures to the cell); clock latency traced by tap with ``make clock-paths``; global routing running at commit", -162.3, -37.46, -449.8 (FF), , , "128,370", "18,944.3"
+   s15, :doc:`s15_clock_insertion`, "global routes (the current flow built again from synthesis at 155b5d6, s13's figures to the cell); clock latency traced by tap with ``make clock-paths`` on the clock tree stage; detailed routing unfinished", -51.2, -1.71, -53.7 (FF), 0, , "130,498", "19,324.4"
    c11, :doc:`s15_clock_insertion`, "clock tree on s15's placement (five trials, tree only, placement estimates)", , , , , , , 

@@ -134,10 +134,22 @@ SS, 4,532 hold buffers, the latest ``clk`` register at 445.4 ps)::
    worst slack max -162.25
    clk      slow      21293     362.0     405.7     445.4      83.4
 
+Global routing (8,692 s) gave s13's and s14's figures to the cell too,
+and detailed routing had started when this record was written::
+
+   Total          9364576       3018640           32.23%             0 /  0 /  0
+   worst slack max -105.73
+   [INFO RSZ-0032] Inserted 651 hold buffers.
+   global_route: 130498 cells, 19324.4 um2 of cells
+   worst slack max -51.24
+   tns max -1714.01
+   worst hold slack at the fast corner -53.72549648870283
+
 Not done
 --------
 
-The 350 ps cap is not met, and no edit here is in the flow. The trials
+Detailed routing and every later stage of s15 had not finished when the
+session ended, so s15 gives no layout. The 350 ps cap is not met, and no edit here is in the flow. The trials
 are placement estimates of the tree before hold repair, not routed or
 extracted figures, and c11e's SRAM leads were not repaired. No sign-off
 clocks check has run on a layout of the current RTL.

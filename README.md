@@ -41,8 +41,8 @@ routing stages are, so s13's final database is not what the current flow
 builds. Runs s14 (runs/s14_eco_route.rst) and s15
 (runs/s15_clock_insertion.rst) build the current flow again from
 synthesis, each on a machine whose build folder did not outlast its
-session. Both gave s13's figures to the cell as far as they ran: s14 into
-detailed routing, s15 through the clock tree into global routing.
+session. Both gave s13's figures to the cell through global routing, and neither
+finished detailed routing.
 
 The macro takes add, subtract, compare and multiply commands on integers of 8
 to 32 radix blocks, expands them into block operations with a Sklansky carry
